@@ -1,0 +1,442 @@
+Interface
+=========
+
+``stereo_occ`` has two clock domains. The pixel stream, both valid/ready
+ports and ``frame_sync`` belong to ``core_clk``. The AHB-Lite slave and
+``irq`` belong to ``hclk``. The two clocks are asynchronous to each other.
+Everything below is what can be seen at the ports, and is meant to be
+enough to write a testbench from. The function that turns pixels into
+results is defined in the specification, section "Function".
+
+Ports
+-----
+
+All ports are sampled or driven at the rising edge of their clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.485 GHz in function mode
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, synchronized inside
+   * - ``pix_left``
+     - in
+     - 8
+     - core
+     - left view luma
+   * - ``pix_right``
+     - in
+     - 8
+     - core
+     - right view luma of the same position
+   * - ``pix_valid``
+     - in
+     - 1
+     - core
+     - a pair is offered
+   * - ``pix_ready``
+     - out
+     - 1
+     - core
+     - the block takes the pair offered in this cycle
+   * - ``frame_sync``
+     - in
+     - 1
+     - core
+     - one-cycle pulse ahead of a frame's first pair
+   * - ``res_left_disp``
+     - out
+     - 8
+     - core
+     - left view disparity after the 3x3 median
+   * - ``res_left_class``
+     - out
+     - 2
+     - core
+     - left view class after the 3x3 median
+   * - ``res_right_disp``
+     - out
+     - 8
+     - core
+     - right view disparity after the 3x3 median
+   * - ``res_right_class``
+     - out
+     - 2
+     - core
+     - right view class after the 3x3 median
+   * - ``res_sof``
+     - out
+     - 1
+     - core
+     - the result is the frame's first position (x = 0, y = 0)
+   * - ``res_eol``
+     - out
+     - 1
+     - core
+     - the result is the last position of a row (x = W - 1)
+   * - ``res_valid``
+     - out
+     - 1
+     - core
+     - a result is offered
+   * - ``res_ready``
+     - in
+     - 1
+     - core
+     - the renderer takes the result offered in this cycle
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 594 MHz in function mode
+   * - ``hresetn``
+     - in
+     - 1
+     - fabric
+     - bus reset, active low, synchronous to ``hclk``
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - fabric
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - fabric
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - fabric
+     - interrupt, a level
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - scan shift enable and test mode, 0 in function mode
+   * - ``scan_in[16:0]``, ``scan_out[16:0]``
+     - in, out
+     - 17
+     -
+     - scan chains 0 to 15 on ``core_clk``, chain 16 on ``hclk``
+
+A transfer on either valid/ready port happens at a rising edge where valid
+and ready are both 1. Once ``res_valid`` is 1 it stays 1, with every
+``res_*`` output unchanged, until the result is taken. ``pix_ready`` does
+not depend on ``pix_valid`` in the same cycle, and ``res_valid`` does not
+depend on ``res_ready`` in the same cycle. In the RTL ``scan_out`` is tied
+to 0; the chains exist only in the netlist after scan insertion.
+
+Frames and the pixel stream
+---------------------------
+
+A frame is ``ROWS`` rows of ``ROW_LEN`` pairs each, sent in raster order
+(left to right, top to bottom), one pair per transfer. ``frame_sync`` is a
+single-cycle pulse sent before the frame's first pair. The block answers
+with one result per pair, in the same raster order, both views in one
+transfer. The first result of a frame has ``res_sof`` = 1, and the last
+result of each row has ``res_eol`` = 1.
+
+The stream side is always in one of these states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - ``pix_ready``
+     - what happens
+   * - reset
+     - 0
+     - while the internal core reset is asserted; nothing is taken and ``res_valid`` is 0
+   * - discard
+     - 1
+     - pairs are taken and dropped; entered when the core reset ends, and for a frame whose applied ENABLE is 0
+   * - waiting
+     - 0
+     - a start is pending, but the previous frame's results are still leaving
+   * - taking
+     - 1 when there is room
+     - the frame's pairs are taken
+   * - flushing
+     - 0
+     - all rows are taken; the block pads the stream until the frame's last result has left
+   * - idle
+     - 0
+     - the last result has left and no start is pending
+
+A ``frame_sync`` sets a pending start. The start is taken in a later cycle
+once no earlier frame is taking or flushing, so it is taken at once from
+discard or idle, and from waiting when the flush ends. Taking the start
+applies the pending configuration, if a new one has arrived since the
+last start, and clears the position counters. If the applied ENABLE is 1
+the block moves to taking, otherwise to discard.
+
+In taking, ``pix_ready`` is 1 except when the output buffer has no room
+(``res_ready`` held low), so with ``pix_valid`` and ``res_ready`` held at
+1 the block takes one pair every cycle. After the pair at
+(``ROW_LEN`` - 1, ``ROWS`` - 1) is taken, ``pix_ready`` is 0 and the
+block flushes.
+
+Flushing also waits on ``res_ready``. Every result of the frame leaves,
+and the frame's counts are sent to the registers (see "Counts and
+interrupt") once its last result has been taken.
+
+Special cases of the stream:
+
+* A ``frame_sync`` in taking, before the last pair of the frame, ends the
+  frame early. ``pix_ready`` is 0 from the next cycle. If the current row
+  is partly taken, the block completes it with padding pairs of luma 0 on
+  both views, which are treated as pixels of the frame. The frame then has
+  as many rows as were started, is flushed normally, and its counts carry
+  the error flag (STATUS.ERROR). The sync's own start stays pending and is
+  taken after the flush. Pairs offered after the sync wait for that start.
+* A pair taken in the cycle of ``frame_sync`` belongs to the frame that
+  was being taken, or is dropped in discard.
+* A ``frame_sync`` in taking before the frame's first pair ends the frame
+  with no rows. Nothing is output, its counts (all zero) carry the error
+  flag, and the new start is taken at once.
+* A ``frame_sync`` while a start is already pending changes nothing.
+* A ``frame_sync`` in the cycle of the frame's last pair does not end the
+  frame early; it is the next frame's pending start.
+
+Latency is fixed in positions, counting both taken pairs and padding. The
+result of a pair leaves before the stream has advanced
+3 x ``ROW_LEN`` + 2 x D + 40 positions past it, D being the search range
+(``DISP_RANGE``, 128). The exact figure is given in the specification,
+section "Latency". During a frame no padding is inserted, so a testbench
+may count taken pairs.
+
+Register map
+------------
+
+The slave decodes ``haddr[11:0]``. Every register is 32 bits wide and
+bits not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - bits
+     - access
+     - reset
+     - meaning
+   * - 0x00
+     - CTRL
+     - [0] ENABLE
+     - rw
+     - 0
+     - process frames
+   * -
+     -
+     - [1] IRQ_EN
+     - rw
+     - 0
+     - drive ``irq`` from IRQ_STATUS.FRAME
+   * -
+     -
+     - [2] COMMIT
+     - w1, r
+     - 0
+     - writing 1 sends the configuration to the core; reads 1 while a transfer is outstanding or waiting
+   * - 0x04
+     - ROW_LEN
+     - [12:0]
+     - rw
+     - 3840
+     - pairs per row; [3:0] read 0
+   * - 0x08
+     - ROWS
+     - [12:0]
+     - rw
+     - 2160
+     - rows per frame
+   * - 0x0C
+     - THRESH
+     - [7:0] LEFT, [15:8] RIGHT
+     - rw
+     - 2, 2
+     - occlusion thresholds of each view
+   * - 0x10
+     - STATUS
+     - [0] CORE_CFG
+     - r
+     - 0
+     - the core holds a configuration received since its last reset
+   * -
+     -
+     - [1] ERROR
+     - w1c
+     - 0
+     - a frame was ended early by ``frame_sync``
+   * -
+     -
+     - [2] OVERRUN
+     - w1c
+     - 0
+     - counts of at least one frame were lost
+   * - 0x14
+     - IRQ_STATUS
+     - [0] FRAME
+     - w1c
+     - 0
+     - a frame's counts have arrived
+   * - 0x18
+     - OCC_LEFT
+     - [31:0]
+     - r
+     - 0
+     - occluded results of the left view in the last frame
+   * - 0x1C
+     - DISOCC_LEFT
+     - [31:0]
+     - r
+     - 0
+     - disoccluded results of the left view in the last frame
+   * - 0x20
+     - OCC_RIGHT
+     - [31:0]
+     - r
+     - 0
+     - occluded results of the right view in the last frame
+   * - 0x24
+     - DISOCC_RIGHT
+     - [31:0]
+     - r
+     - 0
+     - disoccluded results of the right view in the last frame
+
+ROW_LEN takes the written value with bits [3:0] cleared, then limited to
+256 to 4096. ROWS takes the written value limited to 1 to 4096. So a write
+of 1361 to ROW_LEN reads back 1360, a write of 100 reads back 256, and a
+write of 0 to ROWS reads back 1. The row length must be a multiple of 16
+because each line memory word holds 16 pixels and is read and written
+once per 16 positions.
+
+``irq`` is IRQ_STATUS.FRAME and CTRL.IRQ_EN, from a register.
+
+Bus behaviour
+-------------
+
+A transfer is taken in an address phase with ``hsel`` = 1,
+``htrans[1]`` = 1 and ``hready`` = 1. IDLE and BUSY transfers get a
+zero-wait OKAY response.
+
+* Reads and writes of 32 bits (``hsize`` = 2) to the offsets above
+  complete with no wait state and an OKAY response. Write data is taken in
+  the data phase and the register changes at the end of it. Read data is
+  the register's value in the cycle of the data phase, so a read always
+  sees the writes before it.
+* Writes to read-only registers and read-only bits are ignored with OKAY.
+* An offset above 0x24, an offset that is not a multiple of 4, or a size
+  other than 32 bits gets the two-cycle ERROR response (``hresp`` = 1 with
+  ``hreadyout`` = 0, then ``hresp`` = 1 with ``hreadyout`` = 1). The
+  access has no effect, and ``hrdata`` is 0.
+
+Configuration transfer
+----------------------
+
+The core works from its own copy of ENABLE, ROW_LEN, ROWS and THRESH.
+Writing the registers changes nothing in the core until software commits.
+
+* A write of CTRL with COMMIT = 1, while no transfer is outstanding,
+  copies the registers as they are after that write (ENABLE and IRQ_EN
+  from the same write included) into a hold register and starts a
+  transfer. The core copies the hold register into its pending
+  configuration, and the pending configuration is applied at the next
+  frame start that is taken.
+* A commit while a transfer is outstanding is remembered. When the
+  transfer finishes, the registers as they are then are copied and a new
+  transfer starts. Several such commits make one more transfer. The hold
+  register never changes while a transfer is outstanding, so the core
+  never sees a mix of two configurations.
+* CTRL.COMMIT reads 1 from the end of the committing write until the last
+  transfer has finished, at most 12 ``hclk`` cycles later with both clocks
+  running at their function-mode rates.
+* A register write after the commit (a threshold written in the next
+  cycle, for example) is not part of that transfer. It goes with the next
+  commit, or with a remembered one.
+* A transfer that arrives in the cycle of a frame start is applied at the
+  following start.
+
+Counts and interrupt
+--------------------
+
+Each frame that is processed (applied ENABLE = 1) is counted on the
+results that leave the block: the number with class 1 (occluded) and the
+number with class 2 (disoccluded), for each view. When the frame's last
+result has been taken, its counts, its error flag and an overrun flag are
+sent to the fabric domain in one transfer. When the transfer arrives, the
+four count registers change together in one ``hclk`` cycle, IRQ_STATUS.FRAME
+is set, STATUS.ERROR is set if the frame ended early, and STATUS.OVERRUN
+is set if the overrun flag is 1.
+
+The core keeps one transfer outstanding at most. A frame that ends while
+a transfer is still outstanding has its counts dropped, and the next
+transfer carries the overrun flag. Discarded frames are not counted and
+send nothing.
+
+* A read of a count register in the cycle in which the counts change
+  returns the old value. Software that reads the four counts after the
+  interrupt, before the next frame ends, sees one frame's counts.
+* A write of 1 to IRQ_STATUS.FRAME, STATUS.ERROR or STATUS.OVERRUN in the
+  cycle in which the same bit is set again leaves the bit set.
+
+Resets
+------
+
+``core_rst_n`` is asynchronous. The core uses it through a synchronizer
+and a register stage for fan-out, so the internal reset starts and ends
+within four rising edges of ``core_clk`` after ``core_rst_n`` falls or
+rises. A testbench should hold ``core_rst_n`` low for at least eight
+cycles. ``hresetn`` is synchronous to ``hclk`` and is used as it is.
+
+No port takes a transfer while the logic behind it is in reset. While the
+core reset is asserted ``pix_ready`` and ``res_valid`` are 0. While
+``hresetn`` is 0 the slave takes no transfer, ``hreadyout`` is 1,
+``hresp`` is 0, ``hrdata`` is 0 and ``irq`` is 0. An AHB-Lite transfer in
+the first cycle after ``hresetn`` rises is taken normally, and
+``pix_ready`` is 1 in the first cycle after the internal core reset ends
+(the discard state).
+
+A core reset alone:
+
+* stops the stream at once, and a frame in progress is lost with its
+  counts; the renderer sees no further result of it;
+* clears the core's applied and pending configuration (ENABLE = 0), so
+  STATUS.CORE_CFG reads 0 and software must commit again; until then
+  every frame is discarded;
+* leaves every register in the fabric domain as it was;
+* lets a configuration transfer that was outstanding finish after the
+  reset ends, and its configuration becomes the pending one;
+* may lose a counts transfer that was outstanding.
+
+After the reset the block discards pairs until the next ``frame_sync``, so
+a source that keeps sending the interrupted frame is not blocked, and the
+next frame starts cleanly at its first pair.
+
+A fabric reset alone:
+
+* returns every register to its reset value, clears a remembered commit,
+  and holds ``irq`` at 0;
+* leaves the stream running with the configuration that the core has
+  applied and any that is pending;
+* either completes or abandons a configuration transfer that was
+  outstanding; the core then holds the old pending configuration or the
+  committed one, never a mix;
+* delivers a counts transfer that was outstanding after the reset ends,
+  unless the core had already seen it acknowledged. Frames that end while
+  the fabric is in reset are dropped as overruns, except the first.

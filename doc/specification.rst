@@ -1,0 +1,445 @@
+Stereo occlusion classifier
+===========================
+
+``stereo_occ`` sits between the rectifier and the multiview renderer of
+the 3D display processor. It takes one rectified luma pixel of each view
+per cycle, finds a disparity for every pixel of both views with a census
+transform and two match arrays, warps each view's disparities onto the
+other view, and classifies every pixel as visible, occluded or
+disoccluded. A 3x3 median cleans the disparities and the classes before
+they leave. The ports, registers and the outcome of every race between
+requests are in the interface document; this document describes what the
+block computes and how it is built.
+
+The data path runs on ``core_clk`` at 1.485 GHz, 1.25 times the 4K120
+pixel clock, so a 4K120 stereo stream with blanking keeps the block busy
+80% of the time. The AHB-Lite registers run on ``hclk`` at 594 MHz. The
+search range ``DISP_RANGE`` (D below) is a parameter of the top module,
+a multiple of 16 from 64 to 144; the delivered design uses the value
+given in "Size".
+
+Function
+--------
+
+A frame has W columns and H rows, W being ROW_LEN and H the number of
+rows started (ROWS, or fewer when ``frame_sync`` ends the frame early).
+L(x, y) and R(x, y) are the left and right luma, x from 0 to W - 1 and y
+from 0 to H - 1. Padding pairs that complete a row are pixels of value 0.
+Every step below works inside one frame; nothing outside the frame is
+ever used.
+
+Census
+~~~~~~
+
+For each view V and pixel (x, y) the census c_V(x, y) has 24 bits, one
+for each neighbour (x + i, y + j) with i and j from -2 to 2, the centre
+left out. A bit is 1 when the neighbour is inside the frame and its luma
+is less than the centre's. A neighbour outside the frame gives 0, as if
+it were equal to the centre. The bit order does not matter outside the
+block, since only Hamming distances are used.
+
+Costs and aggregation
+~~~~~~~~~~~~~~~~~~~~~
+
+h(a, b) is the number of bits in which two census words differ (0 to
+24). The two searches are run separately, as in the paired left- and
+right-reference sweeps of "Stereo vision for hand detection on an FPGA",
+section 4.2 "Computing the disparity maps":
+
+* left reference (LR): C_LR(x, d) = h(c_L(x, y), c_R(x - d, y)), which
+  exists where x - d >= 0;
+* right reference (RL): C_RL(x, d) = h(c_R(x, y), c_L(x + d, y)), which
+  exists where x + d <= W - 1.
+
+Costs are summed over five positions along the row:
+
+  A(x, d) = sum over i from -2 to 2 of t(x + i, d)
+
+where t(p, d) = C(p, d) if p lies in the row and C(p, d) exists, and 0
+otherwise. A is at most 120 and fits 7 bits.
+
+Winner
+~~~~~~
+
+d_L(x, y) is the d from 0 to D - 1 for which C_LR(x, d) exists and
+A_LR(x, d) is least; a tie goes to the smaller d. d_R(x, y) is found the
+same way from A_RL. At x = 0 only d = 0 exists for LR, and at x = W - 1
+only d = 0 exists for RL.
+
+Warp
+~~~~
+
+Each view's disparities are moved onto the other view's row, and where
+several land on one position the larger disparity (the nearer surface)
+wins:
+
+* WR(u, y) = the largest d_L(x, y) over the x with x - d_L(x, y) = u;
+* WL(v, y) = the largest d_R(x, y) over the x with x + d_R(x, y) = v.
+
+A position that nothing lands on is a hole, written as 255.
+
+Classification
+~~~~~~~~~~~~~~
+
+With T_L and T_R the thresholds (THRESH.LEFT and THRESH.RIGHT):
+
+* k_L(x, y) = 2 (disoccluded) if WL(x, y) is a hole, otherwise 1
+  (occluded) if abs(d_L(x, y) - WL(x, y)) > T_L, otherwise 0 (visible);
+* k_R(x, y) is the same from d_R, WR and T_R.
+
+Class 3 is never produced.
+
+Median and output
+~~~~~~~~~~~~~~~~~
+
+Each of d_L, d_R, k_L and k_R is filtered by the median of nine values,
+those at (x + i, y + j) with i and j from -1 to 1, where a coordinate
+outside the frame is replaced by the nearest one inside (edge
+replication). Classes are ordered 0 < 1 < 2. The block sends the four
+medians of each pixel in one transfer, in raster order, with ``res_sof``
+on (0, 0) and ``res_eol`` where x = W - 1.
+
+Counts
+~~~~~~
+
+The counts of a frame are the number of output classes equal to 1 and
+equal to 2, for each view.
+
+Example
+~~~~~~~
+
+Take a textured plane at disparity 10 in front of a textured background
+at disparity 4, the plane's right edge at left-view column 500. In the
+left view, columns 495 to 500 lie on the background but the background
+there is hidden in the right view. Their d_L is about 4 where the cost is
+reliable, and nothing from the right view lands on them, because the
+plane's pixels land six columns further left: they are holes in WL and
+come out disoccluded (class 2). Elsewhere d_L and WL agree within the
+threshold, and the pixels are visible.
+
+Stream and pipeline
+-------------------
+
+The data path is one stream that moves by one position whenever the
+global advance ``adv`` is high. A position is one pair. ``adv`` is high
+when the output buffer has room for every position in flight and either
+a pair is taken or the block inserts a padding pair. The same credit
+gates ``pix_ready``, so a low ``res_ready`` also stops the flush. ``adv``
+is registered and copied for each region of the die, and every pipeline
+register group is clocked through a clock gate enabled by its copy.
+Nothing in the data path changes on a cycle without ``adv``, so line
+buffers, shift registers and windows are counted in positions.
+
+The exception is the SRAM read. A macro's read data is valid only in the
+cycle after the read, so each memory's capture register loads in the
+cycle after every read, whatever ``adv`` does, and holds the word until
+the position logic uses it.
+
+Rows follow each other with no gap. Borders are found from the position
+counters (column x and row y) that travel with the data. Each row held
+in a line buffer has a flag that says whether the row belongs to the
+frame; rows of padding are flagged out, so the census of the first two
+and last two rows sees them as outside the frame.
+
+Frame control follows the states of the interface document: a pending
+start is taken once the previous frame's flush has ended, the position
+counters are cleared, and after the last row the block pads the stream
+until the frame's last result has been taken.
+
+Latency
+~~~~~~~
+
+A pixel's result leaves when the stream has advanced 3W + D + K positions
+past it:
+
+* 2W + 2 for the census window, whose centre is two rows and two columns
+  behind the input;
+* W + 1 for the median, whose centre is one row and one column behind its
+  input;
+* D - 1 for the right-reference lookahead, since d_R(x) needs the left
+  census up to x + D - 1;
+* K for the aggregation, the pipeline stages and the alignment of the
+  views.
+
+The requirement is 3W + 2D + 40, so K must stay within D + 40, which is
+104 at the smallest accepted D of 64. The value of K that the RTL gives is
+recorded in the section "Size".
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+     - memories
+   * - stream control
+     - ``stream_ctrl``
+     - input skid buffer, frame states, position counters, ``adv``, padding, credit
+     -
+   * - line buffers (x2)
+     - ``line_buffer``
+     - four rows of luma per view, 16 pixels a word, a five-pixel column per position
+     - 4 x 256x128 each
+   * - census (x2)
+     - ``census5x5``
+     - 5x5 window registers and the 24-bit census of its centre
+     -
+   * - match arrays (x2)
+     - ``match_array``, ``match_segment``
+     - Hamming cost for D candidates, five-position aggregation, winner
+     -
+   * - warp (x2)
+     - ``warp_window``
+     - window of D entries with the nearer-wins compare, retired into the z-buffer row
+     - 1 x 256x128 each
+   * - classifier (x2)
+     - ``occ_classify``
+     - aligns the own disparity with the warped value, threshold and hole test
+     - 1 x 256x128 each
+   * - median (x2)
+     - ``median3x3``
+     - 3x3 median of disparity and class
+     - 2 x 256x128 and 2 x 256x32 each
+   * - output
+     - ``res_out``
+     - output skid buffer, ``res_sof`` and ``res_eol``
+     -
+   * - statistics
+     - ``frame_stats``
+     - per-frame counts, overrun
+     -
+   * - registers
+     - ``ahb_regs``
+     - AHB-Lite slave, configuration, status, interrupt
+     -
+   * - crossings
+     - ``cfg_sync``, ``stats_sync``
+     - handshakes between the two clock domains
+     -
+   * - wrappers
+     - ``sram_256x128``, ``sram_256x32``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - the only modules that instantiate kit cells or macros
+     -
+
+Memories
+~~~~~~~~
+
+All SRAMs are single-port, so each unit packs 16 pixels into a word and
+touches each memory at most twice in 16 positions. A row of up to 4096
+pixels is 256 words, which is why ROW_LEN is a multiple of 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - contents
+   * - luma lines
+     - ``fakeram_256x128``
+     - 8
+     - rows y - 1 to y - 4 of each view, 16 pixels of 8 bits a word
+   * - alignment rows
+     - ``fakeram_256x128``
+     - 2
+     - each view's own disparity, written when found and read at the output position
+   * - z-buffer rows
+     - ``fakeram_256x128``
+     - 2
+     - each view's warped row, written as window entries retire, 255 for a hole
+   * - median rows
+     - ``fakeram_256x128``
+     - 4
+     - two rows of disparity per view for the 3x3 window
+   * - visibility masks
+     - ``fakeram7_256x32``
+     - 4
+     - two rows of 2-bit class per view for the 3x3 window
+
+The kit's models of both macros are typical-only (0.7 V, 25 C), with
+218 ps from clock to read data and 50 ps of setup and hold. Timing
+through them carries a 10% derate for that reason, and every figure that
+rests on them is an estimate.
+
+Match arrays
+~~~~~~~~~~~~
+
+An array is a chain of D/16 segments of 16 candidates each. It keeps the
+other view's census in a candidate shift register along its length. The
+reference census is registered once per segment, so segment k sees it k
+positions late, and its candidates tap the shift register k stages
+further on. In LR, candidate d of segment k taps stage d + k, so the
+register has D + D/16 - 1 stages. Each candidate computes its XOR and
+popcount over two stages (two 12-bit partial counts, then their sum),
+keeps its last five costs and sums them. A pipelined 16-to-1 tree picks
+the segment's winner, and the segment winners form a chain of one compare
+and one register per segment, so the array's winner leaves the last
+segment with no long wire. Ties go to the smaller disparity. A candidate
+whose partner lies in another row cannot win, and its aggregation terms
+count zero.
+
+LR runs its segments from west to east. RL needs the right census delayed
+by D - 1 positions, which is stage D - 1 of LR's candidate register,
+inside LR's last segment at the east end. RL therefore runs its segments
+from east to west. Its segment m (counted from the east) sees the
+reference m positions late, and its candidate d taps stage
+D - 1 - d + m of its own register, which holds the left census and has D
+stages. Its winner returns east to the warp over two register stages.
+
+Warp, classifier and median
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each warp unit holds a window of D entries in registers and shifts it with
+``adv``. For left to right, the left disparity d of position x goes to
+right position x - d, which is window offset d. For right to left, the
+right disparity d of position x goes to left position x + d. The write and
+the depth compare finish in one cycle, because the next position can hit
+the same entry. An entry that leaves the window is final and is packed
+into the z-buffer row.
+
+The classifier reads each view's own disparity and warped value for one
+common output position, behind the last writer of either window, from the
+alignment and z-buffer rows. The median keeps two rows of disparity and
+class in SRAM and a 3x3 window in registers.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - function mode
+     - shift mode
+     - setup / hold uncertainty
+   * - ``core_clk``
+     - 673.4 ps
+     - 5 ns
+     - 20 ps / 8 ps
+   * - ``hclk``
+     - 1683.5 ps
+     - 5 ns
+     - 50 ps / 8 ps
+
+The two clocks are asynchronous. Both enter at the southwest corner,
+beside the display PLL. ``core_clk`` runs as a trunk of large buffers on
+M6 and M7 to the centre of the core and is spread from there by a
+balanced tree, with at most 380 ps of insertion delay and 60 ps of skew,
+SRAM clock pins included, to balance with the rectifier and renderer.
+
+Port budgets count from the mean clock arrival at the registers. Every
+port is driven by a BUFx4 (LVT) and loads 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``pix_*``
+     - ``core_clk``
+     - 240 ps
+     - 240 ps
+   * - ``frame_sync``
+     - ``core_clk``
+     - 330 ps
+     -
+   * - ``res_*``
+     - ``core_clk``
+     - 300 ps
+     - 270 ps
+   * - AHB-Lite, ``irq``
+     - ``hclk``
+     - 900 ps
+     - 850 ps
+   * - scan ports
+     - both, shift mode
+     - 40% of the period
+     - 40% of the period
+
+At the slow corner a cycle of 673.4 ps leaves about 500 ps for logic and
+wire after 20 ps of uncertainty, the 5% derate, about 80 ps of
+clock-to-output for an SDFHx1 (LVT), setup and about 20 ps of local
+skew. So the popcount takes two stages, and a five-term sum or two levels
+of compare and select fit in one. The SRAM read (218 ps, about 252 ps with
+the 10% and 5% derates) ends in a capture register next to the macro.
+
+Resets
+------
+
+``core_rst_n`` goes through ``reset_sync``, a two-stage synchronizer with
+a register stage for fan-out, and the core domain then uses synchronous
+resets only, because no ASAP7 scan flop has an asynchronous reset. Data
+path registers have no reset. ``hresetn`` is already synchronous to
+``hclk`` and is the fabric domain's synchronous reset. What a reset of one
+domain alone does is given in the interface document.
+
+Crossings
+---------
+
+Configuration crosses to the core only when software commits. The fabric
+side copies the live registers into a hold register, which has no reset,
+and raises a request through a synchronizer. The core copies the hold
+register into its pending configuration on the synchronized request and
+acknowledges. The request falls once the acknowledge is seen, and a new
+transfer can start once the acknowledge has fallen again. The hold
+register is never loaded while a transfer is outstanding, and a commit
+made then is remembered and sent afterwards.
+
+Counts cross the other way at each frame end, through a core-side hold
+register that is never overwritten while its transfer is outstanding. A
+level that says whether the core holds a configuration crosses to the
+fabric through a synchronizer. There are no other paths between the
+domains.
+
+Scan
+----
+
+Scan uses SDFH flops, which have only QN, so the chains invert. There are
+16 chains in the core domain and one in the fabric domain, on
+``scan_in[16:0]`` and ``scan_out[16:0]``. In shift mode both clocks run at
+200 MHz, ``scan_en`` and ``test_mode`` are 1, clock gates are opened
+through their test pin, and ``test_mode`` bypasses the reset
+synchronizer. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The core is about twice as wide as tall, with the stream running west to
+east. Pixel inputs are on the west edge, results on the east edge, the
+AHB-Lite port and ``irq`` on the north edge and scan and test on the south
+edge. Both clocks enter at the southwest corner. No north or south pin
+lies in the eastern 15% of either revision's width. Signals use M1 to M7;
+M8 and M9 carry power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - zone
+     - contents
+   * - west group
+     - eight luma SRAMs, left view in the north row and right view in the south row, in facing pairs around channels that hold the capture registers
+   * - array zone
+     - census at the west end at mid-height, LR in the north band, RL in the south band, warp units at the east end
+   * - east group
+     - alignment, z-buffer and median rows, left view north and right view south, then a column of two stacked visibility SRAMs per row
+   * - east strip
+     - logic only: output buffer and statistics, result pins at mid-height
+
+Macros are placed as R0 or MY (MX and R180 in the north row), never
+rotated, because their pins and power stripes are on M4. Every macro ends
+at least 20 um west of revision B's east edge, so that revision B keeps
+every macro where it is.
+
+Size
+----
+
+The plan estimated about 76,000 cells at D = 128 before hold repair,
+from about 25,500 flops at 0.365 um2 and 50,000 other cells at about
+0.08 um2, with 23,880 um2 of macros. At 52% utilization that gives a core
+of about 71,900 um2, about 380 x 190 um. The first synthesis replaces
+these figures.
