@@ -24,7 +24,8 @@ Function
 A frame has W columns and H rows, W being ROW_LEN and H the number of
 rows started (ROWS, or fewer when ``frame_sync`` ends the frame early).
 L(x, y) and R(x, y) are the left and right luma, x from 0 to W - 1 and y
-from 0 to H - 1. Padding pairs that complete a row are pixels of value 0.
+from 0 to H - 1. Pairs of luma 0 that complete a row ended early by
+``frame_sync`` are pixels of the frame; they are output and counted.
 Every step below works inside one frame; nothing outside the frame is
 ever used.
 
@@ -109,13 +110,15 @@ Example
 ~~~~~~~
 
 Take a textured plane at disparity 10 in front of a textured background
-at disparity 4, the plane's right edge at left-view column 500. In the
-left view, columns 495 to 500 lie on the background but the background
-there is hidden in the right view. Their d_L is about 4 where the cost is
-reliable, and nothing from the right view lands on them, because the
-plane's pixels land six columns further left: they are holes in WL and
-come out disoccluded (class 2). Elsewhere d_L and WL agree within the
-threshold, and the pixels are visible.
+at disparity 4, covering left-view columns 501 to 800, so right-view
+columns 491 to 790. The background at left-view columns 495 to 500 would
+match right-view columns 491 to 496, which the plane hides. The right
+view's background pixels land on left columns 494 and below, and its
+plane pixels on 501 and above, so left columns 495 to 500 are holes in
+WL and come out disoccluded (class 2), whatever their own d_L. Elsewhere
+d_L and WL agree within the threshold and the pixels are visible. Class 1
+appears mostly where the match itself fails: in untextured areas, noise
+and next to edges.
 
 Stream and pipeline
 -------------------
