@@ -319,10 +319,11 @@ bits not listed read 0 and ignore writes.
      - 0
      - disoccluded results of the right view in the last frame
 
-ROW_LEN takes the written value with bits [3:0] cleared, then limited to
-256 to 4096. ROWS takes the written value limited to 1 to 4096. So a write
-of 1361 to ROW_LEN reads back 1360, a write of 100 reads back 256, and a
-write of 0 to ROWS reads back 1. The row length must be a multiple of 16
+ROW_LEN takes bits [12:0] of the written value with bits [3:0] cleared,
+then limited to 256 to 4096. ROWS takes bits [12:0] of the written value
+limited to 1 to 4096. So a write of 1361 to ROW_LEN reads back 1360, a
+write of 100 reads back 256, a write of 8192 reads back 256, and a write
+of 0 to ROWS reads back 1. The row length must be a multiple of 16
 because each line memory word holds 16 pixels and is read and written
 once per 16 positions.
 
@@ -364,8 +365,9 @@ Writing the registers changes nothing in the core until software commits.
   register never changes while a transfer is outstanding, so the core
   never sees a mix of two configurations.
 * CTRL.COMMIT reads 1 from the end of the committing write until the last
-  transfer has finished, at most 12 ``hclk`` cycles later with both clocks
-  running at their function-mode rates.
+  transfer has finished. With both clocks at their function-mode rates
+  that is at most 12 ``hclk`` cycles after the last commit, and about 7
+  for a single commit.
 * A register write after the commit (a threshold written in the next
   cycle, for example) is not part of that transfer. It goes with the next
   commit, or with a remembered one.
@@ -421,7 +423,12 @@ A core reset alone:
   every frame is discarded;
 * leaves every register in the fabric domain as it was;
 * lets a configuration transfer that was outstanding finish after the
-  reset ends, and its configuration becomes the pending one;
+  reset ends, and its configuration becomes the pending one. If the reset
+  cleared what the core had already taken, the fabric sees that at the
+  end of the transfer and sends the hold register again, with COMMIT
+  reading 1 until it arrives. A reset that starts in the last few ``hclk``
+  cycles of a transfer, after the core has acknowledged, can still clear
+  the configuration without a resend; STATUS.CORE_CFG then reads 0;
 * may lose a counts transfer that was outstanding.
 
 After the reset the block discards pairs until the next ``frame_sync``, so

@@ -44,8 +44,10 @@ Costs and aggregation
 
 h(a, b) is the number of bits in which two census words differ (0 to
 24). The two searches are run separately, as in the paired left- and
-right-reference sweeps of "Stereo vision for hand detection on an FPGA",
-section 4.2 "Computing the disparity maps":
+right-reference sweeps of the master's thesis on stereo hand detection
+on an FPGA that builds on FingerMouse (section 4.2, "Computing the
+disparity maps"), which also describes the census cost in chapter 2,
+"Stereoscopy":
 
 * left reference (LR): C_LR(x, d) = h(c_L(x, y), c_R(x - d, y)), which
   exists where x - d >= 0;
@@ -391,7 +393,11 @@ register into its pending configuration on the synchronized request and
 acknowledges. The request falls once the acknowledge is seen, and a new
 transfer can start once the acknowledge has fallen again. The hold
 register is never loaded while a transfer is outstanding, and a commit
-made then is remembered and sent afterwards.
+made then is remembered and sent afterwards. At the end of each transfer
+the fabric side looks at the synchronized "configuration held" level of
+the core. If a core reset has cleared what the core took, it sends the
+same hold register again, so a core reset during a transfer does not
+lose the commit.
 
 Counts cross the other way at each frame end, through a core-side hold
 register that is never overwritten while its transfer is outstanding. A
