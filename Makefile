@@ -1,0 +1,103 @@
+# stereo_occ build
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+THREADS ?= 8
+SYNTH_THREADS ?= 4
+PYTHON ?= python3
+
+.DEFAULT_GOAL := all
+
+include flow/settings.mk
+include tools/tools.mk
+-include tools/sim.mk
+-include tools/checks.mk
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+DISP_RANGES ?= 64 80 96 112 128 144
+
+SYNTH_DIR = $(BUILD)/synth/d$(DISP_RANGE)
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
+FLOORPLAN_DIR = $(BUILD)/floorplan
+PLACE_DIR = $(BUILD)/place
+
+export RTL_FILES SYNTH_NETLIST
+
+.PHONY: all synth synth-ranges size floorplan place image versions FORCE
+all: place image
+
+# Stage hashes
+# A stage is redone when the content of its inputs or settings changes, not their dates. Each
+# stage keeps inputs.sha, which is rewritten only when the hash differs.
+define stage_hash
+	@mkdir -p "$$(readlink -m $(dir $(1)))"
+	@{ sha256sum $(2) | cut -c1-64; $(foreach name,$(3),echo '$(name)=$($(name))';) } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Synthesis, one folder for each DISP_RANGE
+SYNTH_SETTINGS = DESIGN_TOP LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS
+synth: $(SYNTH_NETLIST)
+synth-ranges: $(foreach range,$(DISP_RANGES),$(BUILD)/synth/d$(range)/$(DESIGN_TOP).v)
+
+$(BUILD)/synth/d%/inputs.sha: FORCE
+	$(call stage_hash,$@,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),$(SYNTH_SETTINGS))
+
+$(BUILD)/synth/d%/$(DESIGN_TOP).v: $(BUILD)/synth/d%/inputs.sha
+	SYNTH_DIR=$(@D) DISP_RANGE=$* SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+	  SYNTH_LIB_FILES="$(LIB_FILES)" SYNTH_SDC=$(FUNC_SDC) $(call synth_run,$(@D)) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+size: $(SYNTH_NETLIST)
+	$(PYTHON) flow/floorplan.py --netlist $< --lib $(LIB_FILES) --macro-lef $(MACRO_LEFS)
+
+# Floorplan
+FLOORPLAN_SETTINGS = CORE_WIDTH CORE_HEIGHT REVB_CORE_WIDTH CORE_MARGIN WEST_STRIP PIN_CHANNEL \
+  MACRO_HALO EAST_CLEARANCE MIN_ARRAY_ZONE PIN_PITCH CLOCK_PIN_OFFSET TAP_CELL TAP_DISTANCE PDN_M5_WIDTH \
+  PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_PITCH PDN_MESH_WIDTH PDN_MESH_PITCH SCAN_FLOP SCAN_SOURCE_FLOP \
+  DONT_USE_CELLS
+FLOORPLAN_SCRIPTS = tools/tools.mk flow/load.tcl flow/save.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
+  flow/outline.py
+floorplan: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
+
+$(FLOORPLAN_DIR)/inputs.sha: FORCE | $(SYNTH_NETLIST)
+	$(call stage_hash,$@,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(FUNC_SDC),$(FLOORPLAN_SETTINGS))
+
+$(FLOORPLAN_DIR)/$(DESIGN_TOP).odb: $(FLOORPLAN_DIR)/inputs.sha $(SYNTH_NETLIST)
+	$(PYTHON) flow/outline.py > $(@D)/outline.tcl
+	STAGE_DIR=$(@D) OUTLINE_TCL=$(@D)/outline.tcl $(LAYOUT_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
+	  || { tail -20 $(@D)/floorplan.log; exit 1; }
+
+$(FLOORPLAN_DIR)/$(DESIGN_TOP).def: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
+
+# Placement
+PLACE_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLEW_MARGIN CAP_MARGIN \
+  SCAN_CORE_CHAINS ASYNC_INPUTS SCAN_ENABLE_BUFFER SCAN_ENABLE_FANOUT
+PLACE_SCRIPTS = tools/tools.mk flow/load.tcl flow/save.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl \
+  $(POST_PLACE_TCL)
+place: $(PLACE_DIR)/$(DESIGN_TOP).odb
+
+$(PLACE_DIR)/inputs.sha: FORCE | $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
+	$(call stage_hash,$@,$(FLOORPLAN_DIR)/$(DESIGN_TOP).odb $(PLACE_SCRIPTS) $(FUNC_SDC),$(PLACE_SETTINGS))
+
+$(PLACE_DIR)/$(DESIGN_TOP).odb: $(PLACE_DIR)/inputs.sha $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
+	STAGE_DIR=$(@D) INPUT_DB=$(FLOORPLAN_DIR)/$(DESIGN_TOP).odb $(LAYOUT_RUN) flow/place.tcl > $(@D)/place.log 2>&1 \
+	  || { tail -20 $(@D)/place.log; exit 1; }
+
+$(PLACE_DIR)/$(DESIGN_TOP).def: $(PLACE_DIR)/$(DESIGN_TOP).odb
+
+# Pictures, drawn by OpenROAD from a stage's DEF (make image draws the placed layout)
+image: $(PLACE_DIR)/$(DESIGN_TOP).png
+
+%.png: %.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
+	  openroad -no_splash -no_init -exit flow/image.tcl > $*.image.log 2>&1 \
+	  || { tail -20 $*.image.log; exit 1; }
+
+versions:
+	@$(TOOL_VERSIONS)
+
+FORCE:
+
+.SECONDARY:

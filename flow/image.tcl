@@ -1,0 +1,17 @@
+# Picture of a layout from its DEF, for the README
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# The supply mesh would hide the cells, so this session drops it before drawing.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
+save_image -width 1600 $::env(IMAGE_FILE)

@@ -1,0 +1,27 @@
+# Technology, cells and memories
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
+  read_liberty $lib
+}
+
+# Design
+if {[info exists ::env(INPUT_DB)]} {
+  read_db $::env(INPUT_DB)
+} else {
+  read_verilog $::env(SYNTH_NETLIST)
+  link_design $::env(DESIGN_TOP)
+}
+read_sdc $::env(FUNC_SDC)
+
+# Wire parasitics
+source $::env(PLATFORM_DIR)/setRC.tcl
+# The kit gives M8 and M9 no resistance, which stops the power grid analysis, so they get the
+# values of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+set_dont_use $::env(DONT_USE_CELLS)
