@@ -101,3 +101,9 @@ versions:
 FORCE:
 
 .SECONDARY:
+
+# Expected results of the bench, from the reference model
+vectors:
+	$(PYTHON) model/vectors.py tests/cases/frames.json tb/vectors --disp-range $(DISP_RANGE)
+
+.PHONY: vectors

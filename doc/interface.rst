@@ -204,7 +204,9 @@ Special cases of the stream:
   the error flag (STATUS.ERROR). The sync's own start stays pending and is
   taken after the flush. Pairs offered after the sync wait for that start.
 * A pair taken in the cycle of ``frame_sync`` belongs to the frame that
-  was being taken, or is dropped in discard.
+  was being taken, or is dropped in discard. From the next cycle
+  ``pix_ready`` is 0 until the new start is taken, so every pair taken
+  after the sync belongs to the new frame.
 * A ``frame_sync`` in taking before the frame's first pair ends the frame
   with no rows. Nothing is output, its counts (all zero) carry the error
   flag, and the new start is taken at once.
@@ -402,9 +404,15 @@ Resets
 
 ``core_rst_n`` is asynchronous. The core uses it through a synchronizer
 and a register stage for fan-out, so the internal reset starts and ends
-within four rising edges of ``core_clk`` after ``core_rst_n`` falls or
-rises. A testbench should hold ``core_rst_n`` low for at least eight
-cycles. ``hresetn`` is synchronous to ``hclk`` and is used as it is.
+on the third rising edge of ``core_clk`` after ``core_rst_n`` falls or
+rises (the fourth if the synchronizer's first stage goes metastable).
+``pix_ready`` and ``res_valid`` follow within five edges. A testbench
+should hold ``core_rst_n`` low for at least eight cycles. ``hresetn`` is synchronous to ``hclk`` and is used as it is.
+
+At power-up both resets must be asserted together for at least four
+``hclk`` cycles, because the synchronizers of each crossing are cleared by
+the reset of the side they sample into. After that either reset may be
+used alone.
 
 No port takes a transfer while the logic behind it is in reset. While the
 core reset is asserted ``pix_ready`` and ``res_valid`` are 0. While

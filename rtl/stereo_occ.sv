@@ -1,7 +1,7 @@
 // Stereo occlusion classifier, top level
 
 module stereo_occ #(
-  parameter int DISP_RANGE = 128
+  parameter int DISP_RANGE = 96
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
