@@ -415,8 +415,9 @@ the reset of the side they sample into. After that either reset may be
 used alone.
 
 No port takes a transfer while the logic behind it is in reset. While the
-core reset is asserted ``pix_ready`` and ``res_valid`` are 0. While
-``hresetn`` is 0 the slave takes no transfer, ``hreadyout`` is 1,
+core reset is asserted ``pix_ready`` and ``res_valid`` are 0, and after it
+``res_sof`` and ``res_eol`` are 0 until the first result is offered.
+While ``hresetn`` is 0 the slave takes no transfer, ``hreadyout`` is 1,
 ``hresp`` is 0, ``hrdata`` is 0 and ``irq`` is 0. An AHB-Lite transfer in
 the first cycle after ``hresetn`` rises is taken normally, and
 ``pix_ready`` is 1 in the first cycle after the internal core reset ends
