@@ -154,21 +154,28 @@ until the frame's last result has been taken.
 Latency
 ~~~~~~~
 
-A pixel's result leaves when the stream has advanced 3W + D + K positions
-past it:
+A pixel's result enters the output buffer when the stream has advanced
+3W + D + K positions past the pair that carried it. The terms are:
 
 * 2W + 2 for the census window, whose centre is two rows and two columns
   behind the input;
-* W + 1 for the median, whose centre is one row and one column behind its
-  input;
-* D - 1 for the right-reference lookahead, since d_R(x) needs the left
-  census up to x + D - 1;
-* K for the aggregation, the pipeline stages and the alignment of the
-  views.
+* D/16 + 10 for the LR array: two popcount stages, the five-position cost
+  history, the aggregation, the winner tree and one register per segment;
+* D for the warp window, since the last disparity that can land on a
+  position arrives D - 1 positions after it, plus the retirement stage;
+* 22 of margin between writing an alignment or z-buffer word and reading
+  it back at the common output position, which keeps the two accesses of
+  a word at least 19 positions apart and covers RL's two extra stages;
+* 1 for the classifier;
+* W + 7 for the median, whose centre is one row and one column behind its
+  input, and its pipeline.
 
-The requirement is 3W + 2D + 40, so K must stay within D + 40, which is
-104 at the smallest accepted D of 64. The value of K that the RTL gives is
-recorded in the section "Size".
+So K = D/16 + 42, which is 48 at D = 96 and 46 at D = 64. The
+requirement of 3W + 2D + 40 needs K within D + 40, which is 104 at the
+smallest accepted D of 64, so the margin is at least 58 positions. RL's
+D - 1 lookahead lies inside the warp term: d_R(x) is ready D + 1 positions
+after d_L(x), and the left view's warped value of x is final at about the
+same time.
 
 Units
 -----
