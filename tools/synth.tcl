@@ -22,7 +22,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # The clock gates are instantiated cells and must stay where the RTL put them.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-synthesize
+synthesize -stages $out_dir/stages
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt

@@ -1,0 +1,26 @@
+# Equivalence of a netlist with the RTL (make eqcheck EQ_NETLIST=... [EQ_SCAN=1])
+#
+# The checker refuses inputs behind a symbolic link and inputs in its working folder, so the job
+# runs in the real path of the build folder with its inputs one folder below. control_rule is off
+# because there are two clocks; glitches and crossings are left to the crossing check.
+
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_SCAN ?= 0
+EQ_THREADS ?= 4
+EQ_DIR = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/eqcheck
+EQ_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+EQ_LIBS = $(LIB_FILES) $(MACRO_LIB_FILES)
+
+.PHONY: eqcheck
+
+eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQ_LIBS)) -G DISP_RANGE=$(DISP_RANGE) \
+	  $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out) -o $(EQ_DIR)/in/ref.v \
+	  --findings $(EQ_DIR)/in/findings.txt $(addprefix $(CURDIR)/,$(EQ_RTL)) > $(EQ_DIR)/ref.log 2>&1 \
+	  || { tail -5 $(EQ_DIR)/ref.log; exit 1; }
+	$(PYTHON) tools/eqcheck_job.py --netlist $(EQ_NETLIST) --stages $(SYNTH_DIR)/stages --folder $(EQ_DIR) \
+	  $(addprefix --lib ,$(abspath $(EQ_LIBS))) --threads $(EQ_THREADS) $(if $(filter 1,$(EQ_SCAN)),--scan)
+	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -m1 'Verdict' $(EQ_DIR)/run.log || tail -5 $(EQ_DIR)/run.log; exit $$status
