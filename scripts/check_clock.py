@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+"""Insertion delay and skew of core_clk at every corner, from the clock tree reports."""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+from design_files import ROOT, InputError, flow_settings
+
+INSERTION_LIMIT_PS = 380.0
+SKEW_LIMIT_PS = 60.0
+
+LINES = {
+    "corner": re.compile(r"corner (\w+)"),
+    "libraries": re.compile(r"libraries (.+)"),
+    "clock": re.compile(r"clock (\w+) period ([\d.eE+-]+)"),
+    "parasitics": re.compile(r"parasitics (placement|extracted)"),
+    "tree": re.compile(r"tree buffers (\d+) gates (\d+)"),
+    "sinks": re.compile(r"sinks registers (\d+) memories (\d+) unreached (\d+)"),
+    "arrival": re.compile(r"arrival (all|registers|memories) mean ([\d.eE+-]+) min ([\d.eE+-]+) max ([\d.eE+-]+)"),
+    "earliest": re.compile(r"earliest (\S+) ([\d.eE+-]+)"),
+    "latest": re.compile(r"latest (\S+) ([\d.eE+-]+)"),
+    "unreached": re.compile(r"unreached (\S+)"),
+}
+
+
+def read_report(path):
+    path = Path(path)
+    if not path.is_file():
+        raise InputError(f"missing report {path}")
+    report = {"arrival": {}, "unreached": []}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        key = line.split(" ", 1)[0]
+        found = LINES[key].fullmatch(line) if key in LINES else None
+        if not found:
+            raise InputError(f"{path}:{number}: can't read '{line}'")
+        if key == "arrival":
+            report["arrival"][found.group(1)] = [float(value) for value in found.groups()[1:]]
+        elif key == "unreached":
+            report["unreached"].append(found.group(1))
+        else:
+            report[key] = found.groups()
+    for key in ("corner", "libraries", "clock", "parasitics", "tree", "sinks", "earliest", "latest"):
+        if key not in report:
+            raise InputError(f"{path}: no '{key}' line")
+    if set(report["arrival"]) != {"all", "registers", "memories"}:
+        raise InputError(f"{path}: arrival lines missing")
+    return report
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("reports", nargs="+", help="one report of the clock tree script per corner")
+    args = parser.parse_args()
+
+    failures = []
+    try:
+        corners = flow_settings(["TIMING_CORNERS"])["TIMING_CORNERS"].split()
+        variables = {corner: f"{corner.upper()}_LIB_FILES" for corner in corners}
+        settings = flow_settings([], optional=list(variables.values()))
+        design = json.loads((ROOT / "design.json").read_text())
+        period_ns = next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "core_clk")
+        reports = {}
+        for path in args.reports:
+            try:
+                report = read_report(path)
+            except InputError as error:
+                failures.append(f"error: {error}")
+                continue
+            reports[report["corner"][0]] = report
+        if not {"ss", "ff"} <= set(corners):
+            failures.append(f"the flow's TIMING_CORNERS ({' '.join(corners)}) lack the SS or the FF corner")
+        for corner, variable in variables.items():
+            tag = f"_{corner.upper()}_"
+            libraries = settings.get(variable, "").split()
+            if not libraries:
+                failures.append(f"{corner}: the flow's settings give no {variable}")
+                continue
+            report = reports.get(corner)
+            if report is None:
+                failures.append(f"{corner}: no report")
+                continue
+            read = set(report["libraries"][0].split())
+            wanted = {Path(library).name for library in libraries}
+            if not wanted <= read:
+                failures.append(f"{corner}: the report read other libraries than {variable}")
+            if any(tag not in name for name in wanted):
+                failures.append(f"{corner}: {variable} holds libraries without {tag}")
+
+            # The clock period tells the time unit of the report.
+            period = float(report["clock"][1])
+            scale = 1000.0 if abs(period - period_ns) < 1e-3 else 1.0
+            if abs(period * scale - period_ns * 1000.0) > 0.1:
+                failures.append(f"{corner}: core_clk period {period} matches neither {period_ns} ns nor its ps")
+            mean, low, high = [value * scale for value in report["arrival"]["all"]]
+            skew = high - low
+            registers, memories, unreached = (int(value) for value in report["sinks"])
+            buffers, gates = (int(value) for value in report["tree"])
+            estimate = " (placement estimate)" if report["parasitics"][0] == "placement" else ""
+            print(f"{corner}: {registers} registers and {memories} memories, {buffers} tree buffers, "
+                  f"{gates} clock gates{estimate}")
+            print(f"{corner}: insertion delay mean {mean:.1f} ps, max {high:.1f} ps (at most {INSERTION_LIMIT_PS:.0f}), "
+                  f"skew {skew:.1f} ps (at most {SKEW_LIMIT_PS:.0f}), latest {report['latest'][0]}")
+            if buffers == 0:
+                failures.append(f"{corner}: no clock tree, core_clk reaches its sinks unbuffered")
+            if unreached or registers == 0 or memories == 0:
+                failures.append(f"{corner}: {unreached} sinks unreached, {registers} registers, {memories} memories")
+            if max(mean, high) > INSERTION_LIMIT_PS:
+                failures.append(f"{corner}: insertion delay {high:.1f} ps is above {INSERTION_LIMIT_PS:.0f} ps")
+            if skew > SKEW_LIMIT_PS:
+                failures.append(f"{corner}: skew {skew:.1f} ps is above {SKEW_LIMIT_PS:.0f} ps")
+    except (InputError, OSError, ValueError, KeyError, StopIteration) as error:
+        failures.append(f"error: {error}")
+
+    for failure in failures:
+        print(failure)
+    print("CLOCK FAIL" if failures else "CLOCK PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
