@@ -1,0 +1,122 @@
+# Project checks of the layout: floorplan, threshold voltages, clock tree and scan shift
+
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_REVISION ?= a
+CHECK_DEF ?= $(BUILD)/place/$(DESIGN_TOP).def
+VT_INPUTS ?= $(SYNTH_NETLIST) $(CHECK_DEF)
+CHECK_THREADS ?= 4
+
+.PHONY: check-floorplan check-vt check-clock scan-shift scan-models check-cases scan-case
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_DEF) --revision $(CHECK_REVISION)
+
+check-vt:
+	$(PYTHON) scripts/check_vt.py $(VT_INPUTS)
+
+# Clock tree, one timing run for each corner, on extracted parasitics where the stage wrote them.
+# The stage defaults to the clock tree's. The placed database, with no tree yet, can be measured
+# with CLOCK_STAGE=place, and the routed one with CLOCK_STAGE=route.
+CLOCK_STAGE ?= cts
+CLOCK_DB ?= $(BUILD)/$(CLOCK_STAGE)/$(DESIGN_TOP).odb
+CLOCK_DIR ?= $(CHECKS_DIR)/clock
+CLOCK_SPEF ?= $(wildcard $(dir $(CLOCK_DB))$(DESIGN_TOP).spef)
+
+# Each corner of TIMING_CORNERS is timed alone, with its own libraries (SS_LIB_FILES and so on).
+check-clock:
+	@mkdir -p $(CLOCK_DIR)
+	@rm -f $(CLOCK_DIR)/*.rpt
+	@for corner in $(TIMING_CORNERS); do \
+	  eval libs=\"\$$$$(echo $$corner | tr a-z A-Z)_LIB_FILES\"; \
+	  if [ -z "$$libs" ]; then echo "corner $$corner: no libraries in the flow's settings"; continue; fi; \
+	  env -u TIMING_CORNERS INPUT_DB=$(CLOCK_DB) SPEF_FILE=$(CLOCK_SPEF) LIB_FILES="$$libs" CLOCK_CORNER=$$corner \
+	    CLOCK_REPORT=$(CLOCK_DIR)/$$corner.rpt $(LAYOUT_TOOL) -exit -threads $(CHECK_THREADS) scripts/clock_tree.tcl \
+	    > $(CLOCK_DIR)/$$corner.log 2>&1 \
+	    || { echo "corner $$corner: the timing run failed, see $(CLOCK_DIR)/$$corner.log"; tail -3 $(CLOCK_DIR)/$$corner.log; }; \
+	done
+	$(PYTHON) scripts/check_clock.py $(CLOCK_DIR)/*.rpt
+
+# Scan shift on the placed netlist, in the simulator with the kit's cell models. The cells are
+# renamed to the _L flavour of the netlist, and the SRAM models write the word as given
+# instead of ORing it into the old one.
+SCAN_DIR ?= $(CHECKS_DIR)/scan
+SCAN_DB ?= $(BUILD)/place/$(DESIGN_TOP).odb
+SCAN_MODELS = $(CHECKS_DIR)/kit/models.f
+KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
+
+scan-models: $(SCAN_MODELS)
+
+$(SCAN_MODELS):
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for file in $(KIT_VERILOG)/stdcell/asap7sc7p5t_*_RVT_*.v $(KIT_VERILOG)/stdcell/empty.v; do \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$file > $(@D)/$$(basename $$file | sed 's/_RVT_/_LVT_/'); \
+	done
+	for name in fakeram_256x128 fakeram7_256x32; do \
+	  sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $(KIT_VERILOG)/$$name.v > $(@D)/$$name.v; \
+	  grep -q 'mem\[addr_in\] <= wd_in;' $(@D)/$$name.v || { echo "$$name: write not replaced"; exit 1; }; \
+	done
+	ls $(@D)/*.v | sed 's/^/-v /' > $@
+
+# Testbench for netlist $(1) in folder $(2), simulation and verdict
+define scan_run
+	$(PYTHON) scripts/scan_shift.py generate $(1) $(2)
+	{ cat $(SCAN_MODELS); echo $(1); echo $(2)/scan_shift_tb.sv; } > $(2)/files.f
+	$(call scan_sim,$(2)) > $(2)/sim.log 2>&1; echo "simulator exit $$?" >> $(2)/sim.log
+	$(PYTHON) scripts/scan_shift.py check $(2) $(2)/sim.log
+endef
+
+scan_sim = poppy sim -f $(1)/files.f --top scan_shift_tb -nospecify --timescale 1ns/1ps \
+  --cache $(1)/poppy --build-threads $(CHECK_THREADS) --threads 1
+
+# The netlist is written afresh from the placed database on every run, and the placement stage
+# is never started from here.
+scan-shift: $(SCAN_MODELS)
+	@test -f $(SCAN_DB) || { echo "missing $(SCAN_DB)"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+	INPUT_DB=$(SCAN_DB) NETLIST_FILE=$(SCAN_DIR)/$(DESIGN_TOP).v $(LAYOUT_TOOL) -exit scripts/write_netlist.tcl \
+	  > $(SCAN_DIR)/netlist.log 2>&1 || { tail -5 $(SCAN_DIR)/netlist.log; exit 1; }
+	$(call scan_run,$(SCAN_DIR)/$(DESIGN_TOP).v,$(SCAN_DIR))
+
+# Bad inputs. Each check must fail on its case and print the fault named after it. The cases
+# that corrupt a copy of the placed design need the placement stage's DEF and database.
+CASES_DIR = $(CHECKS_DIR)/cases
+
+define expect_failure
+	@echo "case $(1)"
+	@$(2) > $(CASES_DIR)/$(1).log 2>&1; status=$$?; grep -v '^ *$$' $(CASES_DIR)/$(1).log | tail -4 | sed 's/^/  /'; \
+	  if [ $$status -eq 0 ]; then echo "case $(1): the check passed its bad input"; exit 1; fi; \
+	  grep -q -E '$(3)' $(CASES_DIR)/$(1).log || { echo "case $(1): failed without '$(3)'"; exit 1; }
+endef
+
+check-cases: $(SCAN_MODELS)
+	@mkdir -p $(CASES_DIR)/scan
+	$(call expect_failure,floorplan-fragment,$(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_faults.def,ends on the synchronizer first stage)
+	@grep -q 'memory orientation: u_lb_left' $(CASES_DIR)/floorplan-fragment.log
+	@grep -q 'pin east limit: irq' $(CASES_DIR)/floorplan-fragment.log
+	@grep -q 'pin side: pix_left\[0\] is on the north edge' $(CASES_DIR)/floorplan-fragment.log
+	@grep -q 'memory halo: 1 cells' $(CASES_DIR)/floorplan-fragment.log
+	@grep -q 'memory pins: u_lb_left.u_line_1.u_ram has its pins on the west edge facing 5.000 um' $(CASES_DIR)/floorplan-fragment.log
+	@grep -q 'layers: signal wires on M8' $(CASES_DIR)/floorplan-fragment.log
+	sed -e 's/^\(    - u_lb_left.u_line_0.u_ram fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) [A-Z]* ;/\1 E ;/' \
+	  -e '/^    - irq + NET irq /,/;/ s/FIXED ( [0-9]* /FIXED ( 320004 /' $(CHECK_DEF) > $(CASES_DIR)/turned.def
+	$(call expect_failure,floorplan-turned,$(PYTHON) scripts/check_floorplan.py $(CASES_DIR)/turned.def --kept-from $(CHECK_DEF),memory orientation: u_lb_left.u_line_0.u_ram is R270)
+	@grep -q 'pin east limit: irq reaches 320.016' $(CASES_DIR)/floorplan-turned.log
+	@grep -q 'kept from revision A: pin irq' $(CASES_DIR)/floorplan-turned.log
+	head -c 20000000 $(CHECK_DEF) > $(CASES_DIR)/cut.def
+	$(call expect_failure,floorplan-cut,$(PYTHON) scripts/check_floorplan.py $(CASES_DIR)/cut.def,no END DESIGN)
+	$(call expect_failure,vt-slvt,$(PYTHON) scripts/check_vt.py tests/cases/vt_slvt.v,SLVT share 50.00% is above 32%)
+	$(call expect_failure,clock-late,$(PYTHON) scripts/check_clock.py tests/cases/clock_ss_late.rpt tests/cases/clock_ff_unbuffered.rpt,ss: skew 74.7 ps is above 60 ps)
+	@grep -q 'ss: insertion delay 395.2 ps is above 380 ps' $(CASES_DIR)/clock-late.log
+	@grep -q 'ff: no clock tree' $(CASES_DIR)/clock-late.log
+	sed 's/^tree buffers/tree cells/' tests/cases/clock_ss_late.rpt > $(CASES_DIR)/clock_unread.rpt
+	$(call expect_failure,clock-unread,$(PYTHON) scripts/check_clock.py $(CASES_DIR)/clock_unread.rpt tests/cases/clock_ff_unbuffered.rpt,can.t read .tree cells)
+	INPUT_DB=$(SCAN_DB) NETLIST_FILE=$(CASES_DIR)/scan/placed.v $(LAYOUT_TOOL) -exit scripts/write_netlist.tcl \
+	  > $(CASES_DIR)/scan/netlist.log 2>&1 || { tail -5 $(CASES_DIR)/scan/netlist.log; exit 1; }
+	awk '/^ SDFHx1_/ && !done { found = 1 } found && /\.SE\(/ { sub(/\.SE\([^)]*\)/, ".SE(1\047b0)"); found = 0; done = 1 } { print }' \
+	  $(CASES_DIR)/scan/placed.v > $(CASES_DIR)/scan/se_low.v
+	$(call expect_failure,scan-se-low,$(MAKE) --no-print-directory scan-case,chain [0-9]+: [0-9]+ mismatches and)
+	@echo "every check failed on its bad input"
+
+scan-case:
+	$(call scan_run,$(CASES_DIR)/scan/se_low.v,$(CASES_DIR)/scan)
