@@ -68,7 +68,8 @@
       "+test=sync",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=regs"
+      "+test=regs",
+      "+test=slow_commit +slow_core=6.3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -375,6 +375,8 @@ Writing the registers changes nothing in the core until software commits.
   commit, or with a remembered one.
 * A transfer that arrives in the cycle of a frame start is applied at the
   following start.
+* The transfer works at any ratio of the two clock rates. Only the COMMIT
+  figures above assume the function-mode rates.
 
 Counts and interrupt
 --------------------

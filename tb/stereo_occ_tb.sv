@@ -29,6 +29,8 @@ module stereo_occ_tb;
   string test_name = "workload";
   int unsigned seed = 1;
   real core_period = 0.6734;
+  real hclk_period = 1.6835;
+  real slow_core = 1.0;
   string vector_folder = "tb/vectors";
   random_source random;
 
@@ -203,6 +205,7 @@ module stereo_occ_tb;
   bit abandoned_this_reset = 1'b0;
   bit discard_watch = 1'b0;
   bit discard_seen = 1'b0;
+  bit offered_since_reset = 1'b0;
 
   bit stall_watch = 1'b0;
   int stall_phase = 0;
@@ -498,6 +501,14 @@ module stereo_occ_tb;
           fail("pix_ready is 1 in the cycle after the frame's last pair or an early frame_sync");
         if (result_taken && $isunknown({res_left_disp, res_left_class, res_right_disp, res_right_class, res_sof, res_eol}))
           fail("a result taken with unknown bits");
+        if (core_rst_n && rst_high_edges >= 4) begin
+          if ($isunknown({res_sof, res_eol}))
+            fail($sformatf("res_sof %b or res_eol %b is unknown after reset", res_sof, res_eol));
+          if (res_valid === 1'b1)
+            offered_since_reset = 1'b1;
+          else if (!offered_since_reset && (res_sof || res_eol))
+            fail($sformatf("res_sof %b res_eol %b after the core reset, before the first result", res_sof, res_eol));
+        end
         if (discard_watch && core_rst_n && rst_high_edges >= 1) begin
           if (pix_ready)
             discard_seen = 1'b1;
@@ -513,6 +524,8 @@ module stereo_occ_tb;
       end
       if (core_rst_n)
         abandoned_this_reset = 1'b0;
+      else
+        offered_since_reset = 1'b0;
 
       if (result_taken)
         take_result();
@@ -547,17 +560,30 @@ module stereo_occ_tb;
 
   int hrst_low_edges = 0;
   bit irq_enabled = 1'b0;
+  bit fabric_reset_seen = 1'b0;
+  bit read_data_phase = 1'b0;
 
-  always @(posedge hclk)
+  always @(posedge hclk) begin
     hrst_low_edges <= hresetn ? 0 : hrst_low_edges + 1;
+    if (hready)
+      read_data_phase <= hresetn && hsel && htrans[1] && !hwrite;
+  end
 
-  initial begin : fabric_reset_outputs
+  // Reset values during a fabric reset, and no unknown output after it
+  initial begin : fabric_outputs
     forever begin
       @(negedge hclk);
       #(SETTLE);
-      if (hrst_low_edges >= 1 && !finished
-          && (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0 || irq !== 1'b0))
-        fail($sformatf("during the fabric reset hreadyout %b hresp %b hrdata %h irq %b", hreadyout, hresp, hrdata, irq));
+      if (hrst_low_edges >= 1) begin
+        fabric_reset_seen = 1'b1;
+        if (!finished && (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0 || irq !== 1'b0))
+          fail($sformatf("during the fabric reset hreadyout %b hresp %b hrdata %h irq %b", hreadyout, hresp, hrdata, irq));
+      end else if (fabric_reset_seen && !finished) begin
+        if ($isunknown({hreadyout, hresp, irq}))
+          fail($sformatf("hreadyout %b, hresp %b or irq %b is unknown after reset", hreadyout, hresp, irq));
+        if (read_data_phase && $isunknown(hrdata))
+          fail($sformatf("hrdata %h is unknown in the data phase of a read", hrdata));
+      end
     end
   end
 
@@ -675,10 +701,12 @@ module stereo_occ_tb;
     endtask
 
     // Writes then reads CTRL every cycle: COMMIT must read 1 at once and 0 within
-    // the specification's 12 hclk cycles of each transfer.
+    // the specification's 12 hclk cycles of each transfer. That figure holds at the
+    // function-mode rates only, so a run with a slow core clock just bounds the wait.
     task commit_run(ahb_transfer_t writes[$], int transfers_sent = 1);
       ahb_transfer_t transfers[$];
       int last_commit;
+      int limit;
       int polls;
       int cleared;
 
@@ -687,7 +715,8 @@ module stereo_occ_tb;
       foreach (transfers[index])
         if (transfers[index].write && transfers[index].address == CTRL && transfers[index].data[2])
           last_commit = index;
-      polls = 14 * transfers_sent + 2;
+      limit = slow_core == 1.0 ? 12 * transfers_sent : int'(16.0 * slow_core) * transfers_sent;
+      polls = limit + 2 * transfers_sent + 2;
       repeat (polls)
         transfers.push_back(transfer(1'b0, CTRL));
       bus_run(transfers);
@@ -702,10 +731,13 @@ module stereo_occ_tb;
       checks++;
       if (last_commit >= 0 && cleared == 0)
         fail("CTRL.COMMIT reads 0 right after the committing write");
-      if (cleared < 0 || cleared + writes.size() - last_commit > 13 * transfers_sent)
+      if (cleared < 0 || cleared + writes.size() - last_commit > limit + transfers_sent)
         fail($sformatf("CTRL.COMMIT still reads 1 %0d hclk cycles after the commit (limit %0d)",
                        cleared < 0 ? polls + writes.size() - last_commit : cleared + writes.size() - last_commit,
-                       12 * transfers_sent));
+                       limit));
+      if (slow_core != 1.0)
+        $display("%s: CTRL.COMMIT cleared %0d hclk cycles after the last commit", now(),
+                 cleared + writes.size() - last_commit);
     endtask
 
     task configure(frame_vectors entry, bit enable = 1'b1, bit irq_enable = 1'b1);
@@ -1523,6 +1555,73 @@ module stereo_occ_tb;
       expect_no_counts("a frame that ended while counts were crossing");
       check_counts(frame[5], 1'b0, 1'b1);
     endtask
+
+    // Commits remembered while a transfer is outstanding, with core_clk slower than
+    // hclk. Each pair of commits is spaced differently, so that the second transfer
+    // meets the core clock at another phase, and the frame after it must use the
+    // later configuration.
+    task run_slow_commit();
+      frame_vectors family[3];
+      frame_vectors first;
+      frame_vectors second;
+      frame_expect frame;
+      ahb_transfer_t writes[$];
+
+      family[0] = vectors("planes");
+      family[1] = vectors("threshold_zero");
+      family[2] = vectors("threshold_max");
+      set_stream(10, 4, 8, 10);
+
+      // One commit alone
+      configure(family[0]);
+      frame = add_frame(family[0]);
+      send_frame(frame);
+      check_counts(frame);
+
+      // Pairs of commits
+      for (int round = 0; round < 4; round++) begin
+        first = family[round % 3];
+        second = family[(round + 1) % 3];
+        writes.delete();
+        config_writes(writes, first);
+        repeat (3 * round)
+          writes.push_back(transfer(1'b0, CTRL, 0, 3'd2, IDLE));
+        writes.push_back(transfer(1'b1, THRESH, thresholds(second)));
+        writes.push_back(transfer(1'b1, CTRL, ENABLE | IRQ_EN | COMMIT));
+        commit_run(writes, 2);
+        frame = add_frame(second);
+        send_frame(frame);
+        check_counts(frame);
+      end
+    endtask
+
+    // Short run for the four-state simulation: bus accesses of every kind and one
+    // small frame with gaps and stalls
+    task run_xcheck();
+      frame_vectors row;
+      frame_expect frame;
+      ahb_transfer_t transfers[$];
+
+      for (int index = 0; index < 10; index++)
+        transfers.push_back(transfer(1'b0, CTRL + 12'(4 * index)));
+      transfers.push_back(transfer(1'b0, 12'h028));
+      transfers.push_back(transfer(1'b1, 12'h002, 32'h1));
+      transfers.push_back(transfer(1'b0, THRESH, 0, 3'd2, BUSY));
+      transfers.push_back(transfer(1'b0, THRESH, 0, 3'd2, NONSEQ, 1'b0));
+      @(negedge hclk);
+      bus_start(transfers);
+      checks++;
+      if (transfers[0].data != 0 || transfers[3].data != 32'h0202 || !transfers[10].error || !transfers[11].error)
+        fail($sformatf("CTRL %h THRESH %h, errors %0d %0d after reset", transfers[0].data, transfers[3].data,
+                       transfers[10].error, transfers[11].error));
+
+      row = vectors("single_row");
+      set_stream(20, 4, 20, 6);
+      configure(row);
+      frame = add_frame(row);
+      send_frame(frame);
+      check_counts(frame);
+    endtask
   endclass
 
   // ---------------------------------------------------------------------------
@@ -1532,26 +1631,32 @@ module stereo_occ_tb;
   realtime watchdog_ns = 80000.0;
   bench_runs runs = new;
 
-  // Clocks, with hclk at 2.5 core periods (1.6835 ns at 0.6734 ns) and its own phase
+  // Clocks, with hclk at 2.5 times period_ns (1.6835 ns at 0.6734 ns) and its own
+  // phase. +slow_core=F stretches core_clk alone by F.
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("slow_core=%f", slow_core));
     void'($value$plusargs("vectors=%s", vector_folder));
     random = new(seed);
+    hclk_period = core_period * 2.5;
+    core_period = core_period * slow_core;
     fork
       forever #(core_period / 2.0) core_clk = !core_clk;
       begin
-        #(core_period * 0.43);
-        forever #(core_period * 1.25) hclk = !hclk;
+        #(hclk_period * 0.172);
+        forever #(hclk_period / 2.0) hclk = !hclk;
       end
     join_none
 
     case (test_name)
       "workload": watchdog_ns = 120000.0;
       "rows": watchdog_ns = 100000.0;
+      "xcheck": watchdog_ns = 20000.0;
       default: watchdog_ns = 80000.0;
     endcase
+    watchdog_ns = watchdog_ns * slow_core;
     fork
       begin
         #(watchdog_ns);
@@ -1570,7 +1675,7 @@ module stereo_occ_tb;
     discard_seen = 1'b0;
     repeat (10) @(negedge core_clk);
     $display("%s: run %s, seed %0d, core_clk period %0.4f ns, hclk period %0.4f ns", now(), test_name, seed,
-             core_period, core_period * 2.5);
+             core_period, hclk_period);
 
     case (test_name)
       "workload": runs.run_workload();
@@ -1581,6 +1686,8 @@ module stereo_occ_tb;
       "core_reset": runs.run_core_reset();
       "fabric_reset": runs.run_fabric_reset();
       "regs": runs.run_regs();
+      "slow_commit": runs.run_slow_commit();
+      "xcheck": runs.run_xcheck();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
