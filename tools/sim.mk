@@ -1,15 +1,18 @@
-# Testbench runs with Poppy (make bench) and with Verilator (make bench-verilator)
+# Testbench runs with Poppy (make bench, make xcheck) and with Verilator (make bench-verilator, make bench-netlist)
 
 SIM_DIR ?= $(BUILD)/sim
 BENCH_TOP = stereo_occ_tb
 BENCH_FILES = tb/stereo_occ_tb_pkg.sv tb/ahb_master.sv tb/stereo_occ_tb.sv
 BENCH_RTL := $(or $(RTL_FILES),$(sort $(wildcard rtl/*.sv)))
-BENCH_RUNS ?= workload gaps@1 gaps@2 gaps@3 rows config sync core_reset fabric_reset regs
 BENCH_PERIOD_NS = 0.6734
 BENCH_THREADS ?= 4
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
 
-.PHONY: bench bench-verilator bench-models
+# The runs of design.json, one word each with commas between the plusargs (test=gaps,seed=1)
+BENCH_RUNS ?= $(shell $(PYTHON) -c "import json; print(' '.join(','.join(word.lstrip('+') for word in run.split()) \
+  for run in json.load(open('design.json'))['bench']['plusargs']))")
+
+.PHONY: bench bench-verilator bench-netlist bench-models xcheck
 
 # Kit models for simulation, never committed. The cells are renamed to the _L
 # flavour that the RTL instantiates. The shipped SRAM models OR each write into
@@ -28,18 +31,20 @@ $(SIM_DIR)/kit/models.f:
 	done
 	ls $(@D)/*.v | sed 's/^/-v /' > $@
 
-$(SIM_DIR)/bench.f: $(SIM_DIR)/kit/models.f $(BENCH_RTL) $(BENCH_FILES)
-	{ cat $<; printf '%s\n' $(BENCH_RTL) $(BENCH_FILES); } > $@
+# Rewritten when a listed file is newer or the list itself changes (RTL_FILES on the command line)
+$(SIM_DIR)/bench.f: $(SIM_DIR)/kit/models.f $(BENCH_RTL) $(BENCH_FILES) FORCE
+	@{ cat $<; printf '%s\n' $(BENCH_RTL) $(BENCH_FILES); } > $@.new
+	@if cmp -s $@.new $@ && [ -z "$(filter-out FORCE,$?)" ]; then rm $@.new; else mv $@.new $@; fi
 
-# Runs every entry of BENCH_RUNS (NAME or NAME@SEED) with the command in $(1),
-# from the project's root, and prints each run's time. A run passes when it
-# exits 0 and its last line, other than the simulator's own, is BENCH PASS.
+# Runs every entry of $(3) with the command in $(1), from the project's root, and
+# prints each run's time. A run passes when it exits 0 and its last line, other
+# than the simulator's own, is BENCH PASS.
 define bench_loop
+	@test -n "$(strip $(3))" || { echo "no bench runs listed"; exit 1; }
 	@mkdir -p $(SIM_DIR)/logs
 	@failed=0; total_start=$$(date +%s%N); \
-	for run in $(BENCH_RUNS); do \
-	  plusargs="+test=$${run%@*}"; \
-	  case $$run in *@*) plusargs="$$plusargs +seed=$${run#*@}";; esac; \
+	for run in $(3); do \
+	  plusargs="+$$(echo $$run | sed 's/,/ +/g')"; \
 	  log=$(SIM_DIR)/logs/$(2)-$$run.log; \
 	  start=$$(date +%s%N); \
 	  $(1) $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
@@ -47,7 +52,7 @@ define bench_loop
 	  last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -1); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
 	    verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
-	  printf '%-16s %-5s %4d.%02d s  %s\n' $$run $$verdict $$((milliseconds / 1000)) $$((milliseconds % 1000 / 10)) \
+	  printf '%-28s %-5s %4d.%02d s  %s\n' $$run $$verdict $$((milliseconds / 1000)) $$((milliseconds % 1000 / 10)) \
 	    "$$(grep -m1 -e 'FIGURE pairs_per_cycle' -e ' FAIL ' $$log)"; \
 	done; \
 	milliseconds=$$(( ($$(date +%s%N) - total_start) / 1000000 )); \
@@ -56,8 +61,18 @@ define bench_loop
 	[ $$failed -eq 0 ]
 endef
 
+POPPY_RUN = poppy sim -f $(SIM_DIR)/bench.f --top $(BENCH_TOP) --cache $(SIM_DIR)/poppy \
+  --build-threads $(BENCH_THREADS) --threads 1
+
 bench: $(SIM_DIR)/bench.f
-	$(call bench_loop,poppy sim -f $< --top $(BENCH_TOP) --cache $(SIM_DIR)/poppy --build-threads $(BENCH_THREADS) --threads 1,poppy)
+	$(call bench_loop,$(POPPY_RUN),poppy,$(BENCH_RUNS))
+
+# Four-state run from power-up. Every register of the RTL starts unknown here,
+# and the bench fails on an unknown control output once both resets have acted.
+XCHECK_RUNS ?= test=xcheck
+
+xcheck: $(SIM_DIR)/bench.f
+	$(call bench_loop,$(POPPY_RUN),xcheck,$(XCHECK_RUNS))
 
 $(SIM_DIR)/verilator/$(BENCH_TOP): $(SIM_DIR)/bench.f
 	rm -rf $(@D)
@@ -66,4 +81,37 @@ $(SIM_DIR)/verilator/$(BENCH_TOP): $(SIM_DIR)/bench.f
 	  || { grep -m 20 '%Error' $(SIM_DIR)/verilator-build.log; exit 1; }
 
 bench-verilator: $(SIM_DIR)/verilator/$(BENCH_TOP)
-	$(call bench_loop,$<,verilator)
+	$(call bench_loop,$<,verilator,$(BENCH_RUNS))
+
+# The bench on a netlist, the synthesized one unless BENCH_NETLIST names another.
+# Registers and memories start from random values.
+BENCH_NETLIST ?= $(BUILD)/synth/d$(DISP_RANGE)/$(DESIGN_TOP).v
+NETLIST_SIM_DIR = $(SIM_DIR)/netlist
+
+# Verilator runs the kit's UDP flip-flop with a race, so that a value passes
+# every stage of a shift register at one edge. The netlist therefore takes the
+# kit's behavioural DFFHQN models (dff.v) in place of those in the SEQ file.
+$(NETLIST_SIM_DIR)/kit/models.f: $(SIM_DIR)/kit/models.f
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for file in $(filter-out %_SEQ_LVT_TT_220101.v,$(wildcard $(<D)/*.v)); do cp $$file $(@D); done
+	awk '/^module DFFHQNx[0-9]_ASAP7_75t_L / { skip = 1 } !skip { print } /^endmodule/ { skip = 0 }' \
+	  $(<D)/asap7sc7p5t_SEQ_LVT_TT_220101.v > $(@D)/asap7sc7p5t_SEQ_LVT_TT_220101.v
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(KIT_VERILOG)/stdcell/dff.v > $(@D)/dff.v
+	grep -q 'module DFFHQNx1_ASAP7_75t_L' $(@D)/dff.v || { echo "dff.v: DFFHQNx1 not found"; exit 1; }
+	ls $(@D)/*.v | sed 's/^/-v /' > $@
+
+$(NETLIST_SIM_DIR)/bench.f: $(NETLIST_SIM_DIR)/kit/models.f $(BENCH_NETLIST) $(BENCH_FILES) FORCE
+	@{ cat $<; printf '%s\n' $(BENCH_NETLIST) $(BENCH_FILES); } > $@.new
+	@if cmp -s $@.new $@ && [ -z "$(filter-out FORCE,$?)" ]; then rm $@.new; else mv $@.new $@; fi
+
+# -O1 builds the 80,000-cell netlist in about 5 minutes on 4 threads, where the default -Os took 45.
+$(NETLIST_SIM_DIR)/verilator/$(BENCH_TOP): $(NETLIST_SIM_DIR)/bench.f
+	rm -rf $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top $(BENCH_TOP) \
+	  --x-initial unique --x-assign unique -MAKEFLAGS OPT_FAST=-O1 -j $(BENCH_THREADS) --Mdir $(@D) \
+	  -o $(BENCH_TOP) -f $< > $(NETLIST_SIM_DIR)/verilator-build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(NETLIST_SIM_DIR)/verilator-build.log; exit 1; }
+
+bench-netlist: $(NETLIST_SIM_DIR)/verilator/$(BENCH_TOP)
+	$(call bench_loop,$< +verilator+rand+reset+2,netlist,$(BENCH_RUNS))
