@@ -60,16 +60,35 @@ module census5x5 (
   end
 
   // Columns inside the row
-  logic       near_end;
-  logic [4:0] column_in_row;
+  // The flags of the centre column are registered with it, and the sum they
+  // compare one position before that, so the adder and the compare with the
+  // row length stay out of the census stage. After a frame start or a core
+  // reset the flags can hold the old row length for one position, while
+  // the centre is padding or left from a cut frame, and no result uses its
+  // census.
+  logic [12:0] row_len_q;
+  logic [11:0] next_end;
+  logic        next_near_end;
+  logic [1:0]  west_in_row;
+  logic [1:0]  east_in_row;
+  logic [4:0]  column_in_row;
 
-  assign near_end = {centre_x[12:1], 1'b0} + 13'd2 == row_len;
+  // The row length comes from across the die, so the compare takes a local copy.
+  always_ff @(posedge clk) begin
+    row_len_q <= row_len;
+  end
 
-  assign column_in_row[0] = centre_x[12:1] != 12'd0;
-  assign column_in_row[1] = centre_x != 13'd0;
-  assign column_in_row[2] = 1'b1;
-  assign column_in_row[3] = !(near_end && centre_x[0]);
-  assign column_in_row[4] = !near_end;
+  assign next_near_end = {next_end, 1'b0} == row_len_q;
+
+  always_ff @(posedge gclk) begin
+    next_end       <= col_x[12:1] + 12'd1;
+    west_in_row[0] <= next_x[12:1] != 12'd0;
+    west_in_row[1] <= next_x != 13'd0;
+    east_in_row[0] <= !(next_near_end && next_x[0]);
+    east_in_row[1] <= !next_near_end;
+  end
+
+  assign column_in_row = {east_in_row, 1'b1, west_in_row};
 
   // Census bits
   logic [7:0]  centre;
