@@ -116,7 +116,45 @@ check-cases: $(SCAN_MODELS)
 	awk '/^ SDFHx1_/ && !done { found = 1 } found && /\.SE\(/ { sub(/\.SE\([^)]*\)/, ".SE(1\047b0)"); found = 0; done = 1 } { print }' \
 	  $(CASES_DIR)/scan/placed.v > $(CASES_DIR)/scan/se_low.v
 	$(call expect_failure,scan-se-low,$(MAKE) --no-print-directory scan-case,chain [0-9]+: [0-9]+ mismatches and)
+	INPUT_DB=$(SCAN_DB) FAULT_DB=$(CASES_DIR)/flow_faults.odb $(LAYOUT_TOOL) -exit tests/cases/flow_faults.tcl \
+	  > $(CASES_DIR)/flow_faults.log 2>&1 || { tail -5 $(CASES_DIR)/flow_faults.log; exit 1; }
+	$(call flow_check,$(CASES_DIR)/flow_faults.odb,tests/cases/flow_unmatched.sdc,1,$(CASES_DIR)/flow.rpt)
+	sed 's/^ss_setup_wns_ps .*/ss_setup_wns_ps -12.5/; s/^router_markers .*/router_markers 3/' $(FLOW_SUMMARY) \
+	  > $(CASES_DIR)/summary.rpt
+	$(call expect_failure,flow-faults,$(PYTHON) scripts/check_flow.py --layout $(CASES_DIR)/flow.rpt \
+	  --summary $(CASES_DIR)/summary.rpt --corners $(TIMING_CORNERS) --pending /dev/null,FLOW CHECK FAIL)
+	@for fault in 'unmatched_constraints 1' 'unconstrained_endpoints [0-9]' 'is R90' 'is NONE' \
+	  'supply_faults [0-9]' 'unrouted_nets [0-9]' 'router_markers 3' 'ss setup_wns_ps -12.5'; do \
+	  grep -q "FAULT: .*$$fault" $(CASES_DIR)/flow-faults.log || { echo "case flow-faults: no fault '$$fault'"; exit 1; }; \
+	done
+	printf 'unmatched_constraints 0\nunconstrained_endpoints 0\nmemory_faults 0\nsupply_faults 0\nunrouted_nets zero\n' \
+	  > $(CASES_DIR)/flow_unread.rpt
+	$(call expect_failure,flow-unread,$(PYTHON) scripts/check_flow.py --layout $(CASES_DIR)/flow_unread.rpt \
+	  --summary $(FLOW_SUMMARY) --corners $(TIMING_CORNERS),can.t read .unrouted_nets zero)
 	@echo "every check failed on its bad input"
 
 scan-case:
 	$(call scan_run,$(CASES_DIR)/scan/se_low.v,$(CASES_DIR)/scan)
+
+# Flow checks on the routed database, one timing run for each mode, then the verdict against
+# signoff/pending. The routing stage is never started from here.
+FLOW_CHECK_DIR ?= $(CHECKS_DIR)/flow
+FLOW_CHECK_DB ?= $(BUILD)/route/$(DESIGN_TOP).odb
+FLOW_SUMMARY ?= $(BUILD)/final/summary.rpt
+
+define flow_check
+	INPUT_DB=$(1) CHECK_SDC=$(2) CHECK_LAYOUT=$(3) CHECK_REPORT=$(4) $(LAYOUT_TOOL) -exit -threads $(CHECK_THREADS) \
+	  flow/check_flow.tcl > $(4:.rpt=.log) 2>&1 || { tail -5 $(4:.rpt=.log); exit 1; }
+endef
+
+.PHONY: check-flow
+
+check-flow:
+	@test -f $(FLOW_CHECK_DB) || { echo "missing $(FLOW_CHECK_DB)"; exit 1; }
+	@test -f $(FLOW_SUMMARY) || { echo "missing $(FLOW_SUMMARY)"; exit 1; }
+	@rm -rf $(FLOW_CHECK_DIR)
+	@mkdir -p $(FLOW_CHECK_DIR)
+	$(call flow_check,$(FLOW_CHECK_DB),$(FUNC_SDC),1,$(FLOW_CHECK_DIR)/func.rpt)
+	$(call flow_check,$(FLOW_CHECK_DB),$(SHIFT_SDC),0,$(FLOW_CHECK_DIR)/shift.rpt)
+	$(PYTHON) scripts/check_flow.py --mode $(FLOW_CHECK_DIR)/shift.rpt --layout $(FLOW_CHECK_DIR)/func.rpt \
+	  --summary $(FLOW_SUMMARY) --corners $(TIMING_CORNERS)

@@ -24,3 +24,10 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	  $(addprefix --lib ,$(abspath $(EQ_LIBS))) --threads $(EQ_THREADS) $(if $(filter 1,$(EQ_SCAN)),--scan)
 	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -m1 'Verdict' $(EQ_DIR)/run.log || tail -5 $(EQ_DIR)/run.log; exit $$status
+
+# The last netlist of the flow, with its scan chains
+.PHONY: eqcheck-final
+
+eqcheck-final:
+	@test -f $(FINAL_DIR)/$(DESIGN_TOP).v || { echo "missing $(FINAL_DIR)/$(DESIGN_TOP).v"; exit 1; }
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v EQ_SCAN=1

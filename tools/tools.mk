@@ -9,7 +9,14 @@ synth_run = $(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl
 # Layout stages, one Tcl script each
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit -threads $(THREADS)
 
+# The tree builder spends up to a tenth of the period on skew unless it is bounded.
+export CTS_TOOL_ARGS = -max_skew $(CLOCK_MAX_SKEW)
+# Below the clock gates the leaves may aim at a softer slew, which takes a level out of the
+# larger gated trees, and the tree from the root is balanced against a shorter delay.
+export CTS_GATED_TOOL_ARGS = -max_skew $(CLOCK_MAX_SKEW) -max_slew $(CLOCK_GATED_MAX_SLEW)
+
 # Steps of the layout tool's own, sourced at the end of a stage
 export POST_PLACE_TCL = tools/hooks/post_place.tcl
+export POST_DETAILED_ROUTE_TCL = tools/hooks/post_detailed_route.tcl
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; poppy --version; eqcheck --version
