@@ -12,6 +12,7 @@ include flow/settings.mk
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/checks.mk
+-include tools/eqcheck.mk
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 DISP_RANGES ?= 64 80 96 112 128 144
@@ -20,11 +21,21 @@ SYNTH_DIR = $(BUILD)/synth/d$(DISP_RANGE)
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 FLOORPLAN_DIR = $(BUILD)/floorplan
 PLACE_DIR = $(BUILD)/place
+CTS_DIR = $(BUILD)/cts
+ROUTE_DIR = $(BUILD)/route
+FINAL_DIR = $(BUILD)/final
 
 export RTL_FILES SYNTH_NETLIST
 
-.PHONY: all synth synth-ranges size floorplan place image versions FORCE
-all: place image
+.PHONY: all synth synth-ranges size floorplan place cts route final image versions ci signoff FORCE
+all: final
+
+# Continuous integration, and the whole sign-off from the sources (scripts/ci.sh lists the steps)
+ci:
+	scripts/ci.sh ci
+
+signoff:
+	scripts/ci.sh signoff
 
 # Stage hashes
 # A stage is redone when the content of its inputs or settings changes, not their dates. Each
@@ -72,10 +83,10 @@ $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb: $(FLOORPLAN_DIR)/inputs.sha $(SYNTH_NETLIST)
 $(FLOORPLAN_DIR)/$(DESIGN_TOP).def: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
 
 # Placement
-PLACE_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLEW_MARGIN CAP_MARGIN \
+PLACE_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLEW_MARGIN CAP_MARGIN PORT_BUFFER \
   SCAN_CORE_CHAINS ASYNC_INPUTS SCAN_ENABLE_BUFFER SCAN_ENABLE_FANOUT
-PLACE_SCRIPTS = tools/tools.mk flow/load.tcl flow/save.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl \
-  $(POST_PLACE_TCL)
+PLACE_SCRIPTS = tools/tools.mk flow/load.tcl flow/save.tcl flow/place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl \
+  flow/report.tcl $(POST_PLACE_TCL)
 place: $(PLACE_DIR)/$(DESIGN_TOP).odb
 
 $(PLACE_DIR)/inputs.sha: FORCE | $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
@@ -87,8 +98,66 @@ $(PLACE_DIR)/$(DESIGN_TOP).odb: $(PLACE_DIR)/inputs.sha $(FLOORPLAN_DIR)/$(DESIG
 
 $(PLACE_DIR)/$(DESIGN_TOP).def: $(PLACE_DIR)/$(DESIGN_TOP).odb
 
-# Pictures, drawn by OpenROAD from a stage's DEF (make image draws the placed layout)
-image: $(PLACE_DIR)/$(DESIGN_TOP).png
+# Clock tree, with timing repair at both corners
+CTS_SETTINGS = TIMING_CORNERS SS_LIB_FILES FF_LIB_FILES CLOCK_TRUNK_PLACES CLOCK_TRUNK_BUFFER CLOCK_TREE_BUFFERS \
+  CLOCK_TRUNK_LAYERS CLOCK_WIRE_LAYER CLOCK_NDR_WIDTH CLOCK_NDR_SPACING CLOCK_GATE_PATTERN CLOCK_MAX_SKEW \
+  CTS_TOOL_ARGS CTS_GATED_TOOL_ARGS CLOCK_GATED_MAX_SLEW HOLD_CELLS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  PORT_BUFFER
+CTS_SCRIPTS = tools/tools.mk flow/load.tcl flow/save.tcl flow/cts.tcl flow/port_buffers.tcl flow/clock_report.tcl \
+  flow/timing_report.tcl
+cts: $(CTS_DIR)/$(DESIGN_TOP).odb
+
+$(CTS_DIR)/inputs.sha: FORCE | $(PLACE_DIR)/$(DESIGN_TOP).odb
+	$(call stage_hash,$@,$(PLACE_DIR)/$(DESIGN_TOP).odb $(CTS_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),$(CTS_SETTINGS))
+
+$(CTS_DIR)/$(DESIGN_TOP).odb: $(CTS_DIR)/inputs.sha $(PLACE_DIR)/$(DESIGN_TOP).odb
+	TIMING_CORNERS="$(TIMING_CORNERS)" STAGE_DIR=$(@D) INPUT_DB=$(PLACE_DIR)/$(DESIGN_TOP).odb \
+	  $(LAYOUT_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+
+$(CTS_DIR)/$(DESIGN_TOP).def: $(CTS_DIR)/$(DESIGN_TOP).odb
+
+# Routing, with timing from extracted parasitics
+ROUTE_SETTINGS = TIMING_CORNERS SS_LIB_FILES FF_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_TRUNK_LAYERS \
+  FILL_CELLS RCX_RULES SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_CELLS ROUTE_HOLD_MARGIN ROUTED_HOLD_MARGIN
+ROUTE_SCRIPTS = tools/tools.mk flow/load.tcl flow/save.tcl flow/route.tcl flow/clock_report.tcl flow/timing_report.tcl \
+  $(POST_DETAILED_ROUTE_TCL)
+route: $(ROUTE_DIR)/$(DESIGN_TOP).odb
+
+$(ROUTE_DIR)/inputs.sha: FORCE | $(CTS_DIR)/$(DESIGN_TOP).odb
+	$(call stage_hash,$@,$(CTS_DIR)/$(DESIGN_TOP).odb $(ROUTE_SCRIPTS) $(FUNC_SDC),$(ROUTE_SETTINGS))
+
+$(ROUTE_DIR)/$(DESIGN_TOP).odb: $(ROUTE_DIR)/inputs.sha $(CTS_DIR)/$(DESIGN_TOP).odb
+	TIMING_CORNERS="$(TIMING_CORNERS)" STAGE_DIR=$(@D) INPUT_DB=$(CTS_DIR)/$(DESIGN_TOP).odb \
+	  $(LAYOUT_RUN) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+
+$(ROUTE_DIR)/$(DESIGN_TOP).def $(ROUTE_DIR)/$(DESIGN_TOP).spef: $(ROUTE_DIR)/$(DESIGN_TOP).odb
+
+# Final views: DEF, GDS, netlist, summary and picture
+PHYSICAL_CELLS = TAPCELL* FILLER* DECAP*
+FINAL_SCRIPTS = tools/tools.mk flow/load.tcl flow/final.tcl flow/timing_report.tcl flow/gds.py
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+LAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+final: $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP).png
+
+$(FINAL_DIR)/inputs.sha: FORCE | $(ROUTE_DIR)/$(DESIGN_TOP).odb
+	$(call stage_hash,$@,$(ROUTE_DIR)/$(DESIGN_TOP).odb $(ROUTE_DIR)/$(DESIGN_TOP).spef $(FINAL_SCRIPTS) \
+	  $(FUNC_SDC),TIMING_CORNERS PHYSICAL_CELLS CELL_GDS LAYOUT_TECH)
+
+$(FINAL_DIR)/$(DESIGN_TOP).def: $(FINAL_DIR)/inputs.sha $(ROUTE_DIR)/$(DESIGN_TOP).odb
+	TIMING_CORNERS="$(TIMING_CORNERS)" STAGE_DIR=$(@D) INPUT_DB=$(ROUTE_DIR)/$(DESIGN_TOP).odb ROUTE_DIR=$(ROUTE_DIR) \
+	  PHYSICAL_CELLS="$(PHYSICAL_CELLS)" $(LAYOUT_RUN) flow/final.tcl > $(@D)/final.log 2>&1 \
+	  || { tail -20 $(@D)/final.log; exit 1; }
+
+$(FINAL_DIR)/$(DESIGN_TOP).v $(FINAL_DIR)/summary.rpt: $(FINAL_DIR)/$(DESIGN_TOP).def
+
+# The memories have no drawn layout in the kit, so they stay as their LEF abstracts.
+$(FINAL_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/$(DESIGN_TOP).def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ -rd tech_file=$(LAYOUT_TECH) \
+	  -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS))" -rd cell_gds="$(CELL_GDS)" \
+	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+# Pictures, drawn by OpenROAD from a stage's DEF (make image draws the routed layout)
+image: $(FINAL_DIR)/$(DESIGN_TOP).png
 
 %.png: %.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \

@@ -10,6 +10,7 @@ initialize_floorplan -site $::env(SITE) -die_area [list 0 0 $die_width $die_heig
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Memories
+# The outline puts every memory on the M4 tracks, so its places are taken as they are.
 set block [ord::get_db_block]
 set memories {}
 foreach inst [$block getInsts] {
@@ -23,7 +24,7 @@ foreach slot $macro_slots {
   if {[llength $found] != 1} {
     error "memory slot $pattern matches [llength $found] instances"
   }
-  place_macro -macro_name [lindex $found 0] -location [list $x $y] -orientation $orient
+  place_macro -macro_name [lindex $found 0] -location [list $x $y] -orientation $orient -exact
 }
 foreach inst $memories {
   if {![$inst isPlaced]} {

@@ -4,8 +4,19 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
-  read_liberty $lib
+# The stages from the clock tree on time the slow and the fast corner together. The memories
+# have a typical view only, so both corners read the same one.
+if {[info exists ::env(TIMING_CORNERS)]} {
+  define_corners {*}$::env(TIMING_CORNERS)
+  foreach corner $::env(TIMING_CORNERS) {
+    foreach lib [concat $::env([string toupper $corner]_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty $lib
+  }
 }
 
 # Design

@@ -107,21 +107,29 @@ def main():
         step = wide_width + args.channel
         return [0.0, step, step + wide_width, 2 * step + wide_width]
 
+    def facing(row, index):
+        return {("north", 0): "R180", ("north", 1): "MX", ("south", 0): "MY", ("south", 1): "R0"}[(row, index % 2)]
+
     slots = []
     west_x = margin + args.west_strip
     for row, y in (("north", north_y), ("south", south_y)):
         for index, (pattern, offset) in enumerate(zip(WEST_GROUP[row], pair_offsets())):
-            slots.append((pattern, west_x + offset, y, row, index % 2 == 0))
+            slots.append((pattern, west_x + offset, y, facing(row, index)))
 
     group_width = 4 * wide_width + 2 * args.channel + narrow_width
     east_limit = revb_die_width - args.east_clearance
     east_x = snap_down(east_limit - group_width, SITE_WIDTH)
     for row, y in (("north", north_y), ("south", south_y)):
         for index, (pattern, offset) in enumerate(zip(EAST_GROUP[row], pair_offsets())):
-            slots.append((pattern, east_x + offset, y, row, index % 2 == 0))
+            slots.append((pattern, east_x + offset, y, facing(row, index)))
+        # In each stacked pair, the memory whose first read pin lies 48 nm from the shared edge stands
+        # four sites east of the other, so that the other's M4 blockage lies more than the wide-metal
+        # spacing (72 nm) from the wire at that pin.
         column_x = east_x + 4 * wide_width + 2 * args.channel
         for index, pattern in enumerate(VISIBILITY[row]):
-            slots.append((pattern, column_x, y + index * narrow_height, row, True))
+            shared = index == (1 if row == "south" else 0)
+            x = round(column_x + (4 * SITE_WIDTH if shared else 0.0), 4)
+            slots.append((pattern, x, y + index * narrow_height, facing(row, 0)))
 
     west_group_end = west_x + 4 * wide_width + 2 * args.channel
     middle = die_height / 2
@@ -157,7 +165,7 @@ def main():
         sys.exit("pins east of 85% of revision B: " + " ".join(late))
     # Every memory ends at least 20 um west of revision B's east edge, so that revision B keeps
     # them all where they are, and the array zone between the groups stays open.
-    for pattern, x, y, row, mirrored in slots:
+    for pattern, x, y, orient in slots:
         width = narrow_width if "class_row" in pattern else wide_width
         if x + width > revb_die_width - 20.0 + 1e-6:
             sys.exit(f"{pattern} ends less than 20 um west of revision B's east edge")
@@ -171,9 +179,7 @@ def main():
     print(f"set die_height {die_height}")
     print(f"set core_margin {margin}")
     print(f"set macro_slots {{")
-    for pattern, x, y, row, mirrored in slots:
-        orient = {("north", True): "R180", ("north", False): "MX",
-                  ("south", True): "MY", ("south", False): "R0"}[(row, mirrored)]
+    for pattern, x, y, orient in slots:
         print(f"  {{{pattern} {x:.4f} {y:.4f} {orient}}}")
     print("}")
     print("set pin_places {")

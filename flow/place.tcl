@@ -20,6 +20,7 @@ puts "place: timing-driven placement [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+source flow/port_buffers.tcl
 detailed_placement
 check_placement -verbose
 puts "place: repair and legalization [expr {[clock seconds] - $start}] s"

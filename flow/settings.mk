@@ -29,6 +29,7 @@ export SITE = asap7sc7p5t
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFHQNx2_ASAP7* DFFHQNx3_ASAP7* \
                         DFFL* DFFASR* DHL* DLL* SDF* ICG*
 export FUNC_SDC = constraints/func.sdc
+export SHIFT_SDC = constraints/shift.sdc
 
 # Floorplan outline
 # CORE_WIDTH and CORE_HEIGHT come from flow/floorplan.py on the scan netlist at 52%. Revision B
@@ -75,3 +76,45 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+export PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# Timing corners from the clock tree on
+TIMING_CORNERS = ss ff
+export SS_LIB_FILES = $(LIB_FILES)
+export FF_LIB_FILES = $(FAST_LIB_FILES)
+
+# Clock tree
+# The trunk has a buffer beside the clock pin and one where the west strip meets the channel
+# between the memory rows. From there a wide M6 wire runs east along the channel to the tree's
+# root buffer. Its row lies in the gap between the M6 straps at 94.5 and 99.9 um, which no via
+# stack from M5 to M8 crosses (those at 89 to 93 um turned the wire aside every 5.4 um).
+export CLOCK_TRUNK_PLACES = {6.0 3.0} {9.0 97.2}
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+# BUFx4f and BUFx6f made slow stages (55 ps, 75 ps slew) on the latest branches and doubled the skew.
+export CLOCK_TREE_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_LAYERS = M6-M7
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_NDR_WIDTH = M6:M7 0.16
+export CLOCK_NDR_SPACING = M6:M7 0.064
+export CLOCK_GATE_PATTERN = ICG*
+# Skew that the tree builder may spend on timing (ps)
+export CLOCK_MAX_SKEW = 30
+# Slew aim of the trees below the clock gates, in ps. The tree builder's default of about 33 ps
+# gave the gated trees three or four levels and 110 to 165 ps, and the routed insertion delay
+# reached 398 ps at the slow corner.
+export CLOCK_GATED_MAX_SLEW = 45
+# Delay cells that only hold repair may use
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# Repair after the clock tree, in ps
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 15
+export ROUTE_HOLD_MARGIN = 10
+# Hold repair on the extracted routes keeps this much at the fast corner, for the sign-off's own
+# extraction. A margin of 20 ps at global routing took 18,800 hold cells, 10 ps took 1,400.
+export ROUTED_HOLD_MARGIN = 6
+
+# Routing
+export FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+                    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
