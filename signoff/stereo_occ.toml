@@ -1,0 +1,80 @@
+# Sign-off of stereo_occ, revision A
+include = "signoff/stereo_occ.limits.toml"
+design = "design.json"
+
+# The build folder and the search range of the synthesized netlist
+[vars]
+build = "build"
+disp_range = "96"
+
+[files]
+synth = "$build/synth/d$disp_range/stereo_occ.v"
+def = "$build/final/stereo_occ.def"
+gds = "$build/final/stereo_occ.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched by location after the first placement"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.request"]
+to = ["u_cfg_sync.u_request_sync.*"]
+reason = "configuration request, fabric to core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.u_request_sync.q"]
+to = ["u_cfg_sync.u_acknowledge_sync.*"]
+reason = "configuration acknowledge, core to fabric"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.held"]
+to = ["u_cfg_sync.u_held_sync.*"]
+reason = "the core holds a configuration, read by the fabric as a status bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stats_sync.request"]
+to = ["u_stats_sync.u_request_sync.*"]
+reason = "counts request, core to fabric"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stats_sync.request_seen"]
+to = ["u_stats_sync.u_acknowledge_sync.*"]
+reason = "counts acknowledge, fabric to core"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the core reset is asynchronous and reaches only the reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.hold_*"]
+reason = "configuration hold register, stable while its request crosses; the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_stats_sync.arr_*"]
+reason = "counts hold register, never written while its request is outstanding; the fabric loads it on the synchronized request"
