@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Insertion delay and skew of core_clk at every corner, from the clock tree reports."""
+"""Insertion delay, skew and clock gate stages of core_clk at every corner, from the clock tree reports."""
 
 import argparse
 import json
@@ -11,6 +11,7 @@ from design_files import ROOT, InputError, flow_settings
 
 INSERTION_LIMIT_PS = 380.0
 SKEW_LIMIT_PS = 60.0
+GATE_STAGE_LIMIT_PS = 50.0
 
 LINES = {
     "corner": re.compile(r"corner (\w+)"),
@@ -20,6 +21,7 @@ LINES = {
     "tree": re.compile(r"tree buffers (\d+) gates (\d+)"),
     "sinks": re.compile(r"sinks registers (\d+) memories (\d+) unreached (\d+)"),
     "arrival": re.compile(r"arrival (all|registers|memories) mean ([\d.eE+-]+) min ([\d.eE+-]+) max ([\d.eE+-]+)"),
+    "gate": re.compile(r"gate stage max ([\d.eE+-]+) (\S+)"),
     "earliest": re.compile(r"earliest (\S+) ([\d.eE+-]+)"),
     "latest": re.compile(r"latest (\S+) ([\d.eE+-]+)"),
     "unreached": re.compile(r"unreached (\S+)"),
@@ -42,7 +44,7 @@ def read_report(path):
             report["unreached"].append(found.group(1))
         else:
             report[key] = found.groups()
-    for key in ("corner", "libraries", "clock", "parasitics", "tree", "sinks", "earliest", "latest"):
+    for key in ("corner", "libraries", "clock", "parasitics", "tree", "sinks", "gate", "earliest", "latest"):
         if key not in report:
             raise InputError(f"{path}: no '{key}' line")
     if set(report["arrival"]) != {"all", "registers", "memories"}:
@@ -103,6 +105,11 @@ def main():
                   f"{gates} clock gates{estimate}")
             print(f"{corner}: insertion delay mean {mean:.1f} ps, max {high:.1f} ps (at most {INSERTION_LIMIT_PS:.0f}), "
                   f"skew {skew:.1f} ps (at most {SKEW_LIMIT_PS:.0f}), latest {report['latest'][0]}")
+            gate_stage = float(report["gate"][0]) * scale
+            print(f"{corner}: clock gate stage at most {gate_stage:.1f} ps (at most {GATE_STAGE_LIMIT_PS:.0f}), "
+                  f"at {report['gate'][1]}")
+            if gate_stage > GATE_STAGE_LIMIT_PS:
+                failures.append(f"{corner}: clock gate stage {gate_stage:.1f} ps is above {GATE_STAGE_LIMIT_PS:.0f} ps")
             if buffers == 0:
                 failures.append(f"{corner}: no clock tree, core_clk reaches its sinks unbuffered")
             if unreached or registers == 0 or memories == 0:

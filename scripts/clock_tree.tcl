@@ -71,6 +71,23 @@ foreach pin [all_registers -clock_pins -clock $clock_name] {
   }
 }
 
+# Delay through each clock gate, from its clock pin to its gated output
+set gate_stage 0.0
+set gate_name none
+foreach inst [get_cells -filter "ref_name =~ ICG*"] {
+  set name [get_full_name $inst]
+  set early [get_property [get_pins $name/CLK] arrival_max_rise]
+  set late [get_property [get_pins $name/GCLK] arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e12} {
+    lappend unreached "$name/GCLK"
+    continue
+  }
+  if {$late - $early > $gate_stage} {
+    set gate_stage [expr {$late - $early}]
+    set gate_name $name
+  }
+}
+
 proc summary {entries} {
   if {![llength $entries]} {
     return "mean 0 min 0 max 0"
@@ -93,6 +110,7 @@ puts $report "sinks registers [llength $registers] memories [llength $memories] 
 puts $report "arrival all [summary $all]"
 puts $report "arrival registers [summary $registers]"
 puts $report "arrival memories [summary $memories]"
+puts $report [format "gate stage max %.1f %s" $gate_stage $gate_name]
 if {[llength $sorted]} {
   puts $report "earliest [join [lindex $sorted 0]]"
   puts $report "latest [join [lindex $sorted end]]"
