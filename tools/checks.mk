@@ -108,6 +108,7 @@ check-cases: $(SCAN_MODELS)
 	$(call expect_failure,vt-slvt,$(PYTHON) scripts/check_vt.py tests/cases/vt_slvt.v,SLVT share 50.00% is above 32%)
 	$(call expect_failure,clock-late,$(PYTHON) scripts/check_clock.py tests/cases/clock_ss_late.rpt tests/cases/clock_ff_unbuffered.rpt,ss: skew 74.7 ps is above 60 ps)
 	@grep -q 'ss: insertion delay 395.2 ps is above 380 ps' $(CASES_DIR)/clock-late.log
+	@grep -q 'ss: clock gate stage 52.5 ps is above 50 ps' $(CASES_DIR)/clock-late.log
 	@grep -q 'ff: no clock tree' $(CASES_DIR)/clock-late.log
 	sed 's/^tree buffers/tree cells/' tests/cases/clock_ss_late.rpt > $(CASES_DIR)/clock_unread.rpt
 	$(call expect_failure,clock-unread,$(PYTHON) scripts/check_clock.py $(CASES_DIR)/clock_unread.rpt tests/cases/clock_ff_unbuffered.rpt,can.t read .tree cells)
