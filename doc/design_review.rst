@@ -137,7 +137,7 @@ Second review
      - serious
      - The hold register never changes while a transfer is outstanding; a
        commit then is remembered and sent afterwards.
-     - ``config`` (second commit during a transfer)
+     - ``config`` (second commit during a transfer), ``slow_commit``
    * - 15
      - The core's configuration after a core reset alone was not defined.
      - moderate

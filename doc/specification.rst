@@ -457,5 +457,38 @@ Size
 The plan estimated about 76,000 cells at D = 128 before hold repair,
 from about 25,500 flops at 0.365 um2 and 50,000 other cells at about
 0.08 um2, with 23,880 um2 of macros. At 52% utilization that gives a core
-of about 71,900 um2, about 380 x 190 um. The first synthesis replaces
-these figures.
+of about 71,900 um2, about 380 x 190 um.
+
+Synthesis over the accepted range gave 60,440 cells at D = 64 and
+110,116 at D = 144, so D = 96 is the delivered value. At D = 96 the
+netlist has 80,552 cells, 23,403 of them registers, and K = 48. The scan
+netlist's cells (14,168 um2 after the flop swap) and the 23,876 um2 of
+macros fill 51.3% of the core below, and the routed design has about
+105,000 cells, clock tree, hold and port buffers included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - revision A
+     - revision B
+   * - die (um)
+     - 389.340 x 196.830
+     - 354.942 x 196.830
+   * - core (um)
+     - 385.020 x 192.510, origin (2.16, 2.16)
+     - 350.622 x 192.510, origin (2.16, 2.16)
+   * - utilization of the scan netlist
+     - 51.3% (target 52%), measured on the placed design
+     - 56.4% (target 57%), from revision A's placed cell area
+
+Revision B keeps the height and the west edge, so every memory, the
+west, north and south pins and the clock entry stay at the same
+coordinates, and only the east pins move, with their order and pitch.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9cf6cda, with the outline above. A later RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded in the runs table with that reason.
