@@ -27,7 +27,7 @@ FINAL_DIR = $(BUILD)/final
 
 export RTL_FILES SYNTH_NETLIST
 
-.PHONY: all synth synth-ranges size floorplan place cts route final image versions ci signoff FORCE
+.PHONY: all synth synth-ranges size floorplan place cts route final image readme-image versions ci signoff FORCE
 all: final
 
 # Continuous integration, and the whole sign-off from the sources (scripts/ci.sh lists the steps)
@@ -163,6 +163,14 @@ image: $(FINAL_DIR)/$(DESIGN_TOP).png
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
 	  openroad -no_splash -no_init -exit flow/image.tcl > $*.image.log 2>&1 \
 	  || { tail -20 $*.image.log; exit 1; }
+
+# The README's picture of the routed layout
+README_IMAGE = doc/images/$(DESIGN_TOP).png
+readme-image: $(FINAL_DIR)/$(DESIGN_TOP).def flow/image.tcl
+	@mkdir -p $(dir $(README_IMAGE))
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$(README_IMAGE) IMAGE_WIDTH=800 \
+	  openroad -no_splash -no_init -exit flow/image.tcl > $(FINAL_DIR)/readme-image.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/readme-image.log; exit 1; }
 
 versions:
 	@$(TOOL_VERSIONS)

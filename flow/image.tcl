@@ -14,4 +14,5 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width 1600 $::env(IMAGE_FILE)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+save_image -width $width $::env(IMAGE_FILE)
