@@ -73,6 +73,9 @@ module warp_window #(
   end
 
   // Window
+  // Each entry is a register of its own segment's gated clock, and window
+  // only gathers their outputs, so no tool takes the window for a memory
+  // with a write clock for each segment.
   logic [7:0] window [DISP_RANGE];
 
   for (genvar s = 0; s < SEGMENTS; s++) begin : g_seg
@@ -89,6 +92,7 @@ module warp_window #(
       localparam int OFFSET = 16 * s + j;
       localparam logic [7:0] OFFSET_VALUE = 8'(OFFSET);
 
+      logic [7:0] entry;
       logic [7:0] shifted;
       logic       farther;
       logic       hit;
@@ -113,8 +117,10 @@ module warp_window #(
       assign hit = valid && disp == OFFSET_VALUE && farther;
 
       always_ff @(posedge seg_clk) begin
-        window[OFFSET] <= hit ? OFFSET_VALUE : shifted;
+        entry <= hit ? OFFSET_VALUE : shifted;
       end
+
+      assign window[OFFSET] = entry;
     end
   end
 
