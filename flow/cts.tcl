@@ -10,26 +10,88 @@ set unit [$block getDbUnitsPerMicron]
 set start [clock seconds]
 
 # Clock gates beside their registers
-# Timing-driven placement leaves some gates over 100 um from the registers that they clock. Each
-# gate goes to the centre of its registers, so that the tree below it is short.
-set gates {}
-foreach inst [$block getInsts] {
-  if {![string match $::env(CLOCK_GATE_PATTERN) [[$inst getMaster] getName]]} {
-    continue
-  }
+# Placement spreads the registers of some gates over most of the die's width (the line buffers'
+# and the census's reach from the west group to the warp units), and the tree below such a gate
+# took six levels and over 200 ps, to which the whole tree was then balanced. So the registers of
+# a gate are split in halves across their longer side until each group spans at most
+# CLOCK_GATE_SPAN um and holds at most CLOCK_GATE_LARGEST registers, every group but the first
+# gets a copy of the gate with the same clock, enable and test enable, and each gate goes to the
+# centre of its group.
+proc center_of {insts} {
   set xs {}
   set ys {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  lappend gates $inst
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] \
+    [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
-puts "cts: [llength $gates] clock gates moved to their registers"
+
+proc split_group {loads span smallest largest} {
+  set insts [lmap iterm $loads {$iterm getInst}]
+  lassign [center_of $insts] x y width height
+  set count [llength $loads]
+  if {$count <= $largest && (max($width, $height) <= $span || $count < 2 * $smallest)} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 0 [lmap iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    list [expr {$axis == 0 ? [$box xMin] : [$box yMin]}] $iterm
+  }]]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 1}]
+  set second [lmap entry [lrange $sorted $half end] {lindex $entry 1}]
+  concat [split_group $first $span $smallest $largest] [split_group $second $span $smallest $largest]
+}
+
+set span [expr {round($::env(CLOCK_GATE_SPAN) * $unit)}]
+set gates {}
+set copies 0
+foreach inst [$block getInsts] {
+  if {[string match $::env(CLOCK_GATE_PATTERN) [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set groups [split_group $loads $span $::env(CLOCK_GATE_SMALLEST) $::env(CLOCK_GATE_LARGEST)]
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set owner $gate
+    } else {
+      set owner [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
+      foreach pin {CLK ENA SE} {
+        [$owner findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_copy_$index"]
+      $net setSigType CLOCK
+      [$owner findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    lassign [center_of [lmap iterm $group {$iterm getInst}]] x y
+    $owner setLocation $x $y
+    $owner setPlacementStatus PLACED
+    incr index
+  }
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(CLOCK_GATE_PATTERN) [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+global_connect
+puts "cts: [llength $gates] clock gates, $copies of them copies, placed at their registers"
 
 # Memory clock pins off the tree
 # The tree builder would put the memories on a tree of their own, clocked well before the

@@ -25,11 +25,13 @@ add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 -
 add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing $m6_spacing -pitch $::env(PDN_M6_PITCH) -offset $m6_offset
 
 # The M8 pair sits in the middle of the gap between two M6 pairs, so that the via stacks from M5
-# to M8 land their M6 pads clear of the M6 straps.
-set m6_pair_end [expr {$m6_offset + 2 * $::env(PDN_M6_WIDTH) + $m6_spacing}]
+# to M8 land their M6 pads clear of the M6 straps. A stripe's offset places its centre line.
+# Taken as its lower edge, the pair came 0.4 um low, the ground strap of each pair crossed a
+# supply M6 strap, and every ground stack of the core grid was left out.
+set m6_pair_end [expr {$m6_offset - $::env(PDN_M6_WIDTH) / 2 + 2 * $::env(PDN_M6_WIDTH) + $m6_spacing}]
 set m6_gap [expr {$::env(PDN_M6_PITCH) - 2 * $::env(PDN_M6_WIDTH) - $m6_spacing}]
 set mesh_pair [expr {2 * $::env(PDN_MESH_WIDTH) + $mesh_spacing}]
-set m8_offset [expr {$m6_pair_end + ($m6_gap - $mesh_pair) / 2}]
+set m8_offset [expr {$m6_pair_end + ($m6_gap - $mesh_pair) / 2 + $::env(PDN_MESH_WIDTH) / 2}]
 add_pdn_stripe -grid core -layer M8 -width $::env(PDN_MESH_WIDTH) -spacing $mesh_spacing -pitch $::env(PDN_MESH_PITCH) -offset $m8_offset
 
 # One more M8 pair in the last full M6 gap under the top edge. Without it the rails in the
@@ -37,7 +39,7 @@ add_pdn_stripe -grid core -layer M8 -width $::env(PDN_MESH_WIDTH) -spacing $mesh
 # pitch leaves up to 20 um without M8.
 set core_height [expr {[[[ord::get_db_block] getCoreArea] dy] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set last_gap [expr {int(($core_height - $m6_pair_end - $m6_gap) / $::env(PDN_M6_PITCH))}]
-set m8_top [expr {$last_gap * $::env(PDN_M6_PITCH) + $m6_pair_end + ($m6_gap - $mesh_pair) / 2}]
+set m8_top [expr {$last_gap * $::env(PDN_M6_PITCH) + $m8_offset}]
 if {$m8_top - $m8_offset > $::env(PDN_MESH_PITCH) * int(($m8_top - $m8_offset) / $::env(PDN_MESH_PITCH)) + $mesh_pair} {
   add_pdn_stripe -grid core -layer M8 -width $::env(PDN_MESH_WIDTH) -spacing $mesh_spacing -pitch $core_height -offset $m8_top
 }

@@ -97,6 +97,11 @@ export CLOCK_WIRE_LAYER = M5
 export CLOCK_NDR_WIDTH = M6:M7 0.16
 export CLOCK_NDR_SPACING = M6:M7 0.064
 export CLOCK_GATE_PATTERN = ICG*
+# Largest span of the registers below one clock gate (um), and the fewest and most registers
+# that one gate or copy may take
+export CLOCK_GATE_SPAN = 60
+export CLOCK_GATE_SMALLEST = 8
+export CLOCK_GATE_LARGEST = 320
 # Skew that the tree builder may spend on timing (ps)
 export CLOCK_MAX_SKEW = 30
 # Slew aim of the trees below the clock gates, in ps. The tree builder's default of about 33 ps
