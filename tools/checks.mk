@@ -128,6 +128,11 @@ check-cases: $(SCAN_MODELS)
 	  'supply_faults [0-9]' 'unrouted_nets [0-9]' 'router_markers 3' 'ss setup_wns_ps -12.5'; do \
 	  grep -q "FAULT: .*$$fault" $(CASES_DIR)/flow-faults.log || { echo "case flow-faults: no fault '$$fault'"; exit 1; }; \
 	done
+	@mkdir -p $(CASES_DIR)/gate_copies/in
+	sed '0,/_copy_1  (.ENA(/s/_copy_1  (.ENA([^)]*)/_copy_1  (.ENA(test_mode)/' $(FINAL_DIR)/$(DESIGN_TOP).v \
+	  > $(CASES_DIR)/gate_copies/wrong_enable.v
+	$(call expect_failure,gate-copies,$(PYTHON) tools/eqcheck_job.py --netlist $(CASES_DIR)/gate_copies/wrong_enable.v \
+	  --stages $(SYNTH_DIR)/stages --folder $(CASES_DIR)/gate_copies $(addprefix --lib ,$(LIB_FILES)) --scan --cloned-gates,_copy_1: ENA is test_mode)
 	printf 'unmatched_constraints 0\nunconstrained_endpoints 0\nmemory_faults 0\nsupply_faults 0\nunrouted_nets zero\n' \
 	  > $(CASES_DIR)/flow_unread.rpt
 	$(call expect_failure,flow-unread,$(PYTHON) scripts/check_flow.py --layout $(CASES_DIR)/flow_unread.rpt \

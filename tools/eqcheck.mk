@@ -6,6 +6,8 @@
 
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_SCAN ?= 0
+# The clock tree stage copies clock gates, so the final netlist is compared with copies allowed.
+EQ_CLONED_GATES ?= 0
 EQ_THREADS ?= 4
 EQ_DIR = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/eqcheck
 EQ_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -21,7 +23,8 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	  --findings $(EQ_DIR)/in/findings.txt $(addprefix $(CURDIR)/,$(EQ_RTL)) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -5 $(EQ_DIR)/ref.log; exit 1; }
 	$(PYTHON) tools/eqcheck_job.py --netlist $(EQ_NETLIST) --stages $(SYNTH_DIR)/stages --folder $(EQ_DIR) \
-	  $(addprefix --lib ,$(abspath $(EQ_LIBS))) --threads $(EQ_THREADS) $(if $(filter 1,$(EQ_SCAN)),--scan)
+	  $(addprefix --lib ,$(abspath $(EQ_LIBS))) --threads $(EQ_THREADS) $(if $(filter 1,$(EQ_SCAN)),--scan) \
+	  $(if $(filter 1,$(EQ_CLONED_GATES)),--cloned-gates)
 	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -m1 'Verdict' $(EQ_DIR)/run.log || tail -5 $(EQ_DIR)/run.log; exit $$status
 
@@ -30,4 +33,4 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
 
 eqcheck-final:
 	@test -f $(FINAL_DIR)/$(DESIGN_TOP).v || { echo "missing $(FINAL_DIR)/$(DESIGN_TOP).v"; exit 1; }
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v EQ_SCAN=1
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v EQ_SCAN=1 EQ_CLONED_GATES=1
