@@ -43,3 +43,94 @@ views are estimates. Commits name the RTL and flow that the run used.
      - 81,064 + scan buffers
      - 13,920 (scan flops)
      - `first placement <002_first_placement.rst>`_
+   * - place-2
+     - 9cf6cda
+     - placement
+     - -15.4
+     - -41.3
+     - +11.2
+     - 0 (trial route)
+     -
+     - 83,461
+     - 14,168 (scan flops)
+     - `first placement <002_first_placement.rst>`_ (the fix of its paths)
+   * - route-1
+     - 9cf6cda
+     - GDS
+     - +38.2
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 105,443
+     - 15,521
+     - `clock tree and route <004_clock_tree_and_route.rst>`_ (insertion delay 398 ps)
+   * - route-2a .. 2c
+     - 1721055
+     - GDS
+     - +30.2 .. +35.2
+     - 0
+     - +6.8 .. +9.0 (FF)
+     - 0
+     - 0
+     - 104,458 .. 105,309
+     -
+     - `clock tree and route <004_clock_tree_and_route.rst>`_ (three slew aims)
+   * - route-2
+     - 1721055
+     - GDS
+     - +35.2
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 105,201
+     - 15,501
+     - `clock tree and route <004_clock_tree_and_route.rst>`_
+   * - route-3
+     - 09dee5e
+     - GDS
+     - +44.3
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 105,202
+     - 15,513
+     - `first sign-off <005_first_signoff.rst>`_ (M6 pads of the supply stacks)
+   * - route-3w
+     - 7f1e7d5
+     - GDS
+     - +26.2
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0
+     - 105,759
+     - 15,560
+     - `first sign-off <005_first_signoff.rst>`_ (insertion delay 407 ps)
+   * - route-4
+     - 1a7810e
+     - GDS, signoff-3
+     - +12.5 (sign-off +9.7)
+     - 0
+     - +8.8 (FF, sign-off +6.2)
+     - 0
+     - 0
+     - 107,912
+     - 15,729
+     - `first sign-off <005_first_signoff.rst>`_ (clock gate copies; ir and electrical open)
+   * - place-3
+     - 7f1e7d5
+     - placement
+     - -142.5
+     - -4,721.9
+     - +10.9
+     - 0 (trial route)
+     -
+     - 83,576
+     - 14,178 (scan flops)
+     - `first sign-off <005_first_signoff.rst>`_ (``frame_sync`` port path, open)
+
+``runs/signoff.csv`` is written by ``signoff run signoff/stereo_occ.toml --record``
+(``make signoff``); it holds the figures of signoff-3.
