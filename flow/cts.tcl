@@ -66,9 +66,18 @@ foreach gate $gates {
       set owner $gate
     } else {
       set owner [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
-      foreach pin {CLK ENA SE} {
+      foreach pin {CLK ENA} {
         [$owner findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
+      # The test enable comes from the scan enable tree's branch at the group's first register,
+      # not from the original's branch, which can lie far away. Case analysis holds scan_en in
+      # this stage, so repair would not mend a slow edge on that long wire.
+      set test_enable [[$gate findITerm SE] getNet]
+      set register_enable [[[lindex $group 0] getInst] findITerm SE]
+      if {$register_enable ne "NULL" && [$register_enable getNet] ne "NULL"} {
+        set test_enable [$register_enable getNet]
+      }
+      [$owner findITerm SE] connect $test_enable
       set net [odb::dbNet_create $block "[$output getName]_copy_$index"]
       $net setSigType CLOCK
       [$owner findITerm GCLK] connect $net

@@ -5,9 +5,10 @@
 # that sum to leave room for the clock tree and a busier workload, over 74,000 um2, which is
 # 5.8 uA/um2 at 0.7 V. The M9 straps are the supply pins.
 # An M8 strap of 1.6 um (0.25 ohm/um) between M9 straps 21.6 um apart carries 2.7 mA and drops
-# 1.8 mV. An M5 strap of 0.12 um (3.9 ohm/um) between M8 straps 21.6 um apart carries 0.7 mA and
-# drops 7.1 mV. Rails and vias add under 1 mV, so a rail drops about 10 mV, 1.4% of 0.7 V and
-# under half of the 3% limit.
+# 1.8 mV. An M5 strap of 0.12 um (3.9 ohm/um) every 2.7 um between M8 straps 21.6 um apart
+# carries 0.35 mA and drops 3.6 mV. Rails and vias add under 1 mV, so a rail drops about 6 mV on
+# average. Cells crowd where clock buffers gather, in the channels between memories, which is
+# why the straps are twice as dense as this average asks.
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

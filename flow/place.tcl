@@ -21,6 +21,11 @@ set start [clock seconds]
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 source flow/port_buffers.tcl
+# Setup repair with ideal clocks, so that the placed timing can be judged before the tree. The
+# frame_sync port path reached -142 ps here without it.
+if {$::env(PLACE_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+}
 detailed_placement
 check_placement -verbose
 puts "place: repair and legalization [expr {[clock seconds] - $start}] s"

@@ -56,7 +56,9 @@ export TAP_DISTANCE = 25
 
 # Power grid
 export PDN_M5_WIDTH = 0.12
-export PDN_M5_PITCH = 5.4
+# At 5.4 um the cells in the 8 um channels between the warp and alignment memories, fed by one
+# pair of straps, dropped 3.7% (VDD) and 3.8% (VSS) in sign-off's static analysis.
+export PDN_M5_PITCH = 2.7
 export PDN_M6_WIDTH = 0.288
 export PDN_M6_PITCH = 5.4
 export PDN_MESH_WIDTH = 1.6
@@ -72,6 +74,8 @@ export SCAN_ENABLE_FANOUT = 24
 
 # Placement
 export PLACE_DENSITY = 0.62
+# Setup repair with ideal clocks in the placement stage (1) or none (0)
+export PLACE_SETUP_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SLEW_MARGIN = 20
