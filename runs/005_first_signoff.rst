@@ -162,3 +162,42 @@ the rails. Of the standard cells, 370 on VDD and 393 on VSS read more than
 The DRC deck ran on 156 of the die's 780 windows, which sign-off draws.
 ASAP7 has no LVS deck, so lvs traced the GDS's metal and vias to the cells'
 pins, and no device was extracted.
+
+Signoff-4, on route-5
+---------------------
+
+Three changes answered signoff-3 and the placed timing of the changed RTL
+(commit ada2e52):
+
+- The placement stage now repairs setup under ideal clocks. The placed WNS
+  at SS went from -142.5 to -19.5 ps.
+- Each clock gate copy takes its test enable from the scan enable branch at
+  its group's first register.
+- The core grid's M5 straps stand every 2.7 um instead of 5.4 um.
+
+A trial without the placement repair (route-5a) routed at -12.1 ps on the
+``frame_sync`` port path and was dropped. Route-5 routed at +2.2 ps. The run
+was made on a build folder that a rebuild of this commit matched exactly
+(DEF, netlist and SPEF). 52 minutes, with ``--record``::
+
+    PASS  electrical   (worst slew rebuffer1024/A 0.2786 ns, at most 0.32)
+    PASS  ir           drop/VDD: 2.8786 % (at most 3), 20.2 mV at u_median_left.u_class_row_0.u_ram
+                       drop/VSS: 2.794 % (at most 3), 19.6 mV at u_median_right.u_class_row_1.u_ram
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.003892 ns (at least 0), frame_sync to u_stream.frame_rows[5]$_DFFE_PP_/D;
+                                13 of 49201 endpoints miss, by 0.03115 ns in all
+    PASS  drc          3 of 3 items passed, 3073 s
+
+Electrical and ir failed only on the pending rows of signoff-3, which
+nothing fails under any more, and those rows are gone. Hold was +10.5 ps,
+and the workload's power 227.2 mW.
+
+The setup miss is the ``frame_sync`` input, whose budget of 330 ps counts
+from the mean clock arrival (355 ps at SS in the flow's timing), while the
+stream controller's registers that capture it are clocked at about 305 ps.
+The flow's routed repair aims at 0 ps on its own extraction, which reads
+this path 6 ps faster than sign-off's. A trial with a routed setup margin
+of 10 ps (route-5b) gained 0.5 ps only, so the next fix is either to
+place the stream controller's capture registers on a later branch of the
+tree or to delay their clocks after the tree. The miss stands in
+signoff/pending.

@@ -131,6 +131,50 @@ views are estimates. Commits name the RTL and flow that the run used.
      - 83,576
      - 14,178 (scan flops)
      - `first sign-off <005_first_signoff.rst>`_ (``frame_sync`` port path, open)
+   * - place-4
+     - ada2e52
+     - placement
+     - -19.5
+     - -226.9
+     - +10.9
+     - 0 (trial route)
+     -
+     - 83,706
+     - 14,192 (scan flops)
+     - `first sign-off <005_first_signoff.rst>`_ (setup repair at placement)
+   * - route-5a
+     - ada2e52 without the placement repair
+     - GDS
+     - -12.1
+     - -103.9
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 107,212
+     - 15,682
+     - `first sign-off <005_first_signoff.rst>`_ (dropped)
+   * - route-5
+     - ada2e52
+     - GDS, signoff-4
+     - +2.2 (sign-off -3.9)
+     - 0 (sign-off -31.2)
+     - +11.8 (FF, sign-off +10.5)
+     - 0
+     - 0
+     - 107,307
+     - 15,696
+     - `first sign-off <005_first_signoff.rst>`_ (setup at the frame_sync port open)
+   * - route-5b
+     - ada2e52, routed setup margin 10 ps
+     - GDS
+     - +2.7
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 107,307
+     - 15,696
+     - `first sign-off <005_first_signoff.rst>`_ (not taken)
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/stereo_occ.toml --record``
-(``make signoff``); it holds the figures of signoff-3.
+(``make signoff``); it holds the figures of signoff-4.

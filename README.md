@@ -12,59 +12,53 @@ core runs at 1.485 GHz and the bus at 594 MHz on ASAP7, with 20 SRAMs. The plan 
 
 ![Routed layout of revision A](doc/images/stereo_occ.png)
 
-Routed layout of revision A, 389.3 x 196.8 um, drawn by `make readme-image` from the run route-4
-(commit 1a7810e). Line buffers are in the west group, the match arrays in
+Routed layout of revision A, 389.3 x 196.8 um, drawn by `make readme-image` from the run route-5
+(commit ada2e52). Line buffers are in the west group, the match arrays in
 the middle, warp, alignment and median memories in the east group, and revision B's strip is the
 empty part east of the memories.
 
 ## Targets and results
 
-Revision A, run route-4 (commit 1a7810e) and the whole sign-off run signoff-3 on it. SRAM timing
+Revision A, run route-5 (commit ada2e52) and the whole sign-off run signoff-4 on it. SRAM timing
 rests on typical-only views, so figures through the memories are estimates.
 
 | target | limit | result | from |
 |---|---|---|---|
-| core clock | 673.4 ps (1.485 GHz) | met, SS setup WNS +12.5 ps | route-4, flow timing |
-| hold, SS and FF | 0 ps, 8 ps uncertainty | +27.2 ps SS, +8.8 ps FF | route-4, flow timing |
-| setup and hold, every mode and corner | not negative | setup +9.7 ps, hold +6.2 ps | signoff-3 |
+| core clock | 673.4 ps (1.485 GHz) | SS setup WNS +2.2 ps | route-5, flow timing |
+| hold, SS and FF | 0 ps, 8 ps uncertainty | +32.9 ps SS, +11.8 ps FF | route-5, flow timing |
+| setup and hold, every mode and corner | not negative | setup -3.9 ps at SS in func (open), hold +10.5 ps | signoff-4 |
+| placed WNS at SS in func | at least -34 ps | -19.5 ps | route-5's placement |
 | throughput | 1.0 pair per cycle | 1.000 | bench run `workload` |
 | latency | 3W + 2D + 40 positions | 3W + D + 48 at D = 96 | bench assertion on every pixel |
-| cells | about 80,000 | 80,552 synthesized, 107,912 routed | synthesis d96, route-4 |
-| utilization, revision A | 52% | 51.3% (scan netlist) | `make check-floorplan`, route-4 |
-| clock gate stage, SS | at most 50 ps | 42.8 ps | `make check-clock`, route-4 |
-| core insertion delay, SS / FF | at most 380 ps | 351.2 / 218.3 ps | `make check-clock`, route-4 |
-| core clock skew, SS / FF | at most 60 ps | 37.3 / 30.4 ps | `make check-clock`, route-4 |
-| SLVT share | at most 32% | 0% | `make check-vt`, route-4 |
-| static IR drop | at most 3% per rail | VDD 3.74%, VSS 3.83% (open) | signoff-3 |
-| power at the workload | (estimate) | 226.7 mW | signoff-3 |
-| router DRC, overflow | none | 0 markers, 0 overflow | route-4 |
-| equivalence, final netlist with RTL | proved | EQUIVALENT, clock gate copies joined | `make eqcheck-final`, route-4 |
-| scan shift, 17 chains | every chain flushes | pass | `make scan-shift`, route-4's placement |
-| coverage | 90% lines and branches | 100% lines (735), 99.3% branches (285 of 287) | signoff-3 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | signoff-3 |
+| cells | about 80,000 | 80,552 synthesized, 107,307 routed | synthesis d96, route-5 |
+| utilization, revision A | 52% | 51.4% (scan netlist) | `make check-floorplan`, route-5 |
+| clock gate stage, SS | at most 50 ps | 41.1 ps | `make check-clock`, route-5 |
+| core insertion delay, SS / FF | at most 380 ps | 373.3 / 233.6 ps | `make check-clock`, route-5 |
+| core clock skew, SS / FF | at most 60 ps | 49.9 / 38.7 ps | `make check-clock`, route-5 |
+| SLVT share | at most 32% | 0% | `make check-vt`, route-5 |
+| static IR drop | at most 3% per rail | VDD 2.88%, VSS 2.79% | signoff-4 |
+| power at the workload | (estimate) | 227.2 mW | signoff-4 |
+| router DRC, overflow | none | 0 markers, 0 overflow | route-5 |
+| equivalence, final netlist with RTL | proved | EQUIVALENT, clock gate copies joined | `make eqcheck-final`, route-5 |
+| scan shift, 17 chains | every chain flushes | pass | `make scan-shift`, route-5's placement |
+| coverage | 90% lines and branches | 100% lines (735), 99.3% branches (285 of 287) | signoff-4 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | signoff-4 |
 
 ## Closed and open
 
-The design is not signed off. The whole sign-off run signoff-3 (47 minutes, commit 1a7810e)
-passed 26 checks, among them bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings,
-placement, macros, grid, routing, drc, lvs, parasitics, corners, slack (both modes, SS and FF),
-clocks, sdc, constrained, exceptions and power, and failed two, which stand in
-[signoff/pending](signoff/pending) with their figures:
-
-- electrical: two clock gate copies' test enable pins reach 0.339 ns of slew at SS against
-  0.32 ns, in both modes.
-- ir: the static drop is 3.74% on VDD and 3.83% on VSS against 3%, worst in the narrow channels
-  between the warp and alignment memories.
+The design is not signed off. The whole sign-off run signoff-4 (52 minutes, on a build equal to
+commit ada2e52) passed every check but one: setup at SS in function mode misses by 3.9 ps on the
+`frame_sync` port path (13 endpoints), which stands in [signoff/pending](signoff/pending) with its
+figure and cause. The checks that passed include bench, coverage, mutants, gatesim, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, drc, lvs, parasitics, corners, clocks,
+electrical, sdc, constrained, exceptions, power and ir, and slack in shift mode and at TT and FF.
 
 The DRC deck ran on 156 of the die's 780 windows, as sign-off draws them, and ASAP7 has no LVS
 deck, so lvs traced the GDS's metal and vias to the cells' pins. Timing, power and IR figures
-through the SRAMs rest on their typical-only views and are estimates. Excerpts of the report are
-in [runs/005_first_signoff.rst](runs/005_first_signoff.rst), and its figures in
-[runs/signoff.csv](runs/signoff.csv).
-
-Also open: the placed design of the current RTL misses setup by 142.5 ps on the `frame_sync`
-port path before the clock tree stage repairs it (the placement stage has no setup repair; the
-frozen RTL placed at -15.4 ps), and both clock gate copy faults above are the next flow changes.
+through the SRAMs rest on their typical-only views and are estimates. Excerpts of the reports are
+in [runs/005_first_signoff.rst](runs/005_first_signoff.rst), and the figures of signoff-4 in
+[runs/signoff.csv](runs/signoff.csv). Two of the 30 mutants survive; neither changes anything that
+the ports can show ([runs/003_bench_and_mutants.rst](runs/003_bench_and_mutants.rst)).
 
 Revision B is not built yet. `make handoff` writes the views of revision A (GDS, netlist, SPEF,
 SDC, abstract LEF and a timing model for each corner); the models leave out path exceptions with
