@@ -20,3 +20,10 @@ export POST_PLACE_TCL = tools/hooks/post_place.tcl
 export POST_DETAILED_ROUTE_TCL = tools/hooks/post_detailed_route.tcl
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; poppy --version; eqcheck --version
+
+# Every tool that the build and the checks call must be on PATH.
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) poppy eqcheck signoff openroad verilator klayout; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done

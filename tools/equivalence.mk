@@ -1,4 +1,4 @@
-# Equivalence of a netlist with the RTL (make eqcheck EQ_NETLIST=... [EQ_SCAN=1])
+# Equivalence of a netlist with the RTL (make equivalence EQ_NETLIST=... [EQ_SCAN=1])
 #
 # The checker refuses inputs behind a symbolic link and inputs in its working folder, so the job
 # runs in the real path of the build folder with its inputs one folder below. control_rule is off
@@ -13,9 +13,9 @@ EQ_DIR = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/eqcheck
 EQ_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 EQ_LIBS = $(LIB_FILES) $(MACRO_LIB_FILES)
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
-eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQ_LIBS)) -G DISP_RANGE=$(DISP_RANGE) \
@@ -29,8 +29,8 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	  grep -m1 'Verdict' $(EQ_DIR)/run.log || tail -5 $(EQ_DIR)/run.log; exit $$status
 
 # The last netlist of the flow, with its scan chains
-.PHONY: eqcheck-final
+.PHONY: equivalence-final
 
-eqcheck-final:
+equivalence-final:
 	@test -f $(FINAL_DIR)/$(DESIGN_TOP).v || { echo "missing $(FINAL_DIR)/$(DESIGN_TOP).v"; exit 1; }
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v EQ_SCAN=1 EQ_CLONED_GATES=1
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v EQ_SCAN=1 EQ_CLONED_GATES=1
