@@ -12,7 +12,7 @@ include flow/settings.mk
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/checks.mk
--include tools/eqcheck.mk
+-include tools/equivalence.mk
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 DISP_RANGES ?= 64 80 96 112 128 144

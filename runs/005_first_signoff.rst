@@ -99,7 +99,7 @@ copies), which gave route-4:
      - +8.8
      - 107,912
 
-eqcheck found no partner for the registers behind the copies, so the job
+The equivalence checker found no partner for the registers behind the copies, so the job
 writer now joins each copy to its original before the proof, after it has
 followed both gates' clock, enable and test enable back through buffers and
 inverters to the same net with the same polarity. The final netlist is then

@@ -46,7 +46,7 @@ if [ -f "$build/place/stereo_occ.def" ]; then
 fi
 if [ -f "$build/final/summary.rpt" ]; then
   step "flow results against signoff/pending" make --no-print-directory check-flow
-  step "equivalence of the last netlist with the RTL" make --no-print-directory eqcheck-final
+  step "equivalence of the last netlist with the RTL" make --no-print-directory equivalence-final
   step "clock insertion delay and skew" make --no-print-directory check-clock CLOCK_STAGE=route
   step "SLVT share" make --no-print-directory check-vt VT_INPUTS="$build/final/stereo_occ.def"
   step "own checks on bad inputs" make --no-print-directory check-cases

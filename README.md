@@ -39,7 +39,7 @@ rests on typical-only views, so figures through the memories are estimates.
 | static IR drop | at most 3% per rail | VDD 2.88%, VSS 2.79% | signoff-4 |
 | power at the workload | (estimate) | 227.2 mW | signoff-4 |
 | router DRC, overflow | none | 0 markers, 0 overflow | route-5 |
-| equivalence, final netlist with RTL | proved | EQUIVALENT, clock gate copies joined | `make eqcheck-final`, route-5 |
+| equivalence, final netlist with RTL | proved | EQUIVALENT, clock gate copies joined | `make equivalence-final`, route-5 |
 | scan shift, 17 chains | every chain flushes | pass | `make scan-shift`, route-5's placement |
 | coverage | 90% lines and branches | 100% lines (735), 99.3% branches (285 of 287) | signoff-4 |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | signoff-4 |
