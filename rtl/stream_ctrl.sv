@@ -135,12 +135,15 @@ module stream_ctrl #(
 
       case (state)
         TAKING: begin
+          // frame_rows follows the rows started in every cycle of the taking state, and so holds
+          // the count of the frame's last cycle in that state. Nothing reads it before the
+          // flushing state (a step while taking always has a pair), and frame_sync then reaches
+          // only the state registers, not 13 loads through a load enable.
+          frame_rows <= rows_started;
           if (last_pair) begin
             state      <= FLUSHING;
-            frame_rows <= rows_started;
           end else if (cut) begin
             early      <= 1'b1;
-            frame_rows <= rows_started;
             if (no_rows) begin
               state <= IDLE;
               done  <= 1'b1;
