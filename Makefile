@@ -60,8 +60,10 @@ $(BUILD)/synth/d%/$(DESIGN_TOP).v: $(BUILD)/synth/d%/inputs.sha
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
 
-size: $(SYNTH_NETLIST)
-	$(PYTHON) flow/floorplan.py --netlist $< --lib $(LIB_FILES) --macro-lef $(MACRO_LEFS)
+# The outline from the scan netlist, which the placement stage writes as scan.def
+size: $(SYNTH_NETLIST) $(PLACE_DIR)/$(DESIGN_TOP).odb
+	$(PYTHON) flow/floorplan.py --netlist $< --lib $(LIB_FILES) --macro-lef $(MACRO_LEFS) \
+	  --scan-def $(PLACE_DIR)/scan.def --lef $(TECH_LEF) $(SC_LEF)
 
 # Floorplan
 FLOORPLAN_SETTINGS = CORE_WIDTH CORE_HEIGHT REVB_CORE_WIDTH CORE_MARGIN WEST_STRIP PIN_CHANNEL \

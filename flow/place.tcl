@@ -12,6 +12,9 @@ source flow/scan_stitch.tcl
 
 # Port buffers and timing-driven placement
 buffer_ports -inputs -outputs
+# The scan netlist, with its flops swapped, its chains stitched and its ports buffered, before any
+# repair: the core is sized on its area (make size).
+write_def $::env(STAGE_DIR)/scan.def
 set start [clock seconds]
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 puts "place: timing-driven placement [expr {[clock seconds] - $start}] s"

@@ -12,11 +12,9 @@ import numpy as np
 from design_files import ROOT, Def, InputError, Netlist, read_lefs, flow_settings, trace_chains, \
     clock_port, DEF_TO_LEF_NAME
 
-UTILIZATION_TARGET = {"a": 52.0, "b": 57.0}
-# The outline is sized on the synthesized netlist. Placement adds the scan-enable tree, port
-# buffers and repair buffers, and the clock tree and hold repair will add a few thousand small
-# cells (about half a point), so we hold the placed design to within one point of the target.
-UTILIZATION_TOLERANCE = 1.0
+UTILIZATION_TARGET = {"a": 52, "b": 57}
+# The outline is sized on the scan netlist (flops swapped, chains stitched, ports buffered), and
+# the placed design, repair buffers included, must still round to the target in whole percent.
 
 MACRO_EAST_CLEARANCE = 20.0
 EDGE_PIN_SHARE = 0.85
@@ -157,9 +155,9 @@ def check_cells(layout, lef, core, revision, report):
     target = UTILIZATION_TARGET[revision]
     print(f"utilization {utilization:.2f}% of {core_area:.1f} um2 (cells {cell_area:.1f} um2 in {len(cells)}, "
           f"memories {macro_area:.1f} um2 in {len(macros)}, {len(physical)} physical-only cells left out), "
-          f"target {target:.0f} +- {UTILIZATION_TOLERANCE:.0f}")
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
-        report.fail("utilization", [f"{utilization:.2f}% is more than {UTILIZATION_TOLERANCE:.0f} point from {target:.0f}%"])
+          f"target {target}%")
+    if math.floor(utilization + 0.5) != target:
+        report.fail("utilization", [f"{utilization:.2f}% does not round to {target}%"])
     return macros, cells + physical
 
 

@@ -105,6 +105,9 @@ check-cases: $(SCAN_MODELS)
 	@grep -q 'kept from revision A: pin irq' $(CASES_DIR)/floorplan-turned.log
 	head -c 20000000 $(CHECK_DEF) > $(CASES_DIR)/cut.def
 	$(call expect_failure,floorplan-cut,$(PYTHON) scripts/check_floorplan.py $(CASES_DIR)/cut.def,no END DESIGN)
+	awk '/^DIEAREA/ { $$7 += 7776 } { print }' $(CHECK_DEF) > $(CASES_DIR)/wide.def
+	$(call expect_failure,floorplan-wide,env CORE_WIDTH=$(shell awk 'BEGIN { printf "%.3f", $(CORE_WIDTH) + 7.776 }') \
+	  $(PYTHON) scripts/check_floorplan.py $(CASES_DIR)/wide.def,utilization: [0-9.]+% does not round to 52%)
 	$(call expect_failure,vt-slvt,$(PYTHON) scripts/check_vt.py tests/cases/vt_slvt.v,SLVT share 50.00% is above 32%)
 	$(call expect_failure,clock-late,$(PYTHON) scripts/check_clock.py tests/cases/clock_ss_late.rpt tests/cases/clock_ff_unbuffered.rpt,ss: skew 74.7 ps is above 60 ps)
 	@grep -q 'ss: insertion delay 395.2 ps is above 380 ps' $(CASES_DIR)/clock-late.log
