@@ -91,3 +91,10 @@ against = "mean"
 [[goal]]
 figure = "bench_pairs_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: the frozen scan netlist (about 14,170 um2 of cells and 23,876 um2 of
+# memories) fills 52% of a core of about 73,200 um2, which with a 2.16 um margin and a shape
+# twice as wide as tall is a die of about 75,700 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 75800
