@@ -34,9 +34,9 @@ export SHIFT_SDC = constraints/shift.sdc
 # Floorplan outline
 # CORE_WIDTH and CORE_HEIGHT come from flow/floorplan.py (make size) on the scan netlist at 52%,
 # twice as wide as tall. Revision B keeps the height and is narrowed to 57%.
-export CORE_WIDTH ?= 382.212
-export CORE_HEIGHT ?= 191.43
-export REVB_CORE_WIDTH ?= 348.678
+export CORE_WIDTH ?= 381.726
+export CORE_HEIGHT ?= 191.16
+export REVB_CORE_WIDTH ?= 348.246
 export CORE_MARGIN = 2.16
 
 # Floorplan memories
