@@ -27,7 +27,7 @@ FINAL_DIR = $(BUILD)/final
 
 export RTL_FILES SYNTH_NETLIST
 
-.PHONY: all synth synth-ranges size floorplan place cts route final image readme-image handoff versions ci signoff FORCE
+.PHONY: all synth synth-ranges size floorplan place cts route eco final image readme-image handoff versions ci signoff FORCE
 all: final
 
 # Continuous integration, and the whole sign-off from the sources (scripts/ci.sh lists the steps)
@@ -134,6 +134,22 @@ $(ROUTE_DIR)/$(DESIGN_TOP).odb: $(ROUTE_DIR)/inputs.sha $(CTS_DIR)/$(DESIGN_TOP)
 
 $(ROUTE_DIR)/$(DESIGN_TOP).def $(ROUTE_DIR)/$(DESIGN_TOP).spef: $(ROUTE_DIR)/$(DESIGN_TOP).odb
 
+# Timing ECO on the routed database, against the margins of the gap to sign-off's extraction
+ECO_DIR = $(BUILD)/eco
+ECO_SETTINGS = TIMING_CORNERS SS_LIB_FILES FF_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_TRUNK_LAYERS \
+  FILL_CELLS RCX_RULES SLEW_MARGIN CAP_MARGIN HOLD_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+ECO_SCRIPTS = tools/tools.mk flow/load.tcl flow/save.tcl flow/eco.tcl flow/timing_report.tcl
+eco: $(ECO_DIR)/$(DESIGN_TOP).odb
+
+$(ECO_DIR)/inputs.sha: FORCE | $(ROUTE_DIR)/$(DESIGN_TOP).odb
+	$(call stage_hash,$@,$(ROUTE_DIR)/$(DESIGN_TOP).odb $(ROUTE_DIR)/route_drc.rpt $(ECO_SCRIPTS) $(FUNC_SDC),$(ECO_SETTINGS))
+
+$(ECO_DIR)/$(DESIGN_TOP).odb: $(ECO_DIR)/inputs.sha $(ROUTE_DIR)/$(DESIGN_TOP).odb
+	TIMING_CORNERS="$(TIMING_CORNERS)" STAGE_DIR=$(@D) INPUT_DB=$(ROUTE_DIR)/$(DESIGN_TOP).odb ROUTE_DIR=$(ROUTE_DIR) \
+	  $(LAYOUT_RUN) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+
+$(ECO_DIR)/$(DESIGN_TOP).def $(ECO_DIR)/$(DESIGN_TOP).spef: $(ECO_DIR)/$(DESIGN_TOP).odb
+
 # Final views: DEF, GDS, netlist, summary and picture
 PHYSICAL_CELLS = TAPCELL* FILLER* DECAP*
 FINAL_SCRIPTS = tools/tools.mk flow/load.tcl flow/final.tcl flow/timing_report.tcl flow/gds.py
@@ -141,12 +157,12 @@ CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 LAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 final: $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP).png
 
-$(FINAL_DIR)/inputs.sha: FORCE | $(ROUTE_DIR)/$(DESIGN_TOP).odb
-	$(call stage_hash,$@,$(ROUTE_DIR)/$(DESIGN_TOP).odb $(ROUTE_DIR)/$(DESIGN_TOP).spef $(FINAL_SCRIPTS) \
+$(FINAL_DIR)/inputs.sha: FORCE | $(ECO_DIR)/$(DESIGN_TOP).odb
+	$(call stage_hash,$@,$(ECO_DIR)/$(DESIGN_TOP).odb $(ECO_DIR)/$(DESIGN_TOP).spef $(FINAL_SCRIPTS) \
 	  $(FUNC_SDC),TIMING_CORNERS PHYSICAL_CELLS CELL_GDS LAYOUT_TECH)
 
-$(FINAL_DIR)/$(DESIGN_TOP).def: $(FINAL_DIR)/inputs.sha $(ROUTE_DIR)/$(DESIGN_TOP).odb
-	TIMING_CORNERS="$(TIMING_CORNERS)" STAGE_DIR=$(@D) INPUT_DB=$(ROUTE_DIR)/$(DESIGN_TOP).odb ROUTE_DIR=$(ROUTE_DIR) \
+$(FINAL_DIR)/$(DESIGN_TOP).def: $(FINAL_DIR)/inputs.sha $(ECO_DIR)/$(DESIGN_TOP).odb
+	TIMING_CORNERS="$(TIMING_CORNERS)" STAGE_DIR=$(@D) INPUT_DB=$(ECO_DIR)/$(DESIGN_TOP).odb ROUTE_DIR=$(ROUTE_DIR) ECO_DIR=$(ECO_DIR) \
 	  PHYSICAL_CELLS="$(PHYSICAL_CELLS)" $(LAYOUT_RUN) flow/final.tcl > $(@D)/final.log 2>&1 \
 	  || { tail -20 $(@D)/final.log; exit 1; }
 

@@ -2,7 +2,7 @@
 set ::clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]
-read_spef $::env(ROUTE_DIR)/$::env(DESIGN_TOP).spef
+read_spef $::env(ECO_DIR)/$::env(DESIGN_TOP).spef
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 source flow/timing_report.tcl
@@ -41,9 +41,9 @@ foreach net [$block getNets] {
   }
 }
 
-# Router markers and global route overflow, from the routing stage's files
+# Router markers after the ECO, and global route overflow from the routing stage's log
 set markers 0
-set drc [open $::env(ROUTE_DIR)/route_drc.rpt]
+set drc [open $::env(ECO_DIR)/route_drc.rpt]
 foreach line [split [read $drc] \n] {
   if {[string match "violation type:*" $line]} {
     incr markers

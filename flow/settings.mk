@@ -123,6 +123,13 @@ export ROUTE_HOLD_MARGIN = 10
 # extraction. A margin of 20 ps at global routing took 18,800 hold cells, 10 ps took 1,400.
 export ROUTED_HOLD_MARGIN = 6
 
+# ECO on the routed database, in ps
+# A path is repaired when it passes the flow's extraction by less than the gap measured to
+# sign-off's on the same layout: 6.1 ps of setup at SS on the frame_sync port path, 1.3 ps of
+# hold at FF (sign-off run 4 on route-5).
+export ECO_SETUP_MARGIN = 7
+export ECO_HOLD_MARGIN = 2
+
 # Routing
 export FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
                     DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
