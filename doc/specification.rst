@@ -461,10 +461,18 @@ of about 71,900 um2, about 380 x 190 um.
 
 Synthesis over the accepted range gave 60,440 cells at D = 64 and
 110,116 at D = 144, so D = 96 is the delivered value. At D = 96 the
-netlist has 80,552 cells, 23,403 of them registers, and K = 48. The scan
-netlist's cells (14,168 um2 after the flop swap) and the 23,876 um2 of
-macros fill 51.3% of the core below, and the routed design has about
-105,000 cells, clock tree, hold and port buffers included.
+netlist has 80,532 cells, 23,403 of them registers, and K = 48.
+
+The outline is sized on the scan netlist as the placement stage writes
+it, with the flops swapped for scan flops, the chains stitched and the
+ports buffered, and before any repair. It holds 81,828 cells of
+14,066.6 um2 and the 20 memories of 23,876.2 um2, 37,942.8 um2 in all.
+Taps and fill are not counted. At 52% that needs a core of
+72,967 um2. Twice as wide as tall gives a height of 191.0 um, which
+rounds up to 708 rows (191.16 um), and a width of 381.726 um (7,069
+sites). Revision B keeps the height, and 57% needs 66,566 um2, so its
+core is 348.246 um wide (6,449 sites). ``make size`` prints these figures
+from the placed design.
 
 .. list-table::
    :header-rows: 1
@@ -473,22 +481,34 @@ macros fill 51.3% of the core below, and the routed design has about
      - revision A
      - revision B
    * - die (um)
-     - 389.340 x 196.830
-     - 354.942 x 196.830
+     - 385.926 x 195.480 (75,441 um2)
+     - 352.566 x 195.480 (68,920 um2)
    * - core (um)
-     - 385.020 x 192.510, origin (2.16, 2.16)
-     - 350.622 x 192.510, origin (2.16, 2.16)
+     - 381.726 x 191.160, origin (2.16, 2.16)
+     - 348.246 x 191.160, origin (2.16, 2.16)
    * - utilization of the scan netlist
-     - 51.3% (target 52%), measured on the placed design
-     - 56.4% (target 57%), from revision A's placed cell area
+     - 52.00%
+     - 57.00%
+
+The placed design, with repair buffers, must still round to the target
+in whole percent (``make check-floorplan``). The routed design adds the
+clock tree and hold buffers, about 107,000 cells in all.
 
 Revision B keeps the height and the west edge, so every memory, the
 west, north and south pins and the clock entry stay at the same
 coordinates, and only the east pins move, with their order and pitch.
+The east group of memories is placed from revision B's east edge, so
+that every memory ends at least 20 um west of it in both revisions.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9cf6cda, with the outline above. A later RTL
-change needs a reason from a report, a review or a failing test, and is
-recorded in the runs table with that reason.
+The RTL was frozen at commit 9cf6cda. A later RTL change needs a reason
+from a report, a review or a failing test, and is recorded in the runs
+with that reason. Two have been made: 7f1e7d5 stores the warp window's
+entries as registers, because sign-off's RTL reader could not take the
+window as a memory (runs, first sign-off runs), and a3491aa keeps
+frame_sync off the stream controller's 13-bit row count, whose load
+enable missed the port budget by 3.9 ps in sign-off run 4. The outline
+above replaced the one frozen with the RTL, which filled 51.4% of its
+core, at commit f050a84.
