@@ -124,11 +124,12 @@ export ROUTE_HOLD_MARGIN = 10
 export ROUTED_HOLD_MARGIN = 6
 
 # ECO on the routed database, in ps
-# A path is repaired when it passes the flow's extraction by less than the gap measured to
-# sign-off's on the same layout: 6.1 ps of setup at SS on the frame_sync port path, 1.3 ps of
-# hold at FF (sign-off run 4 on route-5).
-export ECO_SETUP_MARGIN = 7
-export ECO_HOLD_MARGIN = 2
+# A path is repaired when it passes the flow's extraction by less than the gap to sign-off's on
+# the same layout (make slack-gap). On route-6, among the endpoints within 20 ps of sign-off's
+# worst, the flow read setup at most 2.9 ps (SS) and 3.7 ps (FF) better than sign-off, and
+# hold at FF at most 6.7 ps better, at memory write data pins.
+export ECO_SETUP_MARGIN = 4
+export ECO_HOLD_MARGIN = 7
 
 # Routing
 export FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \

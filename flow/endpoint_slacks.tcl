@@ -1,0 +1,19 @@
+# Worst endpoints of the routed design at each corner, from the flow's own extraction
+set ::clock_tree_built 1
+source flow/load.tcl
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF_FILE)
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+foreach scene $::env(TIMING_CORNERS) {
+  foreach side {max min} {
+    with_output_to_variable text {
+      report_checks -path_delay $side -scenes $scene -group_path_count $::env(ENDPOINT_COUNT) -endpoint_path_count 1 \
+        -format end -digits 2
+    }
+    set out [open $::env(SLACK_DIR)/$scene.$side.txt w]
+    puts $out $text
+    close $out
+  }
+}
