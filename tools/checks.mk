@@ -6,7 +6,7 @@ CHECK_DEF ?= $(BUILD)/place/$(DESIGN_TOP).def
 VT_INPUTS ?= $(SYNTH_NETLIST) $(CHECK_DEF)
 CHECK_THREADS ?= 4
 
-.PHONY: check-floorplan check-vt check-clock scan-shift scan-models check-cases scan-case
+.PHONY: check-floorplan check-vt check-clock slack-gap scan-shift scan-models check-cases scan-case
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(CHECK_DEF) --revision $(CHECK_REVISION)
@@ -35,6 +35,17 @@ check-clock:
 	    || { echo "corner $$corner: the timing run failed, see $(CLOCK_DIR)/$$corner.log"; tail -3 $(CLOCK_DIR)/$$corner.log; }; \
 	done
 	$(PYTHON) scripts/check_clock.py $(CLOCK_DIR)/*.rpt
+
+# Slack of the worst endpoints in the flow's extraction against a sign-off run's (SIGNOFF_OUT),
+# the gap that the ECO margins answer for
+SLACK_DIR ?= $(CHECKS_DIR)/slacks
+SIGNOFF_OUT ?= $(BUILD)/signoff/slack
+slack-gap:
+	@mkdir -p $(SLACK_DIR)
+	TIMING_CORNERS="$(TIMING_CORNERS)" INPUT_DB=$(BUILD)/eco/$(DESIGN_TOP).odb SPEF_FILE=$(BUILD)/eco/$(DESIGN_TOP).spef \
+	  ENDPOINT_COUNT=2000 SLACK_DIR=$(SLACK_DIR) $(LAYOUT_TOOL) -exit -threads $(CHECK_THREADS) flow/endpoint_slacks.tcl \
+	  > $(SLACK_DIR)/slacks.log 2>&1 || { tail -3 $(SLACK_DIR)/slacks.log; exit 1; }
+	$(PYTHON) scripts/slack_gap.py $(SLACK_DIR) $(SIGNOFF_OUT)
 
 # Scan shift on the placed netlist, in the simulator with the kit's cell models. The cells are
 # renamed to the _L flavour of the netlist, and the SRAM models write the word as given
@@ -108,6 +119,9 @@ check-cases: $(SCAN_MODELS)
 	awk '/^DIEAREA/ { $$7 += 7776 } { print }' $(CHECK_DEF) > $(CASES_DIR)/wide.def
 	$(call expect_failure,floorplan-wide,env CORE_WIDTH=$(shell awk 'BEGIN { printf "%.3f", $(CORE_WIDTH) + 7.776 }') \
 	  $(PYTHON) scripts/check_floorplan.py $(CASES_DIR)/wide.def,utilization: [0-9.]+% does not round to 52%)
+	@mkdir -p $(CASES_DIR)/slacks
+	printf 'Endpoint Slack\n' > $(CASES_DIR)/slacks/ss.max.txt
+	$(call expect_failure,slack-gap-empty,$(PYTHON) scripts/slack_gap.py $(CASES_DIR)/slacks $(CASES_DIR),holds no endpoint)
 	$(call expect_failure,vt-slvt,$(PYTHON) scripts/check_vt.py tests/cases/vt_slvt.v,SLVT share 50.00% is above 32%)
 	$(call expect_failure,clock-late,$(PYTHON) scripts/check_clock.py tests/cases/clock_ss_late.rpt tests/cases/clock_ff_unbuffered.rpt,ss: skew 74.7 ps is above 60 ps)
 	@grep -q 'ss: insertion delay 395.2 ps is above 380 ps' $(CASES_DIR)/clock-late.log
@@ -140,6 +154,10 @@ check-cases: $(SCAN_MODELS)
 	  > $(CASES_DIR)/flow_unread.rpt
 	$(call expect_failure,flow-unread,$(PYTHON) scripts/check_flow.py --layout $(CASES_DIR)/flow_unread.rpt \
 	  --summary $(FLOW_SUMMARY) --corners $(TIMING_CORNERS),can.t read .unrouted_nets zero)
+	$(call expect_failure,port-scene,env -u TIMING_CORNERS PORT_CASE=scene INPUT_DB=$(SCAN_DB) STAGE_DIR=$(CASES_DIR) \
+	  $(LAYOUT_TOOL) -exit -threads $(CHECK_THREADS) tests/cases/port_classes.tcl,scene ss is not loaded)
+	$(call expect_failure,port-reset,env -u TIMING_CORNERS PORT_CASE=reset INPUT_DB=$(SCAN_DB) \
+	  $(LAYOUT_TOOL) -exit -threads $(CHECK_THREADS) tests/cases/port_classes.tcl,port class reset: no register found)
 	@echo "every check failed on its bad input"
 
 scan-case:
