@@ -88,7 +88,7 @@ $(FLOORPLAN_DIR)/$(DESIGN_TOP).def: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
 PLACE_SETTINGS = PLACE_DENSITY PLACE_SETUP_REPAIR SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLEW_MARGIN CAP_MARGIN PORT_BUFFER \
   SCAN_CORE_CHAINS ASYNC_INPUTS SCAN_ENABLE_BUFFER SCAN_ENABLE_FANOUT
 PLACE_SCRIPTS = tools/tools.mk flow/load.tcl flow/save.tcl flow/place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl \
-  flow/report.tcl $(POST_PLACE_TCL)
+  flow/port_registers.tcl flow/port_place.tcl flow/report.tcl $(POST_PLACE_TCL)
 place: $(PLACE_DIR)/$(DESIGN_TOP).odb
 
 $(PLACE_DIR)/inputs.sha: FORCE | $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
@@ -106,7 +106,7 @@ CTS_SETTINGS = TIMING_CORNERS SS_LIB_FILES FF_LIB_FILES CLOCK_TRUNK_PLACES CLOCK
   CTS_TOOL_ARGS CTS_GATED_TOOL_ARGS CLOCK_GATED_MAX_SLEW HOLD_CELLS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   PORT_BUFFER
 CTS_SCRIPTS = tools/tools.mk flow/load.tcl flow/save.tcl flow/cts.tcl flow/port_buffers.tcl flow/clock_report.tcl \
-  flow/timing_report.tcl
+  flow/timing_report.tcl flow/port_registers.tcl flow/port_clock.tcl flow/port_report.tcl
 cts: $(CTS_DIR)/$(DESIGN_TOP).odb
 
 $(CTS_DIR)/inputs.sha: FORCE | $(PLACE_DIR)/$(DESIGN_TOP).odb
@@ -122,7 +122,7 @@ $(CTS_DIR)/$(DESIGN_TOP).def: $(CTS_DIR)/$(DESIGN_TOP).odb
 ROUTE_SETTINGS = TIMING_CORNERS SS_LIB_FILES FF_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_TRUNK_LAYERS \
   FILL_CELLS RCX_RULES SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_CELLS ROUTE_HOLD_MARGIN ROUTED_HOLD_MARGIN
 ROUTE_SCRIPTS = tools/tools.mk flow/load.tcl flow/save.tcl flow/route.tcl flow/clock_report.tcl flow/timing_report.tcl \
-  $(POST_DETAILED_ROUTE_TCL)
+  flow/port_registers.tcl flow/port_report.tcl $(POST_DETAILED_ROUTE_TCL)
 route: $(ROUTE_DIR)/$(DESIGN_TOP).odb
 
 $(ROUTE_DIR)/inputs.sha: FORCE | $(CTS_DIR)/$(DESIGN_TOP).odb

@@ -311,6 +311,7 @@ dict for {buffer chain} $chains {
     [dict get $best $buffer level] [dict get $best $buffer off] $mean]
 }
 global_connect
+source flow/port_clock.tcl
 
 # Port budgets against the built tree
 # The SDC takes the register nearest the mean clock arrival as the reference of the port delays,
@@ -340,6 +341,7 @@ estimate_parasitics -placement
 
 source flow/timing_report.tcl
 timing_report $::env(STAGE_DIR)/timing.rpt "clocks propagated, parasitics estimated from placement"
+source flow/port_report.tcl
 
 # Hold in scan shift
 # The shift mode times paths that the function mode excepts, core_rst_n into the reset

@@ -18,6 +18,7 @@ write_def $::env(STAGE_DIR)/scan.def
 set start [clock seconds]
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 puts "place: timing-driven placement [expr {[clock seconds] - $start}] s"
+source flow/port_place.tcl
 
 # Electrical repair and legal placement
 set start [clock seconds]

@@ -59,3 +59,4 @@ set_propagated_clock [all_clocks]
 timing_report $::env(STAGE_DIR)/timing.rpt "parasitics extracted from the routed wires"
 source flow/clock_report.tcl
 clock_report $::env(STAGE_DIR)/clock_tree.rpt
+source flow/port_report.tcl
