@@ -27,7 +27,7 @@ FINAL_DIR = $(BUILD)/final
 
 export RTL_FILES SYNTH_NETLIST
 
-.PHONY: all synth synth-ranges size floorplan place cts route eco final image readme-image handoff versions ci signoff FORCE
+.PHONY: all synth synth-ranges size floorplan place cts route eco final image readme-image versions ci signoff FORCE
 all: final
 
 # Continuous integration, and the whole sign-off from the sources (scripts/ci.sh lists the steps)
@@ -174,25 +174,7 @@ $(FINAL_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/$(DESIGN_TOP).def flow/gds.py
 	  -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS))" -rd cell_gds="$(CELL_GDS)" \
 	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
-# Hand-off views: GDS, netlist, parasitics, abstract, a timing model for each corner and the
-# constraints. Each corner's model is written in a session of its own, since a session with
-# several corners loaded gives the fast model the slow clock-to-output. The models' constraints
-# leave out the port drivers, whose delay would otherwise be counted into every arc.
-HANDOFF_DIR = $(BUILD)/handoff
-handoff: $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP).v flow/handoff.tcl
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP).v $(ROUTE_DIR)/$(DESIGN_TOP).spef $(HANDOFF_DIR)/
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
-	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(HANDOFF_DIR)/views.sdc
-	for corner in $(TIMING_CORNERS); do \
-	  eval libs=\"\$$$$(echo $$corner | tr a-z A-Z)_LIB_FILES\"; \
-	  env -u TIMING_CORNERS LIB_FILES="$$libs" INPUT_DB=$(ROUTE_DIR)/$(DESIGN_TOP).odb SPEF_FILE=$(ROUTE_DIR)/$(DESIGN_TOP).spef \
-	    VIEW_SDC=$(HANDOFF_DIR)/views.sdc VIEW_DIR=$(HANDOFF_DIR) VIEW_CORNER=$$corner VIEW_CORNERS="$(TIMING_CORNERS)" \
-	    $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -5 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
-	done
-	rm $(HANDOFF_DIR)/views.sdc
-	ls $(HANDOFF_DIR)
+include flow/handoff.mk
 
 # Pictures, drawn by OpenROAD from a stage's DEF (make image draws the routed layout)
 image: $(FINAL_DIR)/$(DESIGN_TOP).png

@@ -1,0 +1,90 @@
+# Hand-off views of revision A (from $(BUILD)) or B (from $(BUILD)/revb), and their readback
+
+HANDOFF_REVISION ?= $(if $(filter b B,$(REVISION)),b,a)
+HANDOFF_BUILD ?= $(if $(filter b,$(HANDOFF_REVISION)),$(BUILD)/revb,$(BUILD))
+HANDOFF_ROOT ?= $(BUILD)/handoff
+HANDOFF_DIR = $(HANDOFF_ROOT)/$(HANDOFF_REVISION)
+HANDOFF_LOGS = $(HANDOFF_ROOT)/logs/$(HANDOFF_REVISION)
+HANDOFF_THREADS ?= 4
+HANDOFF_MODES = func shift
+
+# Inputs from the finished layout
+HANDOFF_DEF = $(HANDOFF_BUILD)/final/$(DESIGN_TOP).def
+HANDOFF_INPUTS = $(HANDOFF_BUILD)/final/$(DESIGN_TOP).gds $(HANDOFF_BUILD)/final/$(DESIGN_TOP).v $(HANDOFF_DEF) \
+  $(HANDOFF_BUILD)/route/$(DESIGN_TOP).odb $(HANDOFF_BUILD)/route/$(DESIGN_TOP).spef
+
+HANDOFF_VIEWS = $(DESIGN_TOP).gds $(DESIGN_TOP).v $(DESIGN_TOP).lef integration.rst \
+  $(foreach corner,$(TIMING_CORNERS),$(DESIGN_TOP)_$(corner).spef $(DESIGN_TOP)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(DESIGN_TOP)_$(mode).sdc)
+
+# A model may be this much more optimistic than the flat block, and this much more pessimistic
+# beyond the reference pin's early to late spread, which flat timing partly credits back (ps).
+HANDOFF_BOUND ?= 5
+
+# Sessions of plain OpenROAD on the routed DEF, one for each mode at once
+define handoff_modes
+	pids=""; for mode in $(HANDOFF_MODES); do \
+	  TIMING_CORNERS="$(TIMING_CORNERS)" DEF_FILE=$(HANDOFF_DEF) SPEF_FILE=$(HANDOFF_BUILD)/route/$(DESIGN_TOP).spef $(1) \
+	    openroad -no_splash -no_init -exit -threads 2 $(2) > $(HANDOFF_LOGS)/$(3)$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -n 5 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LOGS)/$(3)$(mode).log); exit 1; fi
+endef
+
+.PHONY: handoff handoff-all handoff-check handoff-check-all
+
+# The views are taken from a finished layout and never start a stage, so that one target
+# serves either revision and a build that is only read.
+handoff:
+	@for file in $(HANDOFF_INPUTS); do test -f $$file || { echo "handoff: missing $$file (make final first)"; exit 1; }; done
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	cp $(HANDOFF_BUILD)/final/$(DESIGN_TOP).gds $(HANDOFF_BUILD)/final/$(DESIGN_TOP).v $(HANDOFF_DIR)/
+	for corner in $(TIMING_CORNERS); do cp $(HANDOFF_BUILD)/route/$(DESIGN_TOP).spef $(HANDOFF_DIR)/$(DESIGN_TOP)_$$corner.spef; done
+	cp doc/integration.rst $(HANDOFF_DIR)/
+	$(call handoff_modes,SDC_FILE=constraints/$$mode.sdc OUTPUT_SDC=$(HANDOFF_DIR)/$(DESIGN_TOP)_$$mode.sdc \
+	  SLACK_FILE=$(HANDOFF_LOGS)/committed_$$mode.slack,flow/handoff_sdc.tcl,sdc_)
+	sed '/^set_driving_cell/d' $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc > $(HANDOFF_LOGS)/views.sdc
+	for corner in $(TIMING_CORNERS); do \
+	  eval libs=\"\$$$$(echo $$corner | tr a-z A-Z)_LIB_FILES\"; \
+	  env -u TIMING_CORNERS LIB_FILES="$$libs" INPUT_DB=$(HANDOFF_BUILD)/route/$(DESIGN_TOP).odb \
+	    SPEF_FILE=$(HANDOFF_BUILD)/route/$(DESIGN_TOP).spef VIEW_SDC=$(HANDOFF_LOGS)/views.sdc VIEW_DIR=$(HANDOFF_DIR) \
+	    VIEW_CORNER=$$corner VIEW_CORNERS="$(TIMING_CORNERS)" $(LAYOUT_TOOL) -exit -threads $(HANDOFF_THREADS) flow/handoff.tcl \
+	    > $(HANDOFF_LOGS)/view_$$corner.log 2>&1 || { tail -n 5 $(HANDOFF_LOGS)/view_$$corner.log; exit 1; }; \
+	done
+	@for view in $(HANDOFF_VIEWS); do test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view was not written"; exit 1; }; done
+	ls -l $(HANDOFF_DIR)
+
+handoff-all:
+	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=a
+	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=b
+
+# Readback: the abstract's pins against the routed DEF, the delivered SDC against the committed
+# one in a plain session, and the block from its abstract and models against its flat timing
+handoff-check:
+	@for view in $(HANDOFF_VIEWS); do test -s $(HANDOFF_DIR)/$$view || { echo "READBACK FAIL: missing view $(HANDOFF_DIR)/$$view"; exit 1; }; done
+	@test -f $(HANDOFF_DEF) || { echo "READBACK FAIL: missing $(HANDOFF_DEF)"; exit 1; }
+	@mkdir -p $(HANDOFF_LOGS)
+	$(PYTHON) scripts/check_abstract.py $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DEF)
+	$(call handoff_modes,SDC_FILE=$(HANDOFF_DIR)/$(DESIGN_TOP)_$$mode.sdc SLACK_FILE=$(HANDOFF_LOGS)/delivered_$$mode.slack \
+	  LATENCY_FILE=$(HANDOFF_LOGS)/latency_$$mode.txt,scripts/handoff_sdc_check.tcl,check_)
+	for mode in $(HANDOFF_MODES); do \
+	  $(PYTHON) scripts/handoff_readback.py sdc --committed $(HANDOFF_LOGS)/committed_$$mode.slack \
+	    --delivered $(HANDOFF_LOGS)/delivered_$$mode.slack || exit 1; \
+	done
+	$(PYTHON) scripts/handoff_readback.py wrapper --lef $(HANDOFF_DIR)/$(DESIGN_TOP).lef \
+	  --liberty $(HANDOFF_DIR)/$(DESIGN_TOP)_$(firstword $(TIMING_CORNERS)).lib --verilog $(HANDOFF_LOGS)/wrapper.v
+	for corner in $(TIMING_CORNERS); do \
+	  $(PYTHON) scripts/handoff_readback.py top-sdc --sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc \
+	    --latency $(HANDOFF_LOGS)/latency_func.txt --corner $$corner --output $(HANDOFF_LOGS)/wrapper_$$corner.sdc || exit 1; \
+	  TIMING_CORNERS=$$corner BLOCK_LEF=$(HANDOFF_DIR)/$(DESIGN_TOP).lef BLOCK_LIB=$(HANDOFF_DIR)/$(DESIGN_TOP)_$$corner.lib \
+	    WRAPPER=$(HANDOFF_LOGS)/wrapper.v WRAPPER_TOP=$(DESIGN_TOP)_wrapper SDC_FILE=$(HANDOFF_LOGS)/wrapper_$$corner.sdc \
+	    SLACK_FILE=$(HANDOFF_LOGS)/model_$$corner.slack openroad -no_splash -no_init -exit scripts/handoff_model.tcl \
+	    > $(HANDOFF_LOGS)/model_$$corner.log 2>&1 || { tail -n 5 $(HANDOFF_LOGS)/model_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/handoff_readback.py models --flat $(HANDOFF_LOGS)/delivered_func.slack --bound $(HANDOFF_BOUND) \
+	  --latency $(HANDOFF_LOGS)/latency_func.txt \
+	  $(foreach corner,$(TIMING_CORNERS),--model $(HANDOFF_LOGS)/model_$(corner).slack) --report $(HANDOFF_LOGS)/readback.rpt
+
+handoff-check-all:
+	$(MAKE) --no-print-directory handoff-check HANDOFF_REVISION=a
+	$(MAKE) --no-print-directory handoff-check HANDOFF_REVISION=b
