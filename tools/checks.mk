@@ -158,6 +158,22 @@ check-cases: $(SCAN_MODELS)
 	  $(LAYOUT_TOOL) -exit -threads $(CHECK_THREADS) tests/cases/port_classes.tcl,scene ss is not loaded)
 	$(call expect_failure,port-reset,env -u TIMING_CORNERS PORT_CASE=reset INPUT_DB=$(SCAN_DB) \
 	  $(LAYOUT_TOOL) -exit -threads $(CHECK_THREADS) tests/cases/port_classes.tcl,port class reset: no register found)
+	$(call expect_failure,abstract-faults,$(PYTHON) scripts/check_abstract.py tests/cases/abstract_faults.lef \
+	  tests/cases/abstract_faults.def,missing pin: core_clk is in the DEF only)
+	@for fault in 'extra pin: pix_ready' 'pin shapes: frame_sync' 'pin layers: irq is on M5' 'supply: VSS is on M8'; do \
+	  grep -q "FAULT: $$fault" $(CASES_DIR)/abstract-faults.log || { echo "case abstract-faults: no fault '$$fault'"; exit 1; }; \
+	done
+	head -n 20 tests/cases/abstract_faults.def > $(CASES_DIR)/abstract_cut.def
+	$(call expect_failure,abstract-cut,$(PYTHON) scripts/check_abstract.py tests/cases/abstract_faults.lef \
+	  $(CASES_DIR)/abstract_cut.def,die area or whole PINS section)
+	$(call expect_failure,readback-models,$(PYTHON) scripts/handoff_readback.py models --flat tests/cases/readback_flat.slack \
+	  --model tests/cases/readback_model.slack --latency tests/cases/readback.latency --bound 5 \
+	  --report $(CASES_DIR)/readback.rpt,frame_sync ss max: the model differs by \+9.0 ps)
+	@grep -q "pix_ready ss min: can't be timed in the model" $(CASES_DIR)/readback-models.log
+	sed 's/^irq ss max .*/irq ss max 640.000/' tests/cases/readback_flat.slack > $(CASES_DIR)/readback_delivered.slack
+	$(call expect_failure,readback-sdc,$(PYTHON) scripts/handoff_readback.py sdc --committed tests/cases/readback_flat.slack \
+	  --delivered $(CASES_DIR)/readback_delivered.slack,1 port slacks of .* differ)
+	$(call expect_failure,readback-missing,$(MAKE) --no-print-directory handoff-check HANDOFF_ROOT=$(CASES_DIR)/no_views,READBACK FAIL: missing view)
 	@echo "every check failed on its bad input"
 
 scan-case:
