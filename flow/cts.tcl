@@ -13,10 +13,12 @@ set start [clock seconds]
 # Placement spreads the registers of some gates over most of the die's width (the line buffers'
 # and the census's reach from the west group to the warp units), and the tree below such a gate
 # took six levels and over 200 ps, to which the whole tree was then balanced. So the registers of
-# a gate are split in halves across their longer side until each group spans at most
-# CLOCK_GATE_SPAN um and holds at most CLOCK_GATE_LARGEST registers, every group but the first
-# gets a copy of the gate with the same clock, enable and test enable, and each gate goes to the
-# centre of its group.
+# a gate are split into groups, every group but the first gets a copy of the gate with the same
+# clock, enable and test enable, and each gate goes to the centre of its group. A group is cut
+# where its registers leave a gap wider than CLOCK_GATE_GAP um, which parts registers on either
+# side of a memory and lone registers far from the rest (one such register gave a group of 14 a
+# tree of four levels and 140 ps). Groups that still span more than CLOCK_GATE_SPAN um or hold
+# more than CLOCK_GATE_LARGEST registers are halved across their longer side.
 proc center_of {insts} {
   set xs {}
   set ys {}
@@ -30,25 +32,42 @@ proc center_of {insts} {
     [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-proc split_group {loads span smallest largest} {
+proc split_group {loads span gap smallest largest} {
   set insts [lmap iterm $loads {$iterm getInst}]
   lassign [center_of $insts] x y width height
   set count [llength $loads]
-  if {$count <= $largest && (max($width, $height) <= $span || $count < 2 * $smallest)} {
+  set widest 0
+  foreach side {0 1} {
+    set sorted [lsort -integer -index 0 [lmap iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      list [expr {$side == 0 ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}] $iterm
+    }]]
+    for {set index 1} {$index < $count} {incr index} {
+      set step [expr {[lindex $sorted $index 0] - [lindex $sorted [expr {$index - 1}] 0]}]
+      if {$step > $widest} {
+        set widest $step
+        set cut $index
+        set order $sorted
+      }
+    }
+  }
+  if {$count > $largest || ($widest <= $gap && max($width, $height) > $span && $count >= 2 * $smallest)} {
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set order [lsort -integer -index 0 [lmap iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      list [expr {$axis == 0 ? [$box xMin] : [$box yMin]}] $iterm
+    }]]
+    set cut [expr {$count / 2}]
+  } elseif {$widest <= $gap} {
     return [list $loads]
   }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -integer -index 0 [lmap iterm $loads {
-    set box [[$iterm getInst] getBBox]
-    list [expr {$axis == 0 ? [$box xMin] : [$box yMin]}] $iterm
-  }]]
-  set half [expr {[llength $sorted] / 2}]
-  set first [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 1}]
-  set second [lmap entry [lrange $sorted $half end] {lindex $entry 1}]
-  concat [split_group $first $span $smallest $largest] [split_group $second $span $smallest $largest]
+  set first [lmap entry [lrange $order 0 [expr {$cut - 1}]] {lindex $entry 1}]
+  set second [lmap entry [lrange $order $cut end] {lindex $entry 1}]
+  concat [split_group $first $span $gap $smallest $largest] [split_group $second $span $gap $smallest $largest]
 }
 
 set span [expr {round($::env(CLOCK_GATE_SPAN) * $unit)}]
+set gap [expr {round($::env(CLOCK_GATE_GAP) * $unit)}]
 set gates {}
 set copies 0
 foreach inst [$block getInsts] {
@@ -59,7 +78,7 @@ foreach inst [$block getInsts] {
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
   set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set groups [split_group $loads $span $::env(CLOCK_GATE_SMALLEST) $::env(CLOCK_GATE_LARGEST)]
+  set groups [split_group $loads $span $gap $::env(CLOCK_GATE_SMALLEST) $::env(CLOCK_GATE_LARGEST)]
   set index 0
   foreach group $groups {
     if {$index == 0} {

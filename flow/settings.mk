@@ -106,6 +106,9 @@ export CLOCK_GATE_PATTERN = ICG*
 export CLOCK_GATE_SPAN = 60
 export CLOCK_GATE_SMALLEST = 8
 export CLOCK_GATE_LARGEST = 320
+# Widest gap between the registers of one group (um), below the width of a memory and its halos
+# (20.7 um)
+export CLOCK_GATE_GAP = 15
 # Skew that the tree builder may spend on timing (ps)
 export CLOCK_MAX_SKEW = 30
 # Slew aim of the trees below the clock gates, in ps. The tree builder's default of about 33 ps
