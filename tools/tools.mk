@@ -18,6 +18,8 @@ export CTS_GATED_TOOL_ARGS = -max_skew $(CLOCK_MAX_SKEW) -max_slew $(CLOCK_GATED
 # Steps of the layout tool's own, sourced at the end of a stage
 export POST_PLACE_TCL = tools/hooks/post_place.tcl
 export POST_DETAILED_ROUTE_TCL = tools/hooks/post_detailed_route.tcl
+# Sourced by the floorplan of a scan netlist that only sizing and buffering may change (revision B)
+export FROZEN_NETLIST_TCL = tools/hooks/frozen_netlist.tcl
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; poppy --version; eqcheck --version
 
