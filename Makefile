@@ -25,6 +25,13 @@ CTS_DIR = $(BUILD)/cts
 ROUTE_DIR = $(BUILD)/route
 FINAL_DIR = $(BUILD)/final
 
+# Revision A starts from the synthesized netlist. Revision B (flow/revb.mk) starts from revision
+# A's scan netlist, whose flops are swapped, chains stitched and ports buffered (SCAN_INSERTED).
+REVISION ?= A
+FLOORPLAN_NETLIST ?= $(SYNTH_NETLIST)
+export SCAN_INSERTED ?= 0
+include flow/revb.mk
+
 export RTL_FILES SYNTH_NETLIST
 
 .PHONY: all synth synth-ranges size floorplan place cts route eco final image readme-image versions ci signoff FORCE
@@ -66,26 +73,26 @@ size: $(SYNTH_NETLIST) $(PLACE_DIR)/$(DESIGN_TOP).odb
 	  --scan-def $(PLACE_DIR)/scan.def --lef $(TECH_LEF) $(SC_LEF)
 
 # Floorplan
-FLOORPLAN_SETTINGS = CORE_WIDTH CORE_HEIGHT REVB_CORE_WIDTH CORE_MARGIN WEST_STRIP PIN_CHANNEL \
+FLOORPLAN_SETTINGS = REVISION SCAN_INSERTED CORE_WIDTH CORE_HEIGHT REVB_CORE_WIDTH CORE_MARGIN WEST_STRIP PIN_CHANNEL \
   MACRO_HALO EAST_CLEARANCE MIN_ARRAY_ZONE PIN_PITCH CLOCK_PIN_OFFSET TAP_CELL TAP_DISTANCE PDN_M5_WIDTH \
   PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_PITCH PDN_MESH_WIDTH PDN_MESH_PITCH SCAN_FLOP SCAN_SOURCE_FLOP \
   DONT_USE_CELLS
 FLOORPLAN_SCRIPTS = tools/tools.mk flow/load.tcl flow/save.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
-  flow/outline.py
+  flow/outline.py $(FROZEN_NETLIST_TCL)
 floorplan: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
 
-$(FLOORPLAN_DIR)/inputs.sha: FORCE | $(SYNTH_NETLIST)
-	$(call stage_hash,$@,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(FUNC_SDC),$(FLOORPLAN_SETTINGS))
+$(FLOORPLAN_DIR)/inputs.sha: FORCE | $(FLOORPLAN_NETLIST)
+	$(call stage_hash,$@,$(FLOORPLAN_NETLIST) $(FLOORPLAN_SCRIPTS) $(FUNC_SDC),$(FLOORPLAN_SETTINGS))
 
-$(FLOORPLAN_DIR)/$(DESIGN_TOP).odb: $(FLOORPLAN_DIR)/inputs.sha $(SYNTH_NETLIST)
-	$(PYTHON) flow/outline.py > $(@D)/outline.tcl
-	STAGE_DIR=$(@D) OUTLINE_TCL=$(@D)/outline.tcl $(LAYOUT_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
+$(FLOORPLAN_DIR)/$(DESIGN_TOP).odb: $(FLOORPLAN_DIR)/inputs.sha $(FLOORPLAN_NETLIST)
+	$(PYTHON) flow/outline.py --revision $(REVISION) > $(@D)/outline.tcl
+	STAGE_DIR=$(@D) OUTLINE_TCL=$(@D)/outline.tcl SYNTH_NETLIST=$(FLOORPLAN_NETLIST) $(LAYOUT_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
 	  || { tail -20 $(@D)/floorplan.log; exit 1; }
 
 $(FLOORPLAN_DIR)/$(DESIGN_TOP).def: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
 
 # Placement
-PLACE_SETTINGS = PLACE_DENSITY PLACE_SETUP_REPAIR SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLEW_MARGIN CAP_MARGIN PORT_BUFFER \
+PLACE_SETTINGS = SCAN_INSERTED PLACE_DENSITY PLACE_SETUP_REPAIR SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLEW_MARGIN CAP_MARGIN PORT_BUFFER \
   SCAN_CORE_CHAINS ASYNC_INPUTS SCAN_ENABLE_BUFFER SCAN_ENABLE_FANOUT
 PLACE_SCRIPTS = tools/tools.mk flow/load.tcl flow/save.tcl flow/place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl \
   flow/port_registers.tcl flow/port_place.tcl flow/report.tcl $(POST_PLACE_TCL)

@@ -44,7 +44,11 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_
   -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
 source flow/pdn.tcl
-source flow/scan_swap.tcl
+if {$::env(SCAN_INSERTED)} {
+  source $::env(FROZEN_NETLIST_TCL)
+} else {
+  source flow/scan_swap.tcl
+}
 
 report_design_area
 source flow/save.tcl

@@ -2,23 +2,60 @@
 source flow/load.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Port buffers of a scan netlist at their pins
+# A scan netlist (SCAN_INSERTED) comes with its port buffers but without places. Left free, the
+# placer drew frame_sync's buffer into a corner of the die, 87 um from its pin, and that port path
+# lost 50 ps. So each buffer is held at its pin, where buffer_ports puts it, until global placement
+# is done.
+set port_buffers {}
+if {$::env(SCAN_INSERTED)} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set master [$inst getMaster]
+    if {![string match {BUF*} [$master getName]]} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend port_buffers $inst
+  }
+  puts "place: [llength $port_buffers] port buffers held at their pins"
+}
+
 # First placement
 set start [clock seconds]
 global_placement -density $::env(PLACE_DENSITY)
 puts "place: first placement [expr {[clock seconds] - $start}] s"
 
-# Scan chains by location
-source flow/scan_stitch.tcl
+# Scan chains by location, and port buffers
+# A scan netlist (SCAN_INSERTED) comes with its chains stitched and its ports buffered, and keeps
+# its chain order, so that it stays the netlist it was apart from repair.
+if {!$::env(SCAN_INSERTED)} {
+  source flow/scan_stitch.tcl
+  buffer_ports -inputs -outputs
+  # The scan netlist, with its flops swapped, its chains stitched and its ports buffered, before
+  # any repair: the core is sized on its area (make size), and revision B starts from it.
+  write_def $::env(STAGE_DIR)/scan.def
+  write_verilog -remove_cells $::env(TAP_CELL) $::env(STAGE_DIR)/scan.v
+}
 
-# Port buffers and timing-driven placement
-buffer_ports -inputs -outputs
-# The scan netlist, with its flops swapped, its chains stitched and its ports buffered, before any
-# repair: the core is sized on its area (make size).
-write_def $::env(STAGE_DIR)/scan.def
+# Timing-driven placement
 set start [clock seconds]
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 puts "place: timing-driven placement [expr {[clock seconds] - $start}] s"
 source flow/port_place.tcl
+foreach inst $port_buffers {
+  $inst setPlacementStatus PLACED
+}
 
 # Electrical repair and legal placement
 set start [clock seconds]
