@@ -36,8 +36,26 @@ if [ "$run" = ci ]; then
 fi
 step "four-state run from reset" make --no-print-directory xcheck
 
-# Flow at full size, from synthesis to the GDS
-step "flow to the GDS" make --no-print-directory final THREADS="$jobs"
+# Flow at full size, from synthesis to the GDS. Revision B starts from revision A's placement,
+# and from there both revisions are built side by side, with half the threads each.
+both_flows() {
+  local half=$((jobs > 1 ? jobs / 2 : 1))
+  make --no-print-directory final THREADS="$half" > "$build/flow_a.log" 2>&1 &
+  local flow_a=$!
+  # -o keeps the second make off revision A's placement, which the first one already judges.
+  make --no-print-directory revb-final THREADS="$half" -o "$build/place/stereo_occ.odb" > "$build/flow_b.log" 2>&1 &
+  local flow_b=$!
+  local status=0
+  wait $flow_a || status=1
+  wait $flow_b || status=1
+  sed 's/^/A: /' "$build/flow_a.log"
+  sed 's/^/B: /' "$build/flow_b.log"
+  return $status
+}
+step "flow to revision A's placement" make --no-print-directory place THREADS="$jobs"
+if [ -f "$build/place/scan.v" ]; then
+  step "flows of both revisions to the GDS" both_flows
+fi
 if [ -f "$build/place/stereo_occ.def" ]; then
   step "sign-off: early, on the placed DEF" \
     signoff run signoff/stereo_occ.toml --early "$build/place/stereo_occ.def" -j "$jobs" --out "$build/signoff/ci-early"
@@ -54,9 +72,31 @@ else
   step "final stage (missing, so its checks did not run)" false
 fi
 
+# Revision B
+revb=(-D build="$build/revb" -D base="$build")
+step "revision B: sign-off configuration against revision A's" make --no-print-directory check-revb-config
+if [ -f "$build/revb/place/stereo_occ.def" ]; then
+  step "revision B: sign-off early, on the placed DEF" \
+    signoff run signoff/stereo_occ_revb.toml "${revb[@]}" --early "$build/revb/place/stereo_occ.def" -j "$jobs" \
+    --out "$build/signoff/ci-revb-early"
+  step "revision B: floorplan and scan targets, pins and memories of revision A" \
+    make --no-print-directory revb-check-floorplan
+  step "revision B: scan shift through every chain" make --no-print-directory revb-scan-shift
+fi
+if [ -f "$build/revb/final/summary.rpt" ] && [ -f "$build/final/summary.rpt" ]; then
+  step "revision B: kept pins and memories on both routed layouts" make --no-print-directory check-kept-pins
+  step "revision B: flow results against signoff/pending" make --no-print-directory revb-check-flow
+  step "revision B: equivalence of the last netlist with the RTL" make --no-print-directory revb-equivalence-final
+  step "revision B: clock insertion delay and skew" make --no-print-directory revb-check-clock CLOCK_STAGE=route
+  step "revision B: SLVT share" make --no-print-directory revb-check-vt VT_INPUTS="$build/revb/final/stereo_occ.def"
+else
+  step "revision B: final stage of either revision (missing, so the checks did not run)" false
+fi
+
 # Whole sign-off, on the routed design
 if [ "$run" = signoff ]; then
   step "sign-off" signoff run signoff/stereo_occ.toml --record -j "$jobs"
+  step "sign-off of revision B" signoff run signoff/stereo_occ_revb.toml "${revb[@]}" --record -j "$jobs"
 fi
 
 for name in "${failures[@]}"; do
