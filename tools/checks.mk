@@ -122,6 +122,19 @@ check-cases: $(SCAN_MODELS)
 	@mkdir -p $(CASES_DIR)/slacks
 	printf 'Endpoint Slack\n' > $(CASES_DIR)/slacks/ss.max.txt
 	$(call expect_failure,slack-gap-empty,$(PYTHON) scripts/slack_gap.py $(CASES_DIR)/slacks $(CASES_DIR),holds no endpoint)
+	awk '/^    - hwrite \+ NET hwrite / { pin = 1 } pin && /FIXED/ { $$4 += 1; pin = 0 } \
+	  /^    - u_lb_left.u_line_0.u_ram / { $$(NF - 1) = "E" } { print }' $(FINAL_DIR)/$(DESIGN_TOP).def \
+	  | sed -e 's/^    - res_sof + NET res_sof /    - res_held + NET res_held /' \
+	  -e 's/^    - res_eol + NET res_eol /    - res_sof + NET res_sof /' \
+	  -e 's/^    - res_held + NET res_held /    - res_eol + NET res_eol /' > $(CASES_DIR)/kept_moved.def
+	$(call expect_failure,kept-pins,$(PYTHON) scripts/check_kept_pins.py $(FINAL_DIR)/$(DESIGN_TOP).def \
+	  $(CASES_DIR)/kept_moved.def,pin hwrite moved from)
+	@grep -q 'memory u_lb_left.u_line_0.u_ram turned from [A-Z]* to E' $(CASES_DIR)/kept-pins.log
+	@grep -q 'east pins: order differs' $(CASES_DIR)/kept-pins.log
+	sed 's/^reason = "counts request, core to fabric"/reason = "counts request"/' signoff/stereo_occ_revb.toml \
+	  > $(CASES_DIR)/revb_drifted.toml
+	$(call expect_failure,revb-config,$(PYTHON) scripts/check_revb_config.py signoff/stereo_occ.toml \
+	  $(CASES_DIR)/revb_drifted.toml,crossing 4 differs in reason)
 	$(call expect_failure,vt-slvt,$(PYTHON) scripts/check_vt.py tests/cases/vt_slvt.v,SLVT share 50.00% is above 32%)
 	$(call expect_failure,clock-late,$(PYTHON) scripts/check_clock.py tests/cases/clock_ss_late.rpt tests/cases/clock_ff_unbuffered.rpt,ss: skew 74.7 ps is above 60 ps)
 	@grep -q 'ss: insertion delay 395.2 ps is above 380 ps' $(CASES_DIR)/clock-late.log
