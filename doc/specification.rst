@@ -481,7 +481,7 @@ from the placed design.
      - revision A
      - revision B
    * - die (um)
-     - 385.926 x 195.480 (75,441 um2)
+     - 386.046 x 195.480 (75,464 um2)
      - 352.566 x 195.480 (68,920 um2)
    * - core (um)
      - 381.726 x 191.160, origin (2.16, 2.16)

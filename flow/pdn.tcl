@@ -56,7 +56,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Memory grid, M5 straps across each SRAM onto its M4 supply stripes
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} \
   -halo [lrepeat 4 $::env(MACRO_HALO)]
-add_pdn_stripe -grid memories -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid memories -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 -pitch $::env(PDN_MEMORY_M5_PITCH) -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.08 -max_rows 4

@@ -59,6 +59,10 @@ export PDN_M5_WIDTH = 0.12
 # At 5.4 um the cells in the 8 um channels between the warp and alignment memories, fed by one
 # pair of straps, dropped 3.7% (VDD) and 3.8% (VSS) in sign-off's static analysis.
 export PDN_M5_PITCH = 2.7
+# Straps across each memory onto its M4 supply pins. At 2.7 um a 256x32 memory had two supply
+# straps, fed at four stacks from M8, and dropped 21.4 mV (3.06%) in sign-off's analysis of
+# route-6, against 7 mV at the 256x128 memories and 10 mV at the worst cell.
+export PDN_MEMORY_M5_PITCH = 1.35
 export PDN_M6_WIDTH = 0.288
 export PDN_M6_PITCH = 5.4
 export PDN_MESH_WIDTH = 1.6
