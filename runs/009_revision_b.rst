@@ -57,6 +57,17 @@ and buffers. revb-3 had no ``remap`` cell after placement, and its placed
 WNS fell to -4.8 ps (one endpoint). It was stopped in the clock tree
 stage, so it has no routed figures.
 
+Run revb-4 took the same changes onto the flow of 0dd46ea (port registers
+beside their pins, the ECO stage) and reached the GDS. The frozen check
+then passed::
+
+    pass ports: 0 changes
+    pass logic: 0 changes
+    pass pins: 0 changes
+    pass pin_order: 0 changes
+    note: pins: frozen.except allows 24 changes
+    figures: cells_added=15561 cells_removed=1210 cells_resized=1469
+
 Results
 -------
 
@@ -108,6 +119,24 @@ Results
      -
      -
      -
+   * - rev A (r2, 0dd46ea)
+     - none
+     - +5.6
+     - +17.9
+     - +12.2
+     - 0
+     - 0
+     - 107,731
+     - 477,225
+   * - revb-4 (0dd46ea)
+     - no logic rebuilt, port registers at their pins
+     - -66.7
+     - +5.2
+     - +12.5
+     - 0
+     - 0
+     - 106,999
+     - 461,945
 
 Density and routing
 -------------------
@@ -123,6 +152,15 @@ started with 2,078 tracks of overflow on 1,090 gcell edges (revision A
 no marker in either revision. The narrower east group brings the array
 zone 33.5 um closer to the east memories, and the wire length fell by
 2.5%.
+
+On the flow of 0dd46ea the west edge got crowded. revb-4's trial route
+at placement peaked at 103% at (45.6, 91.2) um, beside the west pins
+(revision A 95%), and its global routing started with 3,650 tracks of
+overflow on 1,886 edges (revision A 1,356 on 883), peaked at 99% at
+(38.8, 90.1) um and ended with none. The port registers now stand beside
+their pins there too, next to the held port buffers. Its placed WNS of
+-66.7 ps was at ``u_stream.ready``, one endpoint, and the routed WNS was
++5.2 ps.
 
 IR drop was not measured. Revision B keeps the power grid's pitches,
 so the straps per memory channel are those of revision A, but its cells
@@ -140,7 +178,8 @@ Checks of revb-2
 ``revb-check-floorplan``, ``revb-check-flow``, ``revb-check-vt``,
 ``revb-scan-shift`` (17 chains, no mismatch) and
 ``revb-equivalence-final`` (EQUIVALENT) passed. The clock check failed at
-the slow corner on a copy of a line buffer's clock gate::
+the slow corner on a copy of a line buffer's clock gate, and on revb-4
+again at 52.3 ps (``u_lb_right.u_gate.u_icg_copy_3``)::
 
     ss: insertion delay mean 350.9 ps, max 379.5 ps (at most 380), skew 49.2 ps (at most 60)
     ss: clock gate stage 52.1 ps is above 50 ps
@@ -153,6 +192,8 @@ Not checked
 -----------
 
 No whole sign-off of revision B was run, and no ``--only slack`` run.
-The frozen check was not run again after the logic was kept. The clock
+Revb-4's equivalence, scan shift and flow checks were not run. The clock
 gate stage above was measured before the clock gate groups of ceb0ef6,
-and the static IR drop of revision B is unmeasured.
+and the static IR drop of revision B is unmeasured. Revision A's DEFs
+were compared with and without the revision B changes only on the flow
+of f050a84 (floorplan, placement, clock tree and routing identical).
