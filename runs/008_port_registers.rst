@@ -323,6 +323,55 @@ and its worst offsets from the mean were 12.8 ps at SS
 (``u_stream.thresh_right[0]``, a chain end), 10.0 ps at TT and 11.6 ps at FF,
 against a limit of 33.7 ps. The run-wide ``port_skew_ns`` was 21.9 ps.
 
+On the tree with taps
+---------------------
+
+Build ``/var/cache/stereo_occ/port/p5`` ran the flow of commit 6348816,
+whose clock tree stage gives the root a tap for each column of the core. The
+port scripts ran unchanged there: 16 leaf nets held port registers and six
+new leaf buffers were kept. Routed, the design's setup WNS at SS was +28.1 ps
+and hold at FF +11.6 ps, and every port register lay within 11.2 ps of the
+mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup (ps)
+     - hold (ps)
+     - SS arrival (ps)
+     - FF arrival (ps)
+   * - pixel
+     - 38.6
+     - 19.0
+     - -11.2..0.4
+     - -9.8..-2.9
+   * - frame_sync
+     - 28.8
+     - 20.8
+     - 0.1..0.4
+     - -3.4..-3.0
+   * - res_ready
+     - 45.2
+     - 19.0
+     - -9.2..-3.7
+     - -0.1..3.0
+   * - result
+     - 89.5
+     - 24.6
+     - -9.2..-0.4
+     - -3.3..3.0
+   * - ahb
+     - 379.0
+     - 16.4
+     - -1.0..1.6
+     - -0.9..1.3
+   * - irq
+     - 607.7
+     - 62.2
+     - 1.5
+     - 1.1
+
 Not checked
 -----------
 
@@ -334,6 +383,4 @@ Not checked
   report does, and the table at the tree stage is written before the hold
   repair of scan shift, since the shift constraints replace the function
   mode's there.
-- The clock tree structure is being changed in the same stage. The leaf
-  search stops at the trunk and root buffers, which are held in place, but
-  the figures above are from the tree as built at f050a84.
+- No sign-off was run on build p5.
