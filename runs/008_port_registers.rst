@@ -323,15 +323,16 @@ and its worst offsets from the mean were 12.8 ps at SS
 (``u_stream.thresh_right[0]``, a chain end), 10.0 ps at TT and 11.6 ps at FF,
 against a limit of 33.7 ps. The run-wide ``port_skew_ns`` was 21.9 ps.
 
-On the tree with taps
----------------------
+On the flow of 6348816
+----------------------
 
 Build ``/var/cache/stereo_occ/port/p5`` ran the flow of commit 6348816,
-whose clock tree stage gives the root a tap for each column of the core. The
-port scripts ran unchanged there: 16 leaf nets held port registers and six
-new leaf buffers were kept. Routed, the design's setup WNS at SS was +28.1 ps
-and hold at FF +11.6 ps, and every port register lay within 11.2 ps of the
-mean.
+which since f050a84 also cuts clock gate groups at gaps between their
+registers, places the memory straps every 1.35 um and can start the
+placement from a given scan netlist. The port scripts ran unchanged there:
+16 leaf nets held port registers and six new leaf buffers were kept. Routed,
+the design's setup WNS at SS was +28.1 ps and hold at FF +11.6 ps, and every
+port register lay within 11.2 ps of the mean.
 
 .. list-table::
    :header-rows: 1
