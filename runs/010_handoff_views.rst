@@ -136,3 +136,21 @@ On this build, with the layout tool at 4 threads, ``make handoff`` took 7 min 52
 the flat layout, which run side by side at 2 threads each. The sessions of the
 constraint writer spend about two minutes in the sign-off procedures, and the port slacks
 (``find_timing_paths`` for each of 170 ports, two corners and two sides) take about three.
+
+Revision B
+----------
+
+A later run handed off and read back the first routed revision B build (``BUILD/revb`` of run
+r1 in the revision B record, ``HANDOFF_REVISION=b``). ``make handoff`` took 6 min 9 s and
+``make handoff-check`` 4 min 2 s. The abstract's 172 pins (202 shapes) equal the DEF's, and the
+delivered SDCs give the committed port slacks (566 in function mode, 460 in shift mode). The
+models' readback fails with 24 faults. On every ``core_clk`` class the model is off by 66 to
+193 ps at SS, with setup and hold moved in opposite directions, for example::
+
+    frame_sync ss setup 50.4 116.7 +66.3 frame_sync -43.9..+5.0
+    frame_sync ss hold 73.7 -42.0 -115.8 frame_sync -43.9..+5.0
+    results ss setup 168.4 -24.3 -192.7 res_valid -43.9..+5.0
+
+So the model sees the port registers' clock arrive later than flat timing does, by more than
+the tree's spread. Its cause was not found in this run, and revision B's models must not be
+delivered until it is.
