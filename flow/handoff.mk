@@ -11,9 +11,9 @@ HANDOFF_MODES = func shift
 # Inputs from the finished layout
 HANDOFF_DEF = $(HANDOFF_BUILD)/final/$(DESIGN_TOP).def
 HANDOFF_INPUTS = $(HANDOFF_BUILD)/final/$(DESIGN_TOP).gds $(HANDOFF_BUILD)/final/$(DESIGN_TOP).v $(HANDOFF_DEF) \
-  $(HANDOFF_BUILD)/route/$(DESIGN_TOP).odb $(HANDOFF_BUILD)/route/$(DESIGN_TOP).spef
+  $(HANDOFF_BUILD)/eco/$(DESIGN_TOP).odb $(HANDOFF_BUILD)/eco/$(DESIGN_TOP).spef
 
-HANDOFF_VIEWS = $(DESIGN_TOP).gds $(DESIGN_TOP).v $(DESIGN_TOP).lef integration.rst \
+HANDOFF_VIEWS = $(DESIGN_TOP).gds $(DESIGN_TOP).v $(DESIGN_TOP).lef integration.rst pins.rst \
   $(foreach corner,$(TIMING_CORNERS),$(DESIGN_TOP)_$(corner).spef $(DESIGN_TOP)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(DESIGN_TOP)_$(mode).sdc)
 
@@ -24,7 +24,7 @@ HANDOFF_BOUND ?= 5
 # Sessions of plain OpenROAD on the routed DEF, one for each mode at once
 define handoff_modes
 	pids=""; for mode in $(HANDOFF_MODES); do \
-	  TIMING_CORNERS="$(TIMING_CORNERS)" DEF_FILE=$(HANDOFF_DEF) SPEF_FILE=$(HANDOFF_BUILD)/route/$(DESIGN_TOP).spef $(1) \
+	  TIMING_CORNERS="$(TIMING_CORNERS)" DEF_FILE=$(HANDOFF_DEF) SPEF_FILE=$(HANDOFF_BUILD)/eco/$(DESIGN_TOP).spef $(1) \
 	    openroad -no_splash -no_init -exit -threads 2 $(2) > $(HANDOFF_LOGS)/$(3)$$mode.log 2>&1 & pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	if [ $$status -ne 0 ]; then tail -n 5 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LOGS)/$(3)$(mode).log); exit 1; fi
@@ -39,15 +39,15 @@ handoff:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	cp $(HANDOFF_BUILD)/final/$(DESIGN_TOP).gds $(HANDOFF_BUILD)/final/$(DESIGN_TOP).v $(HANDOFF_DIR)/
-	for corner in $(TIMING_CORNERS); do cp $(HANDOFF_BUILD)/route/$(DESIGN_TOP).spef $(HANDOFF_DIR)/$(DESIGN_TOP)_$$corner.spef; done
-	cp doc/integration.rst $(HANDOFF_DIR)/
+	for corner in $(TIMING_CORNERS); do cp $(HANDOFF_BUILD)/eco/$(DESIGN_TOP).spef $(HANDOFF_DIR)/$(DESIGN_TOP)_$$corner.spef; done
+	cp doc/integration.rst doc/pins.rst $(HANDOFF_DIR)/
 	$(call handoff_modes,SDC_FILE=constraints/$$mode.sdc OUTPUT_SDC=$(HANDOFF_DIR)/$(DESIGN_TOP)_$$mode.sdc \
 	  SLACK_FILE=$(HANDOFF_LOGS)/committed_$$mode.slack,flow/handoff_sdc.tcl,sdc_)
 	sed '/^set_driving_cell/d' $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc > $(HANDOFF_LOGS)/views.sdc
 	for corner in $(TIMING_CORNERS); do \
 	  eval libs=\"\$$$$(echo $$corner | tr a-z A-Z)_LIB_FILES\"; \
-	  env -u TIMING_CORNERS LIB_FILES="$$libs" INPUT_DB=$(HANDOFF_BUILD)/route/$(DESIGN_TOP).odb \
-	    SPEF_FILE=$(HANDOFF_BUILD)/route/$(DESIGN_TOP).spef VIEW_SDC=$(HANDOFF_LOGS)/views.sdc VIEW_DIR=$(HANDOFF_DIR) \
+	  env -u TIMING_CORNERS LIB_FILES="$$libs" INPUT_DB=$(HANDOFF_BUILD)/eco/$(DESIGN_TOP).odb \
+	    SPEF_FILE=$(HANDOFF_BUILD)/eco/$(DESIGN_TOP).spef VIEW_SDC=$(HANDOFF_LOGS)/views.sdc VIEW_DIR=$(HANDOFF_DIR) \
 	    VIEW_CORNER=$$corner VIEW_CORNERS="$(TIMING_CORNERS)" $(LAYOUT_TOOL) -exit -threads $(HANDOFF_THREADS) flow/handoff.tcl \
 	    > $(HANDOFF_LOGS)/view_$$corner.log 2>&1 || { tail -n 5 $(HANDOFF_LOGS)/view_$$corner.log; exit 1; }; \
 	done
