@@ -17,6 +17,15 @@ revb: revb-final
 $(addprefix revb-,$(REVB_STAGES)): revb-%: $(PLACE_DIR)/scan.v
 	+$(REVB_MAKE) $*
 
+# The same without revision A's stages as prerequisites, for a caller that has built revision A's
+# placement and runs revision A's later stages beside it. Through revb-final, a second make would
+# also hash revision A's synthesis and placement inputs at the same moment as the first.
+REVB_ALONE = $(addprefix revb-alone-,$(REVB_STAGES))
+.PHONY: $(REVB_ALONE)
+$(REVB_ALONE): revb-alone-%:
+	@test -f $(PLACE_DIR)/scan.v || { echo "missing $(PLACE_DIR)/scan.v: build revision A's placement first"; exit 1; }
+	+$(REVB_MAKE) $*
+
 # Checks on revision B's build, which start no stage
 REVB_CHECKS = check-flow check-clock check-vt scan-shift equivalence-final
 .PHONY: $(addprefix revb-,$(REVB_CHECKS)) revb-check-floorplan check-kept-pins

@@ -42,8 +42,7 @@ both_flows() {
   local half=$((jobs > 1 ? jobs / 2 : 1))
   make --no-print-directory final THREADS="$half" > "$build/flow_a.log" 2>&1 &
   local flow_a=$!
-  # -o keeps the second make off revision A's placement, which the first one already judges.
-  make --no-print-directory revb-final THREADS="$half" -o "$build/place/stereo_occ.odb" > "$build/flow_b.log" 2>&1 &
+  make --no-print-directory revb-alone-final THREADS="$half" > "$build/flow_b.log" 2>&1 &
   local flow_b=$!
   local status=0
   wait $flow_a || status=1
