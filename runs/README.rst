@@ -175,6 +175,50 @@ views are estimates. Commits name the RTL and flow that the run used.
      - 107,307
      - 15,696
      - `first sign-off <005_first_signoff.rst>`_ (not taken)
+   * - a1
+     - a221040 (trial outline)
+     - GDS
+     - +15.3
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 107,623
+     -
+     - `closure of revision A <006_closure_revision_a.rst>`_ (memory skew 64.7 ps)
+   * - route-6
+     - f050a84
+     - GDS, sign-off slack and ir
+     - +33.6 (sign-off +36.9)
+     - 0
+     - +7.1 (FF, sign-off +4.4)
+     - 0
+     - 0
+     - 108,197
+     - 15,773
+     - `closure of revision A <006_closure_revision_a.rst>`_ (IR 3.06%, open)
+   * - route-7
+     - 10f5823
+     - GDS, sign-off slack, electrical, clocks, ir, lvs
+     - +28.1 (sign-off +29.4)
+     - 0
+     - +11.6 (FF, sign-off +6.8)
+     - 0
+     - 0
+     - 108,108
+     - 15,762
+     - `closure of revision A <006_closure_revision_a.rst>`_ (IR 1.56%)
+   * - revb-5
+     - 10f5823, revision B
+     - GDS, sign-off frozen, slack, electrical, clocks, ir
+     - +6.3 (sign-off +3.9)
+     - 0
+     - +8.8 (FF, sign-off +5.2)
+     - 0
+     - 0
+     - 105,339
+     - 15,565
+     - `revision B <009_revision_b.rst>`_ (IR 1.56%)
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/stereo_occ.toml --record``
 (``make signoff``); it holds the figures of signoff-4.
