@@ -10,8 +10,16 @@ HANDOFF_MODES = func shift
 
 # Inputs from the finished layout
 HANDOFF_DEF = $(HANDOFF_BUILD)/final/$(DESIGN_TOP).def
+HANDOFF_ECO_DEF = $(HANDOFF_BUILD)/eco/$(DESIGN_TOP).def
 HANDOFF_INPUTS = $(HANDOFF_BUILD)/final/$(DESIGN_TOP).gds $(HANDOFF_BUILD)/final/$(DESIGN_TOP).v $(HANDOFF_DEF) \
-  $(HANDOFF_BUILD)/eco/$(DESIGN_TOP).odb $(HANDOFF_BUILD)/eco/$(DESIGN_TOP).spef
+  $(HANDOFF_BUILD)/eco/$(DESIGN_TOP).odb $(HANDOFF_BUILD)/eco/$(DESIGN_TOP).spef $(HANDOFF_ECO_DEF)
+
+# The final stage writes the ECO's database out unchanged, so its DEF equals the ECO's own. A
+# final stage left from an earlier layout would pair its DEF, GDS and netlist with another
+# layout's database and SPEF.
+define handoff_same_layout
+	@cmp -s $(HANDOFF_ECO_DEF) $(HANDOFF_DEF) || { echo "$(1) $(HANDOFF_DEF) is not the layout of $(HANDOFF_ECO_DEF) (make final first)"; exit 1; }
+endef
 
 HANDOFF_VIEWS = $(DESIGN_TOP).gds $(DESIGN_TOP).v $(DESIGN_TOP).lef integration.rst pins.rst \
   $(foreach corner,$(TIMING_CORNERS),$(DESIGN_TOP)_$(corner).spef $(DESIGN_TOP)_$(corner).lib) \
@@ -36,6 +44,7 @@ endef
 # serves either revision and a build that is only read.
 handoff:
 	@for file in $(HANDOFF_INPUTS); do test -f $$file || { echo "handoff: missing $$file (make final first)"; exit 1; }; done
+	$(call handoff_same_layout,handoff:)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	cp $(HANDOFF_BUILD)/final/$(DESIGN_TOP).gds $(HANDOFF_BUILD)/final/$(DESIGN_TOP).v $(HANDOFF_DIR)/
@@ -62,7 +71,8 @@ handoff-all:
 # one in a plain session, and the block from its abstract and models against its flat timing
 handoff-check:
 	@for view in $(HANDOFF_VIEWS); do test -s $(HANDOFF_DIR)/$$view || { echo "READBACK FAIL: missing view $(HANDOFF_DIR)/$$view"; exit 1; }; done
-	@test -f $(HANDOFF_DEF) || { echo "READBACK FAIL: missing $(HANDOFF_DEF)"; exit 1; }
+	@for file in $(HANDOFF_DEF) $(HANDOFF_ECO_DEF); do test -f $$file || { echo "READBACK FAIL: missing $$file"; exit 1; }; done
+	$(call handoff_same_layout,READBACK FAIL:)
 	@mkdir -p $(HANDOFF_LOGS)
 	$(PYTHON) scripts/check_abstract.py $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DEF)
 	$(call handoff_modes,SDC_FILE=$(HANDOFF_DIR)/$(DESIGN_TOP)_$$mode.sdc SLACK_FILE=$(HANDOFF_LOGS)/delivered_$$mode.slack \

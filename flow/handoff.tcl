@@ -3,6 +3,8 @@ set ::clock_tree_built 1
 set ::env(FUNC_SDC) $::env(VIEW_SDC)
 source flow/load.tcl
 read_spef $::env(SPEF_FILE)
+source scripts/handoff_parasitics.tcl
+check_parasitics $::env(SPEF_FILE)
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name $::env(DESIGN_TOP)_$::env(VIEW_CORNER) $::env(VIEW_DIR)/$::env(DESIGN_TOP)_$::env(VIEW_CORNER).lib

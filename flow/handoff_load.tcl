@@ -17,6 +17,8 @@ read_def $::env(DEF_FILE)
 foreach corner $::env(TIMING_CORNERS) {
   read_spef -corner $corner $::env(SPEF_FILE)
 }
+source scripts/handoff_parasitics.tcl
+check_parasitics $::env(SPEF_FILE)
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
