@@ -154,3 +154,101 @@ models' readback fails with 24 faults. On every ``core_clk`` class the model is 
 So the model sees the port registers' clock arrive later than flat timing does, by more than
 the tree's spread. Its cause was not found in this run, and revision B's models must not be
 delivered until it is.
+
+Cause of revision B's faults
+----------------------------
+
+The views of build r1 came from two layouts. Its final stage was written at 18:34, and the
+floorplan to routing stages of the same folder ran again from 18:42 to 18:47 without it. The
+hand-off then took the DEF, GDS and netlist of the first layout, and the database and SPEF of
+the second. The model sessions read the database with its own SPEF. The flat sessions, which
+give the readback its reference slacks and the wrapper its clock latencies, read the DEF with the
+other layout's SPEF. ``read_spef`` only warns of that (STA-1651, past its limit of 1000
+messages), and a session with the same inputs and the new check below reports::
+
+    handoff: .../revb/r1/revb/route/stereo_occ.spef is not of this layout, 2672 drivers with a
+    load have no parasitics (such as clkbuf_0__025589__copy_7/Y clkbuf_0__025604__copy_10/Y
+    clkbuf_0_clock_trunk_05009/Y) and 26247 have them in part
+
+Part of the clock tree had no wire delay, so the flat clock arrived 106 to 118 ps early at the
+``core_clk`` reference pin, while the model's arcs hold the tree's full latency. A session on
+r1's routing DEF with the same SPEF, in which all drivers with a load are annotated, gives the
+figures that the flat side should have had (SS, delivered function SDC of that run):
+
+.. list-table:: Build r1 at SS (ps)
+   :header-rows: 1
+
+   * - session
+     - ``core_clk`` reference arrival, early / late
+     - frame_sync setup
+     - res_valid setup
+   * - final DEF with the routing SPEF (the readback's flat side)
+     - 196.7 / 235.6
+     - 50.4
+     - 168.4
+   * - routing DEF with the routing SPEF
+     - 302.3 / 353.5
+     - -1.0
+     - 101.9
+   * - model in the wrapper
+     - 196.7 / 235.6 (given)
+     - 116.7
+     - -24.3
+
+The models were not at fault, and neither was the block. The wrapper's virtual clock got the
+early flat latency, which moves input setup up and hold down by about 106 to 118 ps, and outputs
+the other way. The models of r1 were not read back again against the matched session.
+
+Two checks now stop a hand-off from mixed layouts. The final stage writes the ECO stage's
+database out unchanged, so ``make handoff`` and ``make handoff-check`` require the final DEF to
+equal ``eco/stereo_occ.def`` byte for byte, and fail with "is not the layout of" otherwise. Every
+session that reads the SPEF (the constraint writer, the flat readback and the model writer) stops
+when a driver with a load has no parasitics or has them only in part
+(``scripts/handoff_parasitics.tcl``). Drivers without a load have no wire and are allowed. Both
+checks were seen to fail, the first on a final DEF that differs from the ECO's, the second on
+r1's inputs above and on build a3's revision B database with revision A's SPEF (2801 drivers with
+a load unannotated, 25348 in part). No case for them was added to ``make check-cases``.
+
+Build a3
+--------
+
+Both revisions of build a3 were handed off with ``make handoff-all``, the layout tool at 2
+threads, before the checks above existed. Both final DEFs equal the ECO stage's. Revision A's
+readback passes, with the models at most 0.4 ps optimistic (frame_sync hold at SS) and 26.6 ps
+pessimistic (results hold at SS). Revision B's ``make handoff-check`` ran again on the same views
+with the checks, which found every driver with a load annotated (6 drivers without a load have no
+parasitics), and passes too:
+
+.. list-table:: Revision B of build a3, model minus flat at the port where it is largest (ps)
+   :header-rows: 1
+
+   * - class
+     - setup SS / FF
+     - hold SS / FF
+   * - pixel in
+     - -2.7 / -1.4
+     - -10.8 / -7.4
+   * - frame_sync
+     - -0.3 / +0.0
+     - +0.2 / -0.1
+   * - res_ready
+     - -3.8 / -1.9
+     - -4.2 / -2.2
+   * - AHB-Lite in
+     - -3.1 / +2.5
+     - -13.3 / -8.5
+   * - pix_ready
+     - -18.1 / -11.5
+     - -24.0 / -13.9
+   * - results
+     - -30.0 / -16.9
+     - -31.1 / -17.3
+   * - AHB-Lite out and irq
+     - -10.3 / -8.5
+     - -7.8 / -5.0
+
+The ``core_clk`` reference pin arrives at 287.7 to 338.7 ps at SS, so the bound is -56.0 to
++5.0 ps there. The 566 and 460 port slacks of the delivered SDCs equal the committed ones, and
+the abstract's 172 pins (202 shapes) equal the DEF's. Revision A's SPEF was not put through the
+annotation check, and the sign-off's sessions of one corner each were not compared with the
+delivered SDCs.
