@@ -7,71 +7,60 @@ view, marks every pixel visible, occluded or disoccluded, and sends median-filte
 classes to the renderer. Software sets it up and reads per-frame occlusion counts over AHB-Lite. The
 core runs at 1.485 GHz and the bus at 594 MHz on ASAP7, with 20 SRAMs. The plan is in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
-[doc/interface.rst](doc/interface.rst), and the review of the plan in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the review of the plan in
+[doc/design_review.rst](doc/design_review.rst), and the notes for the chip team that places the
+block in [doc/integration.rst](doc/integration.rst).
 
 ![Routed layout of revision A](doc/images/stereo_occ.png)
 
-Routed layout of revision A, 389.3 x 196.8 um, drawn by `make readme-image` from the run route-5
-(commit ada2e52). Line buffers are in the west group, the match arrays in
-the middle, warp, alignment and median memories in the east group, and revision B's strip is the
-empty part east of the memories.
+Routed layout of revision A, 386.0 x 195.5 um, drawn by `make readme-image` from run route-7
+(commit 10f5823). Line buffers are in the west group, the match arrays in the middle, warp,
+alignment and median memories in the east group, and revision B cedes the strip east of the
+memories. Revision B is the same scan netlist in a die 352.6 um wide.
 
 ## Targets and results
 
-Revision A, run route-5 (commit ada2e52) and the whole sign-off run signoff-4 on it. SRAM timing
-rests on typical-only views, so figures through the memories are estimates.
+Revision A is run route-7 and revision B run revb-5, both on the flow of commit 10f5823, with
+sign-off runs of some checks on each (`--only`, see "Closed and open"). SRAM timing rests on
+typical-only views, so figures through the memories are estimates.
 
-| target | limit | result | from |
-|---|---|---|---|
-| core clock | 673.4 ps (1.485 GHz) | SS setup WNS +2.2 ps | route-5, flow timing |
-| hold, SS and FF | 0 ps, 8 ps uncertainty | +32.9 ps SS, +11.8 ps FF | route-5, flow timing |
-| setup and hold, every mode and corner | not negative | setup -3.9 ps at SS in func (open), hold +10.5 ps | signoff-4 |
-| placed WNS at SS in func | at least -34 ps | -19.5 ps | route-5's placement |
-| throughput | 1.0 pair per cycle | 1.000 | bench run `workload` |
-| latency | 3W + 2D + 40 positions | 3W + D + 48 at D = 96 | bench assertion on every pixel |
-| cells | about 80,000 | 80,552 synthesized, 107,307 routed | synthesis d96, route-5 |
-| utilization, revision A | 52% | 51.4% (scan netlist) | `make check-floorplan`, route-5 |
-| clock gate stage, SS | at most 50 ps | 41.1 ps | `make check-clock`, route-5 |
-| core insertion delay, SS / FF | at most 380 ps | 373.3 / 233.6 ps | `make check-clock`, route-5 |
-| core clock skew, SS / FF | at most 60 ps | 49.9 / 38.7 ps | `make check-clock`, route-5 |
-| SLVT share | at most 32% | 0% | `make check-vt`, route-5 |
-| static IR drop | at most 3% per rail | VDD 2.88%, VSS 2.79% | signoff-4 |
-| power at the workload | (estimate) | 227.2 mW | signoff-4 |
-| router DRC, overflow | none | 0 markers, 0 overflow | route-5 |
-| equivalence, final netlist with RTL | proved | EQUIVALENT, clock gate copies joined | `make equivalence-final`, route-5 |
-| scan shift, 17 chains | every chain flushes | pass | `make scan-shift`, route-5's placement |
-| coverage | 90% lines and branches | 100% lines (735), 99.3% branches (285 of 287) | signoff-4 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | signoff-4 |
+| target | limit | revision A | revision B | from |
+|---|---|---|---|---|
+| setup, every mode and corner | not negative | +29.4 ps | +3.9 ps | sign-off slack |
+| hold, every mode and corner | not negative | +6.8 ps | +5.2 ps | sign-off slack |
+| SS setup WNS, flow | | +28.1 ps | +6.3 ps | route-7, revb-5 |
+| throughput | 1.0 pair per cycle | 1.000 | same netlist | bench run `workload` |
+| latency | 3W + 2D + 40 positions | 3W + D + 48 at D = 96 | same netlist | bench assertion on every pixel |
+| cells | about 80,000 | 80,532 synthesized, 108,108 routed | 105,339 routed | synthesis d96, route-7, revb-5 |
+| utilization | 52% A, 57% B | 52.20% | 57.20% | `make check-floorplan`, placed |
+| die area | at most 75,800 um2 A, 68,920 um2 B | 75,464 um2 | 68,920 um2 | outline |
+| core insertion delay, SS | at most 380 ps | 365.9 ps | 367.4 ps | route stage's clock report |
+| core clock skew, SS | at most 60 ps | 45.6 ps | 51.5 ps | route stage's clock report |
+| clock gate stage, SS | at most 50 ps | 32.8 ps | 33.7 ps | route stage's clock report |
+| static IR drop | at most 3% per rail | VDD 1.56%, VSS 1.43% | VDD 1.56%, VSS 1.42% | sign-off ir |
+| router DRC, overflow | none | 0 markers, 0 overflow | 0 markers, 0 overflow | route-7, revb-5 |
+| frozen netlist | logic, ports and kept pins | | no logic change | sign-off frozen |
 
 ## Closed and open
 
-The design is not signed off. The whole sign-off run signoff-4 (52 minutes, on a build equal to
-commit ada2e52) passed every check but one: setup at SS in function mode misses by 3.9 ps on the
-`frame_sync` port path (13 endpoints), which stands in [signoff/pending](signoff/pending) with its
-figure and cause. The checks that passed include bench, coverage, mutants, gatesim, equiv, rtl,
-structure, crossings, placement, macros, grid, routing, drc, lvs, parasitics, corners, clocks,
-electrical, sdc, constrained, exceptions, power and ir, and slack in shift mode and at TT and FF.
+Neither revision is signed off yet: no whole sign-off run has been made on the current outline.
+On route-7, sign-off's slack, electrical, clocks, ir, routing and lvs checks passed, and on revb-5
+its frozen, slack, electrical, clocks and ir checks passed (runs/006, runs/009). signoff/pending
+is empty. The last whole run, signoff-4 on route-5 (the previous outline, commit ada2e52), failed
+only slack on the `frame_sync` port path, which the RTL change a3491aa removed (runs/006).
 
-The DRC deck ran on 156 of the die's 780 windows, as sign-off draws them, and ASAP7 has no LVS
-deck, so lvs traced the GDS's metal and vias to the cells' pins. Timing, power and IR figures
-through the SRAMs rest on their typical-only views and are estimates. Excerpts of the reports are
-in [runs/005_first_signoff.rst](runs/005_first_signoff.rst), and the figures of signoff-4 in
-[runs/signoff.csv](runs/signoff.csv). Two of the 30 mutants survive; neither changes anything that
-the ports can show ([runs/003_bench_and_mutants.rst](runs/003_bench_and_mutants.rst)).
-
-Revision B is not built yet. `make handoff` writes the views of revision A (GDS, netlist, SPEF,
-SDC, abstract LEF and a timing model for each corner); the models leave out path exceptions with
--through or -to, so they may be too tight, and no check has read them yet.
+Open: the clock tree's insertion delay at SS is 366 to 367 ps against an aim of about 360 ps, and
+revision B's skew with the SRAMs is 51.5 ps against an aim of about 45 ps (runs/007). Two of the 30
+mutants survive; neither changes anything that the ports can show (runs/003).
 
 ## RTL freeze
 
-The RTL is frozen at commit 9cf6cda with the outline of revision A: die 389.340 x 196.830 um, core
-385.020 x 192.510 um at (2.16, 2.16), 51.3% utilized by the frozen scan netlist. Revision B keeps the
-height and narrows the core to 350.622 um. A later RTL change needs a reason from a report, a review
-or a failing test. One has been made since: commit 7f1e7d5 makes the warp window entries registers
-of their own, because sign-off's rtl check could not read the window as a memory with a write
-clock for each segment (runs/005_first_signoff.rst).
+The RTL was frozen at commit 9cf6cda. Two changes followed, each with its reason:
+7f1e7d5 stores the warp window's entries as registers, because sign-off's rtl check could not read
+the window as a memory, and a3491aa keeps `frame_sync` off the stream controller's row count,
+whose load enable missed the port budget in signoff-4. The outline was resized at f050a84 to 52%
+of the scan netlist. Revision B reuses revision A's scan netlist unchanged but for sizing and
+buffering.
 
 ## Building and testing
 
@@ -82,12 +71,12 @@ is read from `$FLOW_HOME/platforms/asap7` (`FLOW_HOME` defaults to `/opt/orfs/fl
 
 | command | what it does |
 |---|---|
-| `make` | synthesis, floorplan, placement, clock tree, routing and the final DEF, GDS, netlist and picture in `build/` |
-| `make ci` | the test command: model tests, sign-off's function checks, the flow to the GDS, the early sign-off on the placed DEF, and every own check (`scripts/ci.sh`) |
-| `make signoff` | rebuilds everything from the sources, runs the project's own checks and the whole sign-off with `--record` |
+| `make` | synthesis, floorplan, placement, clock tree, routing, the ECO stage and the final DEF, GDS, netlist and picture of revision A in `build/` |
+| `make revb-final` | revision B from revision A's scan netlist, in `build/revb/` |
+| `make ci` | the test command: model tests, sign-off's function checks, both flows to the GDS, the early sign-off on each placed DEF, and every own check (`scripts/ci.sh`) |
+| `make signoff` | rebuilds both revisions from the sources, runs the project's own checks and the whole sign-off of each with `--record` |
+| `make handoff-all` | the hand-off views of both revisions in `build/handoff/a` and `b`; `make handoff-check-all` reads them back |
 | `make bench-verilator` | the testbench's runs on the RTL |
-| `make check-flow` | the flow checks on the routed database against `signoff/pending` |
-| `make handoff` | the hand-off views of the routed design in `build/handoff/` |
 
 Each stage keeps its database and DEF under `build/<stage>/`, and a stage is redone only when the
 content of its inputs or settings changes. `runs/README.rst` lists the runs that decided something,
