@@ -138,11 +138,101 @@ builder left these without a tree and clocked the gate like a register,
 so their registers came 10 to 30 ps after the mean on the placement of
 f050a84.
 
-Revision B's outline (``CORE_WIDTH=348.246``) was not built, so the fix
-has been seen on two placements of revision A only (those of f050a84 and
-4220903). No sign-off run was made, so the clock slew at typical is not
+Revision B's outline (``CORE_WIDTH=348.246``) was not built in this
+round, so the fix was first seen on two placements of revision A only
+(those of f050a84 and 4220903). No sign-off run was made, so the clock slew at typical is not
 checked here. ``make check-clock`` at the clock tree stage reads 27 to
 44 ps above the stage's own report on the same database, while at the
 routing stage both agree, so the stage's report is used at the clock
-tree stage. ``CLOCK_GATE_GAP`` is not among the Makefile's
-``CTS_SETTINGS``, so a change of its value alone does not redo the stage.
+tree stage. ``CLOCK_GATE_GAP`` was not among the Makefile's ``CTS_SETTINGS`` at
+first, so a change of its value alone did not redo the stage; commit
+10f5823 added it.
+
+Second round, on route-7 and revb-5
+-----------------------------------
+
+With the port registers of run 8, the memory straps of run 6 and the gap
+cut, both revisions were routed on the flow of 10f5823 (route-7, revb-5).
+Routed, they are the two placements that the goal asked for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - SS mean / max (ps)
+     - SS skew (ps)
+     - SS memories (ps)
+     - FF mean / max (ps)
+     - FF skew (ps)
+     - gate stage SS (ps)
+   * - route-7 (revision A)
+     - 340.4 / 365.9
+     - 45.6
+     - 320.3 to 349.3
+     - 207.0 / 231.2
+     - 37.8
+     - 32.8
+   * - revb-5 (revision B)
+     - 337.9 / 367.4
+     - 51.5
+     - 315.9 to 349.6
+     - 205.5 / 222.2
+     - 28.4
+     - 33.7
+
+Sign-off's clocks check passed on both, with a clock slew at typical of
+28.6 ps (route-7) and 25.8 ps (revb-5) against 60 ps, and port skew of
+26.2 and 22.0 ps.
+
+The 60 latest registers of route-7 (``u_stream`` position counters and
+stream registers, the warp and alignment capture registers of the north
+row, ``u_lb_right`` capture) all hang on BUFx8 leaf buffers with 18 to 24
+registers each, about 39 ps a stage against 29 ps for a BUFx12f at the
+same load. Three changes were tried from route-7's and revb-5's placements
+and none was taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - revision
+     - SS mean / max (ps)
+     - SS skew (ps)
+     - SS setup (ps)
+     - FF hold (ps)
+   * - every leaf buffer resized towards the mean
+     - A
+     - 342.0 / 366.2
+     - 41.9
+     - +0.7
+     - +6.7
+   * - only leaves more than 10 ps late upsized, memory buffers sized
+     - A
+     - 340.3 / 367.0
+     - 45.0
+     - +11.1
+     - +10.2
+   * - memory buffers chosen by size and tree level
+     - A
+     - 341.4 / 369.3
+     - 46.0
+     - +17.4
+     - +6.7
+   * - memory buffers chosen by size and tree level
+     - B
+     - 338.2 / 359.8
+     - 38.0
+     - -2.5
+     - +11.6
+
+Resizing the leaves undid the skew that the tree builder spends on
+timing, and setup fell. Sizing the memories' buffers pulled the memories
+to within 23 ps of each other at the stage, but routed it moved the
+register tail by a few picoseconds either way, and on revision B the path
+from ``u_res_out.last_taken`` to ``u_stream.ready``, which crosses the die
+and gains from a late ``u_stream`` clock, lost 8.8 ps and failed. One run
+per revision can't show a gain of about 5 ps under that movement. A
+larger leaf buffer for the registers of the tail, with hold and setup
+margin given to that path first, is the next step. The goal of about
+360 ps and 45 ps stays open: routed, SS max is 365.9 and 367.4 ps and skew
+45.6 and 51.5 ps, inside the specification's 380 and 60 ps.
