@@ -252,3 +252,52 @@ The ``core_clk`` reference pin arrives at 287.7 to 338.7 ps at SS, so the bound 
 the abstract's 172 pins (202 shapes) equal the DEF's. Revision A's SPEF was not put through the
 annotation check, and the sign-off's sessions of one corner each were not compared with the
 delivered SDCs.
+
+Build a3's revision A was later rebuilt in place by a clock tree trial while its views were
+read back, so its readback above does not describe route-7.
+
+The build of make signoff
+-------------------------
+
+The build of ``make signoff`` (run 11), whose routed DEFs equal route-7's and revb-5's, was
+handed off with ``make handoff-all`` and read back with ``make handoff-check-all``, both
+revisions with every check above (44 minutes for both, beside the whole sign-off)::
+
+    abstract: 172 pins, 206 shapes; DEF: 172 pins
+    ABSTRACT PASS
+    READBACK PASS: every budgeted port of the model within its bound of the routed block at ss, ff
+    ABSTRACT PASS
+    READBACK PASS: every budgeted port of the model within its bound of the routed block at ss, ff
+
+.. list-table:: Model minus flat at the port where it is largest (ps), SS / FF
+   :header-rows: 1
+
+   * - class
+     - revision A setup
+     - revision A hold
+     - revision B setup
+     - revision B hold
+   * - pixel in
+     - +0.3 / +0.2
+     - -8.4 / -5.1
+     - -2.7 / -1.4
+     - -10.8 / -7.4
+   * - frame_sync
+     - -0.2 / -0.0
+     - +0.4 / +0.2
+     - -0.3 / +0.0
+     - +0.2 / -0.1
+   * - pix_ready
+     - -18.5 / -11.0
+     - -21.3 / -12.5
+     - -18.1 / -11.5
+     - -24.0 / -13.9
+   * - results
+     - -25.7 / -14.3
+     - -26.6 / -14.7
+     - -30.0 / -16.9
+     - -31.1 / -17.3
+
+The delivered function SDC of revision A counts the budgets from
+``u_lb_left.captured[1][115]$_DFFE_PP_/CLK`` (``core_clk``) and
+``u_regs.disocc_left[6]$_SDFFE_PP0P_/CLK`` (``hclk``), and names no installed file.
