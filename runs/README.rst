@@ -219,6 +219,28 @@ views are estimates. Commits name the RTL and flow that the run used.
      - 105,339
      - 15,565
      - `revision B <009_revision_b.rst>`_ (IR 1.56%)
+   * - signoff-5
+     - d883af7 (flow of 10f5823), make signoff
+     - GDS, whole sign-off
+     - +28.1 (sign-off +29.4)
+     - 0
+     - +11.6 (FF, sign-off +6.8)
+     - 0
+     - 0
+     - 108,108
+     - 15,426 (sign-off)
+     - `sign-off of both revisions <011_signoff_both_revisions.rst>`_ (SIGNOFF PASS)
+   * - signoff-revb-1
+     - d883af7 (flow of 10f5823), make signoff
+     - GDS, whole sign-off
+     - +6.3 (sign-off +3.9)
+     - 0
+     - +8.8 (FF, sign-off +5.2)
+     - 0
+     - 0
+     - 105,339
+     - 15,249 (sign-off)
+     - `sign-off of both revisions <011_signoff_both_revisions.rst>`_ (SIGNOFF PASS)
 
-``runs/signoff.csv`` is written by ``signoff run signoff/stereo_occ.toml --record``
-(``make signoff``); it holds the figures of signoff-4.
+``runs/signoff.csv`` is written by ``signoff run ... --record`` for each revision
+(``make signoff``); it holds the figures of signoff-5 and signoff-revb-1.
