@@ -93,10 +93,14 @@ time the block flat, from its netlist and SPEF.
 with the final DEF, the port slacks of the delivered SDC with those of the
 committed SDC in a plain session, and the block as its abstract and model in a
 wrapper with its flat timing. A model may be at most 5 ps optimistic
-(``HANDOFF_BOUND``). Both revisions of build a3 (route-7 and revb-5) were
-handed off and read back (runs, "Hand-off views and their readback", section
-"Build a3"). Revision B's readback ran with the two checks above and passed.
-Revision A's passed before those checks existed.
+(``HANDOFF_BOUND``). The views of both revisions from the build of the
+``make signoff`` run (runs, "Sign-off of both revisions from one make
+signoff"), whose layouts equal route-7's and revb-5's, were read back with
+every check and passed. The models are at most 2.5 ps optimistic (revision
+B's AHB-Lite inputs at FF), and up to 31 ps pessimistic at the result
+outputs at SS, where flat timing
+gives back the clock path that a port's register shares with the reference
+pin.
 
 The SPEF is the flow's extraction, not sign-off's. The last recorded
 ``make slack-gap`` ran on route-6, where near the worst endpoints the flow
@@ -398,11 +402,12 @@ Figures of the latest runs
 These figures change with each run, and are kept in this one table. Route-7
 is revision A and revb-5 revision B, both on the flow of commit 10f5823 and
 from the same scan netlist. The clock figures and the flow's slacks are the
-flow's own, with its own extraction, at the routing stage. Sign-off judged
-route-7 in two short runs, one with its slack, electrical and clocks checks
-and one with its IR check, and revb-5 in one run with its frozen, slack,
-electrical, clocks and IR checks. Those runs time each corner alone with
-sign-off's own extraction. Where a cell gives two figures, the first is at SS
+flow's own, with its own extraction, at the routing stage. Sign-off's
+figures first came from short runs of some checks on route-7 and revb-5,
+and the whole runs signoff-5 and signoff-revb-1 of one ``make signoff``
+then passed on a rebuild whose routed DEFs equal these (runs, "Sign-off of
+both revisions from one make signoff"), with the same slacks, clock and IR
+figures. Sign-off times each corner alone with its own extraction. Where a cell gives two figures, the first is at SS
 and the second at FF.
 
 .. list-table::
@@ -446,9 +451,9 @@ and the second at FF.
    * - share of the 3% left to the levels above, VDD and VSS
      - 1.44% (10.1 mV), 1.57% (11.0 mV)
      - 1.44% (10.1 mV), 1.58% (11.0 mV)
-   * - total power of the IR analysis
-     - 0.226 W (estimate)
-     - 0.225 W (estimate)
+   * - power at the workload (sign-off's power check)
+     - 225.6 mW (estimate, signoff-5)
+     - 225.0 mW (estimate, signoff-revb-1)
 
 The insertion delays are the flow's late arrivals, derates included, at
 23,186 registers and 20 SRAM clock pins for ``core_clk`` and 217 registers
@@ -456,9 +461,8 @@ for ``hclk``. Sign-off's arrivals at the registers that the budgets count
 from lie 14.6 ps (route-7) and 17.6 ps (revb-5) below the flow's means of
 ``core_clk`` at SS, and within 1.5 ps of them at FF. The cause was not looked
 into, and the budgets follow sign-off's figures. A top balances to the
-figures of the run that is handed off. The power is the total that the
-analysis of the IR check prints in its log. The power check itself was last
-run in signoff-4, on route-5 of the previous outline, and measured 227.2 mW.
+figures of the run that is handed off. The power is that of sign-off's power
+check at the workload's activity, with the SRAMs at their fixed powers.
 
 The slack that each class of ports leaves inside the block against its
 budget, at its worst port, in function mode, comes from sign-off's slack runs
@@ -518,12 +522,9 @@ on the typical-only SRAM views are estimates.
 Not checked
 -----------
 
-* Neither revision has had a whole sign-off run. The power check has not run
-  since signoff-4 on route-5, and revb-5's goals were not judged.
-* Route-7's views were read back before the checks of a mixed layout existed.
-  The revision A stages of build a3 were run again afterwards for a trial of
-  the clock tree, so route-7's views must be made again from a rebuild before
-  they are delivered.
+* The DRC deck ran on 156 of the die's 780 windows, which sign-off draws, and
+  ASAP7 has no LVS deck, so lvs traced the GDS's metal and vias to the cells'
+  pins, with the SRAMs as black boxes.
 * No run has fed the block from a top's grid. The share of the IR limit left
   to the levels above assumes ideal supplies on the M9 straps.
 * Whether a top's grid can reach the M9 supply pins under the abstract's M9

@@ -20,38 +20,52 @@ memories. Revision B is the same scan netlist in a die 352.6 um wide.
 
 ## Targets and results
 
-Revision A is run route-7 and revision B run revb-5, both on the flow of commit 10f5823, with
-sign-off runs of some checks on each (`--only`, see "Closed and open"). SRAM timing rests on
-typical-only views, so figures through the memories are estimates.
+Both revisions are signed off: one `make signoff`, run as one command on a fresh clone of commit
+d883af7 with an empty `build/`, rebuilt both from the RTL, passed every own check and gave
+SIGNOFF PASS for each (signoff-5 for revision A, signoff-revb-1 for revision B). Its routed DEFs
+equal those of runs route-7 and revb-5 (flow of commit 10f5823), so the flow figures below are
+theirs. SRAM timing, power and IR drop rest on typical-only views and fixed powers, so figures
+through the memories are estimates.
 
 | target | limit | revision A | revision B | from |
 |---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | signoff-5, signoff-revb-1 |
 | setup, every mode and corner | not negative | +29.4 ps | +3.9 ps | sign-off slack |
 | hold, every mode and corner | not negative | +6.8 ps | +5.2 ps | sign-off slack |
-| SS setup WNS, flow | | +28.1 ps | +6.3 ps | route-7, revb-5 |
 | throughput | 1.0 pair per cycle | 1.000 | same netlist | bench run `workload` |
 | latency | 3W + 2D + 40 positions | 3W + D + 48 at D = 96 | same netlist | bench assertion on every pixel |
-| cells | about 80,000 | 80,532 synthesized, 108,108 routed | 105,339 routed | synthesis d96, route-7, revb-5 |
+| cells | about 80,000 | 80,611 synthesized, 108,108 routed | 105,339 routed | sign-off size, route-7, revb-5 |
 | utilization | 52% A, 57% B | 52.20% | 57.20% | `make check-floorplan`, placed |
-| die area | at most 75,800 um2 A, 68,920 um2 B | 75,464 um2 | 68,920 um2 | outline |
+| die area | at most 75,800 um2 A, 68,920 um2 B | 75,464 um2 | 68,920 um2 | sign-off goals |
 | core insertion delay, SS | at most 380 ps | 365.9 ps | 367.4 ps | route stage's clock report |
 | core clock skew, SS | at most 60 ps | 45.6 ps | 51.5 ps | route stage's clock report |
 | clock gate stage, SS | at most 50 ps | 32.8 ps | 33.7 ps | route stage's clock report |
+| SLVT share | at most 32% | 0% | 0% | `make check-vt` |
 | static IR drop | at most 3% per rail | VDD 1.56%, VSS 1.43% | VDD 1.56%, VSS 1.42% | sign-off ir |
+| power at the workload | (estimate) | 225.6 mW | | sign-off power |
 | router DRC, overflow | none | 0 markers, 0 overflow | 0 markers, 0 overflow | route-7, revb-5 |
-| frozen netlist | logic, ports and kept pins | | no logic change | sign-off frozen |
+| kept pins and memories | identical to revision A | | identical | `make check-kept-pins` |
+| frozen netlist | only sizing, buffering | | no logic change | sign-off frozen |
+| equivalence, final netlist with RTL | proved | EQUIVALENT | EQUIVALENT | `make equivalence-final` |
+| scan shift, 17 chains | every chain flushes | pass | pass | `make scan-shift` |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 | same RTL | sign-off mutants |
 
 ## Closed and open
 
-Neither revision is signed off yet: no whole sign-off run has been made on the current outline.
-On route-7, sign-off's slack, electrical, clocks, ir, routing and lvs checks passed, and on revb-5
-its frozen, slack, electrical, clocks and ir checks passed (runs/006, runs/009). signoff/pending
-is empty. The last whole run, signoff-4 on route-5 (the previous outline, commit ada2e52), failed
-only slack on the `frame_sync` port path, which the RTL change a3491aa removed (runs/006).
+Closed: sign-off of both revisions (runs/011), the `frame_sync` port path that signoff-4 missed
+(runs/006), the outline at 52% and revision B's at 57% (runs/006, runs/009), IR drop at the
+visibility SRAMs (runs/006), the port registers beside their pins and at the mean clock arrival
+(runs/008), and the hand-off views of both revisions, read back within their bounds (runs/010).
+signoff/pending is empty.
 
-Open: the clock tree's insertion delay at SS is 366 to 367 ps against an aim of about 360 ps, and
-revision B's skew with the SRAMs is 51.5 ps against an aim of about 45 ps (runs/007). Two of the 30
-mutants survive; neither changes anything that the ports can show (runs/003).
+Open, and what the checks left out: the clock tree's insertion delay at SS is 366 to 367 ps
+against an aim of about 360 ps, and revision B's skew with the SRAMs is 51.5 ps against about 45
+ps, inside the specification's limits (runs/007). Revision B's setup margin is +3.9 ps, on a path
+from `u_res_out.last_taken` to `u_stream.ready` that crosses the die. The DRC deck ran on 156 of
+the die's 780 windows, as sign-off draws them, and ASAP7 has no LVS deck, so lvs traced the
+GDS's metal and vias to the cells' pins. Sign-off's rtl check rests 2,641 of 72,664 compare
+points on random cycles. Two of the 30 mutants survive; neither changes anything that the ports
+can show (runs/003).
 
 ## RTL freeze
 
