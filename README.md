@@ -42,13 +42,14 @@ through the memories are estimates.
 | clock gate stage, SS | at most 50 ps | 32.8 ps | 33.7 ps | route stage's clock report |
 | SLVT share | at most 32% | 0% | 0% | `make check-vt` |
 | static IR drop | at most 3% per rail | VDD 1.56%, VSS 1.43% | VDD 1.56%, VSS 1.42% | sign-off ir |
-| power at the workload | (estimate) | 225.6 mW | | sign-off power |
+| power at the workload | (estimate) | 225.6 mW | 225.0 mW | sign-off power |
 | router DRC, overflow | none | 0 markers, 0 overflow | 0 markers, 0 overflow | route-7, revb-5 |
 | kept pins and memories | identical to revision A | | identical | `make check-kept-pins` |
 | frozen netlist | only sizing, buffering | | no logic change | sign-off frozen |
 | equivalence, final netlist with RTL | proved | EQUIVALENT | EQUIVALENT | `make equivalence-final` |
 | scan shift, 17 chains | every chain flushes | pass | pass | `make scan-shift` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 | same RTL | sign-off mutants |
+| coverage | 90% lines and branches | 100% lines (734), 99.3% branches (285 of 287) | same RTL | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | same RTL | sign-off mutants |
 
 ## Closed and open
 
@@ -66,6 +67,14 @@ the die's 780 windows, as sign-off draws them, and ASAP7 has no LVS deck, so lvs
 GDS's metal and vias to the cells' pins. Sign-off's rtl check rests 2,641 of 72,664 compare
 points on random cycles. Two of the 30 mutants survive; neither changes anything that the ports
 can show (runs/003).
+
+## Release 1.0
+
+Release 1.0 (tag `v1.0`) delivers both revisions as signed off in signoff-5 and signoff-revb-1.
+No view is committed: `make signoff` rebuilds the layouts, and `make handoff-all` then writes
+each revision's GDS, netlist, SPEF for SS and FF, abstract LEF, Liberty models for SS and FF, and
+stand-alone SDCs for function and shift mode, which `make handoff-check-all` reads back. What
+the chip team needs to place the block is in [doc/integration.rst](doc/integration.rst).
 
 ## RTL freeze
 
