@@ -142,9 +142,9 @@ Before and after
 ----------------
 
 Both builds were routed at 4 threads. Before is the flow of commit f050a84
-in ``/var/cache/stereo_occ/a2``. Its table was written by
+in ``a2`` (route-6). Its table was written by
 ``flow/port_report.tcl`` on that routed database with the routing stage's
-own extraction. After is build ``/var/cache/stereo_occ/port/p3`` with the
+own extraction. After is build ``p3`` with the
 flow of commit 4220903, whose port scripts differ from the committed ones in
 comments only. Arrivals are the middle of early and late at each register's
 clock pin, less the clock's mean. Setup is at SS, hold at FF, in function
@@ -309,7 +309,7 @@ Sign-off on the after build
 ---------------------------
 
 ``signoff run signoff/stereo_occ.toml --only clocks,slack`` ran on build
-``/var/cache/stereo_occ/port/p4``, a copy of p3 taken through the ECO and
+``p4``, a copy of p3 taken through the ECO and
 final stages (the ECO stage found nothing to repair). Both checks passed::
 
     PASS  slack        36 of 36 items passed, 488 s
@@ -326,7 +326,7 @@ against a limit of 33.7 ps. The run-wide ``port_skew_ns`` was 21.9 ps.
 On the flow of 6348816
 ----------------------
 
-Build ``/var/cache/stereo_occ/port/p5`` ran the flow of commit 6348816,
+Build ``p5`` ran the flow of commit 6348816,
 which since f050a84 also cuts clock gate groups at gaps between their
 registers, places the memory straps every 1.35 um and can start the
 placement from a given scan netlist. The port scripts ran unchanged there:
