@@ -31,6 +31,7 @@ REVISION ?= A
 FLOORPLAN_NETLIST ?= $(SYNTH_NETLIST)
 export SCAN_INSERTED ?= 0
 include flow/revb.mk
+include flow/eco1.mk
 
 export RTL_FILES SYNTH_NETLIST
 
