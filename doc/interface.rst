@@ -8,6 +8,10 @@ Everything below is what can be seen at the ports, and is meant to be
 enough to write a testbench from. The function that turns pixels into
 results is defined in the specification, section "Function".
 
+This document describes release 1.1. Release 1.0 differs only in CTRL bit 3
+(ERR_IRQ_EN), which it reads as 0 and ignores on a write, so its ``irq``
+follows IRQ_STATUS.FRAME alone.
+
 Ports
 -----
 
@@ -254,6 +258,12 @@ bits not listed read 0 and ignore writes.
      - w1, r
      - 0
      - writing 1 sends the configuration to the core; reads 1 while a transfer is outstanding or waiting
+   * -
+     -
+     - [3] ERR_IRQ_EN
+     - rw
+     - 0
+     - drive ``irq`` from STATUS.ERROR and STATUS.OVERRUN; from release 1.1 (release 1.0 reads 0 and ignores the write)
    * - 0x04
      - ROW_LEN
      - [12:0]
@@ -329,7 +339,17 @@ of 0 to ROWS reads back 1. The row length must be a multiple of 16
 because each line memory word holds 16 pixels and is read and written
 once per 16 positions.
 
-``irq`` is IRQ_STATUS.FRAME and CTRL.IRQ_EN, from a register.
+Every write of CTRL sets ENABLE, IRQ_EN and ERR_IRQ_EN to bits 0, 1 and 3
+of the written value. Software must therefore write CTRL whole, with the
+enables it wants in every write, and never by read-modify-write. COMMIT
+reads 1 while a transfer is outstanding, so writing back a value read then
+would commit again.
+
+For example, a driver that uses both interrupts starts the block with a
+write of 0xF (ENABLE, IRQ_EN, COMMIT and ERR_IRQ_EN). After new thresholds
+it commits them with 0xF again, and a write of 0xE commits ENABLE = 0 for
+the next frame and keeps both interrupts on. A driver written for
+release 1.0 commits with 0x7, which turns ERR_IRQ_EN off.
 
 Bus behaviour
 -------------
@@ -353,14 +373,14 @@ Configuration transfer
 ----------------------
 
 The core works from its own copy of ENABLE, ROW_LEN, ROWS and THRESH.
-Writing the registers changes nothing in the core until software commits.
+IRQ_EN and ERR_IRQ_EN are not part of it and never cross. Writing the
+registers changes nothing in the core until software commits.
 
 * A write of CTRL with COMMIT = 1, while no transfer is outstanding,
-  copies the registers as they are after that write (ENABLE and IRQ_EN
-  from the same write included) into a hold register and starts a
-  transfer. The core copies the hold register into its pending
-  configuration, and the pending configuration is applied at the next
-  frame start that is taken.
+  copies the registers as they are after that write (ENABLE from the
+  same write included) into a hold register and starts a transfer. The
+  core copies the hold register into its pending configuration, and the
+  pending configuration is applied at the next frame start that is taken.
 * A commit while a transfer is outstanding is remembered. When the
   transfer finishes, the registers as they are then are copied and a new
   transfer starts. Several such commits make one more transfer. The hold
@@ -401,6 +421,34 @@ send nothing.
 * A write of 1 to IRQ_STATUS.FRAME, STATUS.ERROR or STATUS.OVERRUN in the
   cycle in which the same bit is set again leaves the bit set.
 
+STATUS and ``irq`` report only what an arriving transfer carries. An
+early frame end sets STATUS.ERROR when that frame's counts arrive. Dropped
+counts set STATUS.OVERRUN only when a later frame's counts arrive, because
+the overrun flag travels with the next transfer. Losses that no later
+transfer carries are not reported:
+
+* A core reset loses the frame in progress and clears a pending overrun
+  flag and any outstanding counts. Software sees the core reset as
+  STATUS.CORE_CFG at 0 instead.
+* Frames discarded while the applied ENABLE is 0 send nothing, so a pending
+  overrun flag waits for the next processed frame.
+
+``irq`` is a level from a register in the ``hclk`` domain::
+
+  irq <= (FRAME_next and IRQ_EN_next)
+         or ((ERROR_next or OVERRUN_next) and ERR_IRQ_EN_next)
+
+Each ``_next`` is the value that its bit (IRQ_STATUS.FRAME, CTRL.IRQ_EN,
+STATUS.ERROR, STATUS.OVERRUN, CTRL.ERR_IRQ_EN) takes at the same edge, so
+``irq`` follows the status bits and the enables in the cycle after the
+arrival or the write that changes them. Writing 1 to STATUS.ERROR,
+STATUS.OVERRUN or IRQ_STATUS.FRAME clears that bit, and ``irq`` falls in
+the next cycle unless another source still holds it. With ERR_IRQ_EN at 0,
+``irq`` is IRQ_STATUS.FRAME and IRQ_EN as in release 1.0. With ERR_IRQ_EN
+at 1, an early frame raises ``irq`` in the cycle after its counts arrive,
+even with IRQ_EN at 0, and ``irq`` stays high until software clears
+STATUS.ERROR.
+
 Resets
 ------
 
@@ -432,7 +480,8 @@ A core reset alone:
 * clears the core's applied and pending configuration (ENABLE = 0), so
   STATUS.CORE_CFG reads 0 and software must commit again; until then
   every frame is discarded;
-* leaves every register in the fabric domain as it was;
+* leaves every register in the fabric domain as it was, ERR_IRQ_EN and
+  ``irq`` included;
 * lets a configuration transfer that was outstanding finish after the
   reset ends, and its configuration becomes the pending one. If the reset
   cleared what the core had already taken, the fabric sees that at the
@@ -440,7 +489,8 @@ A core reset alone:
   reading 1 until it arrives. A reset that starts in the last few ``hclk``
   cycles of a transfer, after the core has acknowledged, can still clear
   the configuration without a resend; STATUS.CORE_CFG then reads 0;
-* may lose a counts transfer that was outstanding.
+* may lose a counts transfer that was outstanding, and clears a pending
+  overrun flag. Neither loss sets STATUS.OVERRUN or raises ``irq``.
 
 After the reset the block discards pairs until the next ``frame_sync``, so
 a source that keeps sending the interrupted frame is not blocked, and the
@@ -448,8 +498,8 @@ next frame starts cleanly at its first pair.
 
 A fabric reset alone:
 
-* returns every register to its reset value, clears a remembered commit,
-  and holds ``irq`` at 0;
+* returns every register to its reset value (ERR_IRQ_EN to 0), clears a
+  remembered commit, and holds ``irq`` at 0;
 * leaves the stream running with the configuration that the core has
   applied and any that is pending;
 * either completes or abandons a configuration transfer that was
