@@ -511,4 +511,45 @@ window as a memory (runs, first sign-off runs), and a3491aa keeps
 frame_sync off the stream controller's 13-bit row count, whose load
 enable missed the port budget by 3.9 ps in sign-off run 4. The outline
 above replaced the one frozen with the RTL, which filled 51.4% of its
-core, at commit f050a84.
+core, at commit f050a84. The RTL change of release 1.1 is kept out of
+``rtl/`` as a patch (see "Release 1.1 (ECO 1)").
+
+Release 1.1 (ECO 1)
+-------------------
+
+Release 1.1 adds an interrupt on frame errors. CTRL bit 3, ERR_IRQ_EN,
+lets STATUS.ERROR and STATUS.OVERRUN drive ``irq`` beside IRQ_STATUS.FRAME.
+The bit sits in the fabric domain with IRQ_EN and is not part of the
+configuration that crosses to the core, and the core domain is not
+changed. The register, the ``irq`` rule and the losses that are reported
+are given in the interface document.
+
+Release 1.0 must still rebuild exactly from its commit, so ``rtl/`` and
+``tb/`` stay as released. The change to the RTL, the bench and the model
+is a patch, ``eco/eco1.patch``. ``make eco1-src`` applies it to a copy of
+the released sources in ``$(BUILD)/eco1/src``, and ``make eco1-synth``
+synthesizes the copy with the release's script and settings. That netlist
+is the reference for the change and the source of its cones, and is not
+laid out.
+
+Neither revision is placed, clocked or routed again. A script works on
+each revision's routed release 1.0 database. It copies the fan-in cones of
+the changed registers and outputs (the new flop, ``irq`` and bit 3 of the
+read mux) from the reference netlist, where register names match, removes
+the gates left without loads, and places the new cells in free sites near
+the bus registers at the north edge with every released cell locked.
+Setup and hold are repaired on the new cells only, and only the nets whose
+pins changed are routed again, with every other net held as it was.
+
+The new flop is a scan flop of the same type as the others. It is stitched
+into the fabric chain (chain 16) after a chain flop chosen by instance
+name, the same in both revisions, so the revisions still share one scan
+netlist. Chain 16 grows by one flop, and because the flops drive only QN
+its polarity flips. The integration notes give the chain's length and
+polarity in release 1.1. No port, pin, memory, outline, power strap or
+clock tree cell of release 1.0 moves.
+
+Each revision's ECO is signed off with its own configuration
+(``signoff/stereo_occ_eco1.toml`` and ``signoff/stereo_occ_revb_eco1.toml``),
+whose frozen check compares the layout with that revision's release 1.0
+final database.
