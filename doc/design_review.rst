@@ -6,6 +6,7 @@ requirements and working concrete cases through it by hand. A second set
 of cases came later from another reading of the plan. Nothing was run for
 either; every fix went into the specification or the interface document,
 and each serious case has a bench run or a flow check that covers it.
+The plan of release 1.1 was reviewed the same way after release 1.0.
 Bench runs are named by their ``+test`` argument.
 
 First review
@@ -150,3 +151,89 @@ Second review
      - moderate
      - ROW_LEN bits [3:0] read 0 and ignore writes.
      - ``regs`` (1361 reads back 1360)
+
+Review of ECO 1
+---------------
+
+The ECO plan of release 1.1 was read against the requirements and the
+released design: the interface document, the integration notes, the bus
+slave's RTL, the sign-off configurations and the rules of sign-off's
+frozen check. Cases were worked through by hand and nothing was run. The
+fixes went into the plan, the interface document and the specification's
+section "Release 1.1 (ECO 1)". The bench run ``err_irq`` is added by the
+ECO 1 patch, and the checks named below are those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - Every CTRL write sets ERR_IRQ_EN to its bit 3. A driver that sets it
+       at start-up and later reconfigures with the usual ENABLE and COMMIT
+       write turns it off, and the next early frame raises no ``irq``. A
+       read-modify-write does not help, because CTRL reads COMMIT as 1
+       while a transfer is outstanding and writing that back commits again.
+     - serious
+     - CTRL is written whole with ERR_IRQ_EN in every write, as IRQ_EN
+       already is, and never by read-modify-write. The interface document
+       says so.
+     - ``err_irq`` (ERR_IRQ_EN kept across a reconfiguration, then an
+       early frame raises ``irq``; a CTRL write without bit 3 turns it
+       off); ``regs``, whose expected CTRL read-back changes in the patch
+   * - 18
+     - Lost counts are not always reported. A core reset clears an overrun
+       flag that waits for the next transfer, and frames discarded with
+       ENABLE at 0 send nothing, so neither STATUS.OVERRUN nor ``irq`` ever
+       shows those losses.
+     - serious
+     - ``irq`` reports exactly what STATUS reports. The interface document
+       states that an overrun is reported with the next delivered frame
+       and that losses at a core reset or while disabled are not, a core
+       reset showing as STATUS.CORE_CFG at 0. The core domain is not
+       changed.
+     - ``err_irq`` (an overrun followed by a delivered frame raises
+       ``irq``; an overrun followed by a core reset raises none, and
+       CORE_CFG reads 0)
+   * - 19
+     - The frozen check would fail on its own except list. A name under
+       except that matches no change fails, and the ECO's added gates and
+       hold buffers change no kept item, nor does a clock tree leaf buffer
+       that gains a sink.
+     - serious
+     - Only the swept gates (removed from placement) and the new flop (a
+       new clock tree sink) are listed. The added cells are bounded by
+       goals.
+     - the frozen check of each revision's ECO sign-off
+       (``signoff/stereo_occ_eco1.toml``,
+       ``signoff/stereo_occ_revb_eco1.toml``)
+   * - 20
+     - The nets_rerouted goal could not hold, and clock trunks could move.
+       On an ECO the detailed router moves neighbouring wires and clock
+       trunks, and can stop on untouched nets without access points until
+       their wires are removed too. That shifts the clock arrival and port
+       figures that release 1.0 gave the integrator.
+     - serious
+     - Only the cone's nets are routed again, with every other net held
+       (as special wiring spliced back into the DEF, for example). Clock,
+       port and worst-path figures are compared with release 1.0's.
+     - the table of release 1.0 against 1.1 for each revision in
+       ``runs/012_eco1.rst`` (insertion delay and skew at SS and FF, port
+       slacks by class, worst setup and hold per mode and corner); the
+       nets_rerouted goal
+   * - 21
+     - Chain 16 changes length and polarity, possibly differently in the
+       two revisions. One more QN-only flop inverts the chain again, and an
+       insertion point taken from each revision's own placement gives the
+       revisions different chains. The scan shift test reads length and
+       polarity from the netlist, so it would still pass.
+     - moderate
+     - The new flop follows a chain flop chosen by instance name, the same
+       in both revisions. The chain's new length and polarity are given in
+       the integration notes.
+     - the comparison of revision B's chains with revision A's in the 1.1
+       build; the scan shift through all 17 chains on both ECO netlists
