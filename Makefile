@@ -31,7 +31,6 @@ REVISION ?= A
 FLOORPLAN_NETLIST ?= $(SYNTH_NETLIST)
 export SCAN_INSERTED ?= 0
 include flow/revb.mk
-include flow/eco1.mk
 
 export RTL_FILES SYNTH_NETLIST
 
@@ -183,6 +182,7 @@ $(FINAL_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/$(DESIGN_TOP).def flow/gds.py
 	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
 include flow/handoff.mk
+include flow/eco1.mk
 
 # Pictures, drawn by OpenROAD from a stage's DEF (make image draws the routed layout)
 image: $(FINAL_DIR)/$(DESIGN_TOP).png

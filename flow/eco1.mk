@@ -36,3 +36,69 @@ $(ECO1_SYNTH_NETLIST): $(ECO1_SYNTH_DIR)/inputs.sha
 	RTL_FILES="$(ECO1_RTL)" SYNTH_DIR=$(@D) DISP_RANGE=$(DISP_RANGE) SYNTH_THREADS=$(SYNTH_THREADS) \
 	  SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_LIB_FILES="$(LIB_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	  $(call synth_run,$(@D)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+# The changed cones
+ECO1_CONES = $(ECO1_DIR)/cones/cones.tcl
+$(ECO1_DIR)/cones/inputs.sha: FORCE | $(ECO1_SYNTH_NETLIST)
+	$(call stage_hash,$@,$(ECO1_SYNTH_NETLIST) tools/tools.mk flow/eco1_cones.tcl,ECO1_REGISTERS ECO1_OUTPUTS LIB_FILES)
+
+$(ECO1_CONES): $(ECO1_DIR)/cones/inputs.sha
+	ECO1_NETLIST=$(ECO1_SYNTH_NETLIST) ECO1_CONES=$@ $(LAYOUT_RUN) flow/eco1_cones.tcl > $(@D)/cones.log 2>&1 \
+	  || { tail -20 $(@D)/cones.log; exit 1; }
+	@tail -1 $(@D)/cones.log
+
+# The ECO on one revision's release 1.0 database, in folder $(1), from the stages in $(2)
+ECO1_SETTINGS = ECO1_REGISTERS ECO1_OUTPUTS ECO1_CHAIN_AFTER SCAN_FLOP TIMING_CORNERS SS_LIB_FILES FF_LIB_FILES \
+  FILL_CELLS SLEW_MARGIN CAP_MARGIN HOLD_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+ECO1_SCRIPTS = tools/tools.mk flow/load.tcl flow/eco1.tcl flow/timing_report.tcl
+define eco1_revision
+# Cones, sweep, placement and repair
+$(1)/logic/inputs.sha: FORCE | $(2)/eco/$(DESIGN_TOP).odb $(ECO1_CONES)
+	$$(call stage_hash,$$@,$(2)/eco/$(DESIGN_TOP).odb $(2)/eco/$(DESIGN_TOP).spef $(ECO1_CONES) $(ECO1_SCRIPTS) $(FUNC_SDC),$(ECO1_SETTINGS))
+
+$(1)/logic/patched.def: $(1)/logic/inputs.sha
+	TIMING_CORNERS="$(TIMING_CORNERS)" STAGE_DIR=$$(@D) INPUT_DB=$(2)/eco/$(DESIGN_TOP).odb \
+	  RELEASE_SPEF=$(2)/eco/$(DESIGN_TOP).spef ECO1_CONES=$(ECO1_CONES) \
+	  $(LAYOUT_RUN) flow/eco1.tcl > $$(@D)/eco1.log 2>&1 || { tail -20 $$(@D)/eco1.log; exit 1; }
+	@grep "^eco1:" $$(@D)/eco1.log
+
+$(1)/logic/rerouted.txt $(1)/logic/swept.txt $(1)/logic/added.txt: $(1)/logic/patched.def
+
+# Routing of the changed nets alone, spliced into the patched DEF
+$(1)/route/inputs.sha: FORCE | $(1)/logic/patched.def
+	$$(call stage_hash,$$@,$(1)/logic/patched.def $(1)/logic/rerouted.txt tools/tools.mk flow/eco1_route.tcl \
+	  scripts/def_splice.py,MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_TRUNK_LAYERS)
+
+$(1)/route/spliced.def: $(1)/route/inputs.sha
+	STAGE_DIR=$$(@D) PATCHED_DEF=$(1)/logic/patched.def REROUTED_NETS=$(1)/logic/rerouted.txt \
+	  $(LAYOUT_RUN) flow/eco1_route.tcl > $$(@D)/route.log 2>&1 || { tail -20 $$(@D)/route.log; exit 1; }
+	@grep "^eco1 route:" $$(@D)/route.log
+	$(PYTHON) scripts/def_splice.py $(1)/logic/patched.def $$(@D)/routed.def $(1)/logic/rerouted.txt $$@
+
+# Final views
+$(1)/final/inputs.sha: FORCE | $(1)/route/spliced.def
+	$$(call stage_hash,$$@,$(1)/route/spliced.def tools/tools.mk flow/eco1_final.tcl flow/timing_report.tcl \
+	  flow/clock_report.tcl flow/port_report.tcl $(FUNC_SDC),TIMING_CORNERS SS_LIB_FILES FF_LIB_FILES RCX_RULES PHYSICAL_CELLS)
+
+$(1)/final/$(DESIGN_TOP).def: $(1)/final/inputs.sha
+	TIMING_CORNERS="$(TIMING_CORNERS)" STAGE_DIR=$$(@D) SPLICED_DEF=$(1)/route/spliced.def PHYSICAL_CELLS="$(PHYSICAL_CELLS)" \
+	  $(LAYOUT_RUN) flow/eco1_final.tcl > $$(@D)/final.log 2>&1 || { tail -20 $$(@D)/final.log; exit 1; }
+	@grep "^eco1 final:" $$(@D)/final.log
+
+$(1)/final/$(DESIGN_TOP).odb $(1)/final/$(DESIGN_TOP).v $(1)/final/$(DESIGN_TOP).spef: $(1)/final/$(DESIGN_TOP).def
+
+$(1)/final/$(DESIGN_TOP).gds: $(1)/final/$(DESIGN_TOP).def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$$< -rd gds_file=$$@ -rd tech_file=$(LAYOUT_TECH) \
+	  -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS))" -rd cell_gds="$(CELL_GDS)" \
+	  > $$(@D)/gds.log 2>&1 || { tail -20 $$(@D)/gds.log; exit 1; }
+endef
+$(REVB_BUILD)/eco/$(DESIGN_TOP).odb: | $(PLACE_DIR)/scan.v
+	+$(REVB_MAKE) eco
+
+$(eval $(call eco1_revision,$(ECO1_DIR)/a,$(BUILD)))
+$(eval $(call eco1_revision,$(ECO1_DIR)/b,$(BUILD)/revb))
+
+.PHONY: eco1 eco1-a eco1-b
+eco1: eco1-a eco1-b
+eco1-a: $(ECO1_DIR)/a/final/$(DESIGN_TOP).gds $(ECO1_DIR)/a/final/$(DESIGN_TOP).png
+eco1-b: $(ECO1_DIR)/b/final/$(DESIGN_TOP).gds $(ECO1_DIR)/b/final/$(DESIGN_TOP).png

@@ -142,3 +142,11 @@ export ECO_HOLD_MARGIN = 7
 export FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
                     DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ECO 1 (release 1.1)
+# The registers and outputs whose logic the patch changes. Their cones are copied from the
+# patched netlist into each revision's release 1.0 database.
+export ECO1_REGISTERS = u_regs.err_irq_enable u_regs.irq
+export ECO1_OUTPUTS = hrdata[3]
+# The new flop joins the fabric chain (chain 16) after this flop, in both revisions
+export ECO1_CHAIN_AFTER = u_regs.irq_enable$$_SDFF_PP0_

@@ -13,6 +13,43 @@ synth = "$build/eco1/synth/stereo_occ.v"
 def = "$build/eco1/a/final/stereo_occ.def"
 gds = "$build/eco1/a/final/stereo_occ.gds"
 
+# Release 1.1 is ECO 1 on release 1.0's routed database. Ports, pins, outline, placement and
+# the clock tree stay as released, but for the gates that the ECO sweeps and the new flop,
+# which is a new sink of the fabric clock's tree.
+[frozen]
+start = "$build/final/stereo_occ.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_142676_", "_090381_", "remap7419", "_090378_", "remap7418", "_090379_", "remap7417", "u_regs.err_irq_enable$_SDFF_PP0_"]
+reason = "ECO 1 sweeps the gates that its new cones leave without loads, and adds the flop of CTRL.ERR_IRQ_EN to the fabric clock"
+
+# Goals of ECO 1, set from the cones before its first sign-off run. The patched netlist's cones of
+# the three changed ends (the new flop, irq and hrdata[3]) hold 52 gates and read 33 leaf nets,
+# and the released netlist's cones of irq and hrdata[3] hold 41 gates reading 26 leaf nets
+# (make eco1-synth, flow/eco1_cones.tcl on both netlists).
+# cells_added: the 52 gates if none is found in the database, the flop, and up to four repair
+# cells on the new logic (57). cells_removed: at most the 41 released gates. nets_rerouted: the
+# new cones' 85 nets, the released cones' 67, the flop's clock, scan enable and scan input nets,
+# and the four repair cells' outputs (159). No released cell moves or changes size.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 57
+
+[[goal]]
+figure = "cells_removed"
+max = 41
+
+[[goal]]
+figure = "nets_rerouted"
+max = 159
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
