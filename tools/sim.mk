@@ -74,6 +74,12 @@ XCHECK_RUNS ?= test=xcheck
 xcheck: $(SIM_DIR)/bench.f
 	$(call bench_loop,$(POPPY_RUN),xcheck,$(XCHECK_RUNS))
 
+# The four-state run on ECO 1's patched copy of the sources (flow/eco1.mk)
+.PHONY: eco1-xcheck
+eco1-xcheck: eco1-src
+	$(MAKE) --no-print-directory xcheck SIM_DIR=$(ECO1_DIR)/sim RTL_FILES="$(ECO1_RTL)" \
+	  BENCH_FILES="$(addprefix $(ECO1_SRC)/,$(BENCH_FILES))"
+
 $(SIM_DIR)/verilator/$(BENCH_TOP): $(SIM_DIR)/bench.f
 	rm -rf $(@D)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top $(BENCH_TOP) \
