@@ -102,3 +102,44 @@ $(eval $(call eco1_revision,$(ECO1_DIR)/b,$(BUILD)/revb))
 eco1: eco1-a eco1-b
 eco1-a: $(ECO1_DIR)/a/final/$(DESIGN_TOP).gds $(ECO1_DIR)/a/final/$(DESIGN_TOP).png
 eco1-b: $(ECO1_DIR)/b/final/$(DESIGN_TOP).gds $(ECO1_DIR)/b/final/$(DESIGN_TOP).png
+
+# Release 1.0 against release 1.1, one table for each revision. The clock tree check runs on each
+# release's own database into a folder of its own, and the sign-off folders can be pointed at
+# another run.
+ECO1_COMPARE_DIR ?= $(CHECKS_DIR)/eco1-compare
+ECO1_COMPARE_OUT ?= $(ECO1_DIR)
+RELEASE_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN_TOP)
+ECO1_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN_TOP)-eco1
+RELEASE_SIGNOFF_REVB ?= $(BUILD)/signoff/$(DESIGN_TOP)-revb
+ECO1_SIGNOFF_REVB ?= $(BUILD)/signoff/$(DESIGN_TOP)-revb-eco1
+
+# Clock tree check on database $(1)/$(DESIGN_TOP).odb into folder $(2). Its verdict is kept in
+# check.log and read by the comparison, so that a release beyond the clock limits is still compared.
+define eco1_compare_clock
+	@test -f $(1)/$(DESIGN_TOP).odb -a -f $(1)/$(DESIGN_TOP).spef || { echo "missing $(1)/$(DESIGN_TOP).odb or .spef"; exit 1; }
+	@mkdir -p $(2)
+	-$(MAKE) --no-print-directory check-clock CLOCK_DB=$(1)/$(DESIGN_TOP).odb CLOCK_SPEF=$(1)/$(DESIGN_TOP).spef \
+	  CLOCK_DIR=$(2) > $(2)/check.log 2>&1
+	@tail -1 $(2)/check.log
+endef
+
+# Revision $(1): release 1.0 in build $(2), release 1.1 in $(3), sign-off folders $(4) and $(5)
+define eco1_compare
+eco1-compare-$(1):
+	$$(call eco1_compare_clock,$(2)/eco,$(ECO1_COMPARE_DIR)/$(1)/release)
+	$$(call eco1_compare_clock,$(3)/final,$(ECO1_COMPARE_DIR)/$(1)/eco1)
+	@mkdir -p $(ECO1_COMPARE_OUT)
+	$(PYTHON) scripts/release_compare.py --revision $(1) \
+	  --clock $(ECO1_COMPARE_DIR)/$(1)/release $(ECO1_COMPARE_DIR)/$(1)/eco1 \
+	  --flow-clock $(2)/route/clock_tree.rpt $(3)/final/clock_tree.rpt \
+	  --ports $(2)/route/port_classes.rpt $(3)/final/port_classes.rpt \
+	  --summary $(2)/final/summary.rpt $(3)/final/summary.rpt \
+	  --signoff $(4)/report.json $(5)/report.json > $(ECO1_COMPARE_OUT)/compare_$(1).rst.new
+	@mv $(ECO1_COMPARE_OUT)/compare_$(1).rst.new $(ECO1_COMPARE_OUT)/compare_$(1).rst
+	@cat $(ECO1_COMPARE_OUT)/compare_$(1).rst
+endef
+
+.PHONY: eco1-compare eco1-compare-a eco1-compare-b
+eco1-compare: eco1-compare-a eco1-compare-b
+$(eval $(call eco1_compare,a,$(BUILD),$(ECO1_DIR)/a,$(RELEASE_SIGNOFF),$(ECO1_SIGNOFF)))
+$(eval $(call eco1_compare,b,$(REVB_BUILD),$(ECO1_DIR)/b,$(RELEASE_SIGNOFF_REVB),$(ECO1_SIGNOFF_REVB)))

@@ -1,0 +1,350 @@
+#!/usr/bin/env python3
+"""Release 1.0 against release 1.1 of one revision, as an RST table of clock, port, sign-off and cell figures."""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+from check_clock import read_report
+from design_files import ROOT, InputError
+
+NUMBER = r"-?[\d.]+(?:[eE][+-]?\d+)?"
+FLOW_ARRIVAL = re.compile(rf"(\w+) (\w+) (registers|memories) (\d+) late arrival "
+                          rf"(?:mean ({NUMBER}) min ({NUMBER}) max ({NUMBER}) skew ({NUMBER})|none) unclocked (\d+)")
+FLOW_ALL = re.compile(rf"(\w+) (\w+) all late arrival mean ({NUMBER}) min ({NUMBER}) max ({NUMBER}) skew ({NUMBER})")
+FLOW_GATE = re.compile(rf"(\w+) (\w+) clock gate stage at most ({NUMBER}) \((\S+)\)")
+PORT_HEADER = re.compile(r"class\s+registers\s+setup SS\s+hold FF\s+SS min\.\.max\s+FF min\.\.max\s+pin \(um\)")
+PORT_ROW = re.compile(rf"(\w+)\s+(\d+)\s+({NUMBER})\s+({NUMBER})\s+{NUMBER}\.\.{NUMBER}\s+{NUMBER}\.\.{NUMBER}\s+{NUMBER}")
+SUMMARY_LINE = re.compile(rf"(\w+) ({NUMBER})")
+SLACK_ITEM = re.compile(r"(setup|output_setup|hold|output_hold)/(\w+)/(\w+)")
+SLACK_TEXT = re.compile(rf"({NUMBER}) ns \(")
+IR_TEXT = re.compile(rf"({NUMBER}) % \(at most {NUMBER}\), ({NUMBER}) mV at ")
+CLOCK_VERDICT = re.compile(r"CLOCK (PASS|FAIL)")
+CORNERS = ("ss", "ff")
+SIGNOFF_FIGURES = [
+    ("setup_slack_ns", "sign-off worst setup slack (ps)", 1000.0, 1),
+    ("hold_slack_ns", "sign-off worst hold slack (ps)", 1000.0, 1),
+    ("power_mw", "power (mW)", 1.0, 1),
+    ("placed_cells", "placed cells", 1.0, 0),
+    ("cell_area_um2", "cell area (um2)", 1.0, 1),
+]
+FROZEN_FIGURES = ["cells_added", "cells_removed", "cells_moved", "cells_resized", "nets_rerouted"]
+
+
+def read_text(path):
+    path = Path(path)
+    if not path.is_file():
+        raise InputError(f"missing file {path}")
+    return path.read_text()
+
+
+# Readers, one for each kind of report
+
+def check_clock_figures(folder):
+    """core_clk at SS and FF from the clock tree check's reports, with the check's verdict."""
+    folder = Path(folder)
+    figures = {}
+    period_ns = next(clock["period_ns"] for clock in json.loads((ROOT / "design.json").read_text())["clocks"]
+                     if clock["port"] == "core_clk")
+    for corner in CORNERS:
+        report = read_report(folder / f"{corner}.rpt")
+        if report["corner"][0] != corner:
+            raise InputError(f"{folder / f'{corner}.rpt'}: corner {report['corner'][0]}, not {corner}")
+        if report["clock"][0] != "core_clk":
+            raise InputError(f"{folder / f'{corner}.rpt'}: clock {report['clock'][0]}, not core_clk")
+        if report["parasitics"][0] != "extracted":
+            raise InputError(f"{folder / f'{corner}.rpt'}: parasitics {report['parasitics'][0]}, not extracted")
+
+        # The period tells whether the report is in ns or ps.
+        period = float(report["clock"][1])
+        scale = 1000.0 if abs(period - period_ns) < 1e-3 else 1.0
+        if abs(period * scale - period_ns * 1000.0) > 0.1:
+            raise InputError(f"{folder / f'{corner}.rpt'}: core_clk period {period} is neither {period_ns} ns nor its ps")
+        mean, low, high = (value * scale for value in report["arrival"]["all"])
+        figures[corner] = {"mean": mean, "max": high, "skew": high - low}
+    log = read_text(folder / "check.log")
+    verdicts = [found.group(1) for found in map(CLOCK_VERDICT.fullmatch, log.splitlines()) if found]
+    if not verdicts:
+        raise InputError(f"{folder / 'check.log'}: no CLOCK PASS or CLOCK FAIL line")
+    figures["verdict"] = verdicts[-1]
+    return figures
+
+
+def flow_clock_figures(path):
+    """Every clock at every corner from the flow's clock_tree.rpt."""
+    figures = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not line.strip():
+            continue
+        found = FLOW_ALL.fullmatch(line)
+        if found:
+            mean, low, high, skew = (float(value) for value in found.groups()[2:])
+            figures[(found.group(1), found.group(2))] = {"mean": mean, "max": high, "skew": skew}
+        elif not (FLOW_ARRIVAL.fullmatch(line) or FLOW_GATE.fullmatch(line)):
+            raise InputError(f"{path}:{number}: can't read '{line}'")
+    return figures
+
+
+def port_figures(path):
+    """Registers, setup slack at SS and hold slack at FF of each port class."""
+    lines = read_text(path).splitlines()
+    if not lines or not lines[0].startswith("Port classes, function mode."):
+        raise InputError(f"{path}: not a port class report")
+    start = next((index for index, line in enumerate(lines) if PORT_HEADER.fullmatch(line.strip())), None)
+    if start is None:
+        raise InputError(f"{path}: no table of port classes")
+    classes = {}
+    for number, line in enumerate(lines[start + 1:], start + 2):
+        if not line.strip():
+            break
+        found = PORT_ROW.fullmatch(line.strip())
+        if not found:
+            raise InputError(f"{path}:{number}: can't read '{line}'")
+        classes[found.group(1)] = {"registers": int(found.group(2)), "setup": float(found.group(3)),
+                                   "hold": float(found.group(4))}
+    if not classes:
+        raise InputError(f"{path}: the table of port classes is empty")
+    return classes
+
+
+def summary_figures(path):
+    figures = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not line.strip():
+            continue
+        found = SUMMARY_LINE.fullmatch(line.strip())
+        if not found:
+            raise InputError(f"{path}:{number}: can't read '{line}'")
+        figures[found.group(1)] = float(found.group(2))
+    if "cells" not in figures:
+        raise InputError(f"{path}: no cells line")
+    return figures
+
+
+def signoff_check(report, path, name):
+    check = report.get("checks", {}).get(name)
+    if name in report.get("not_run", []) or check is None:
+        raise InputError(f"{path}: no {name} check")
+    return check
+
+
+def signoff_figures(path):
+    """Worst slacks by mode and corner, the main figures and IR drop by supply net of a sign-off run."""
+    try:
+        report = json.loads(read_text(path))
+    except json.JSONDecodeError as error:
+        raise InputError(f"{path}: {error}") from error
+    figures = {"name": report.get("name", "?"), "verdict": report.get("verdict", "?")}
+
+    # Slack items, setup with output setup and hold with output hold
+    slack = signoff_check(report, path, "slack")
+    worst = {}
+    for item in slack.get("items", []):
+        found = SLACK_ITEM.fullmatch(item.get("name", ""))
+        if not found:
+            continue
+        text = SLACK_TEXT.match(item.get("text", ""))
+        if not text:
+            raise InputError(f"{path}: slack item {item['name']} can't be read: '{item.get('text', '')}'")
+        kind = found.group(1).replace("output_", "")
+        key = (kind, found.group(2), found.group(3))
+        worst[key] = min(worst.get(key, float("inf")), float(text.group(1)) * 1000.0)
+    if not worst:
+        raise InputError(f"{path}: the slack check has no setup or hold items")
+    scenes = {key[1:] for key in worst}
+    for mode, corner in sorted(scenes):
+        for kind in ("setup", "hold"):
+            if (kind, mode, corner) not in worst:
+                raise InputError(f"{path}: no {kind} item for mode {mode} at {corner}")
+    figures["slack"] = worst
+
+    # Main figures
+    main = report.get("figures", {})
+    for name, _, scale, _ in SIGNOFF_FIGURES:
+        if not isinstance(main.get(name), (int, float)):
+            raise InputError(f"{path}: no figure {name}")
+        figures[name] = main[name] * scale
+
+    # IR drop by supply net
+    drops = {}
+    for item in signoff_check(report, path, "ir").get("items", []):
+        if not item.get("name", "").startswith("drop/"):
+            continue
+        found = IR_TEXT.match(item.get("text", ""))
+        if not found:
+            raise InputError(f"{path}: ir item {item['name']} can't be read: '{item.get('text', '')}'")
+        drops[item["name"].split("/", 1)[1]] = (float(found.group(1)), float(found.group(2)))
+    if not drops:
+        raise InputError(f"{path}: the ir check has no drop items")
+    figures["ir"] = drops
+
+    frozen = signoff_check(report, path, "frozen")
+    if frozen.get("status") == "n/a":
+        figures["frozen"] = "; ".join(frozen.get("notes", [])) or "n/a"
+    else:
+        values = {}
+        for name in FROZEN_FIGURES:
+            value = frozen.get("figures", {}).get(name, {}).get("value")
+            if not isinstance(value, (int, float)):
+                raise InputError(f"{path}: the frozen check has no figure {name}")
+            values[name] = value
+        figures["frozen"] = values
+    return figures
+
+
+# Table
+
+class Table:
+    def __init__(self, threshold):
+        self.rows = []
+        self.notes = []
+        self.moved = []
+        self.threshold = threshold
+
+    def note(self, text):
+        self.notes.append(text)
+        return len(self.notes)
+
+    def figure(self, label, note, old, new, digits=1, unit_ps=False):
+        difference = round(new - old, digits) + 0.0
+        self.rows.append((f"{label} [{note}]_", f"{old:.{digits}f}", f"{new:.{digits}f}", f"{difference:+.{digits}f}"))
+        if unit_ps and abs(difference) > self.threshold:
+            self.moved.append(f"{label} ({difference:+.1f} ps)")
+
+    def text(self, label, note, old, new, difference):
+        self.rows.append((f"{label} [{note}]_", old, new, difference))
+
+    def render(self, title):
+        header = ("Figure", "Release 1.0", "Release 1.1", "Difference")
+        widths = [max(len(row[column]) for row in [header, *self.rows]) for column in range(4)]
+        rule = "  ".join("=" * width for width in widths)
+        line = lambda row: "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip()
+        output = [title, "=" * len(title), "", rule, line(header), rule, *map(line, self.rows), rule, ""]
+        output += [f".. [{number}] {text}" for number, text in enumerate(self.notes, 1)]
+        output.append("")
+        if self.moved:
+            output.append(f"Moved by more than {self.threshold:g} ps: " + ", ".join(self.moved) + ".")
+        else:
+            output.append(f"No figure in ps moved by more than {self.threshold:g} ps.")
+        return "\n".join(output) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--revision", required=True, choices=["a", "b"])
+    pair = {"nargs": 2, "required": True, "metavar": ("RELEASE_1_0", "RELEASE_1_1")}
+    parser.add_argument("--clock", **pair, help="folders of the clock tree check (ss.rpt, ff.rpt, check.log)")
+    parser.add_argument("--flow-clock", **pair, help="the flow's clock_tree.rpt")
+    parser.add_argument("--ports", **pair, help="the flow's port_classes.rpt")
+    parser.add_argument("--summary", **pair, help="the flow's summary.rpt")
+    parser.add_argument("--signoff", **pair, help="report.json of each sign-off run")
+    parser.add_argument("--threshold", type=float, default=3.0, help="ps beyond which a move is listed")
+    args = parser.parse_args()
+
+    readers = {"clock": check_clock_figures, "flow_clock": flow_clock_figures, "ports": port_figures,
+               "summary": summary_figures, "signoff": signoff_figures}
+    read = {}
+    errors = []
+    for name, reader in readers.items():
+        for path in getattr(args, name):
+            try:
+                read.setdefault(name, []).append(reader(path))
+            except (InputError, OSError, KeyError, StopIteration, ValueError) as error:
+                errors.append(f"{path}: {error}" if str(path) not in str(error) else str(error))
+
+    table = Table(args.threshold)
+    if not errors:
+        try:
+            fill(table, args, read)
+        except InputError as error:
+            errors.append(str(error))
+    if errors:
+        for error in errors:
+            print(f"error: {error}", file=sys.stderr)
+        return 1
+    sys.stdout.write(table.render(f"Revision {args.revision.upper()}: release 1.0 against release 1.1"))
+    return 0
+
+
+def fill(table, args, read):
+    pair = lambda name: " and ".join(f"release {release} from {path}"
+                                     for release, path in zip(("1.0", "1.1"), getattr(args, name)))
+
+    # Clock trees
+    old, new = read["clock"]
+    note = table.note("The clock tree check (check-clock, scripts/clock_tree.tcl on the database with its "
+                      "extracted SPEF), ss.rpt, ff.rpt and check.log of "
+                      + " and ".join(f"release {release} in {path}"
+                                     for release, path in zip(("1.0", "1.1"), args.clock)) + ".")
+    for corner in CORNERS:
+        for figure, label in (("mean", "insertion mean"), ("max", "insertion max"), ("skew", "skew")):
+            table.figure(f"core_clk {corner.upper()} {label} (ps)", note, old[corner][figure], new[corner][figure],
+                         unit_ps=True)
+    table.text("clock tree check verdict", note, old["verdict"], new["verdict"],
+               "same" if old["verdict"] == new["verdict"] else "changed")
+    old, new = read["flow_clock"]
+    note = table.note("The clock tree check measures core_clk alone, so hclk comes from the flow's clock "
+                      f"report (extracted), {pair('flow_clock')}.")
+    for corner in CORNERS:
+        for side, path in zip((old, new), args.flow_clock):
+            if ("hclk", corner) not in side:
+                raise InputError(f"{path}: no hclk {corner} all line")
+        for figure, label in (("mean", "insertion mean"), ("max", "insertion max"), ("skew", "skew")):
+            table.figure(f"hclk {corner.upper()} {label} (ps)", note, old[("hclk", corner)][figure],
+                         new[("hclk", corner)][figure], unit_ps=True)
+
+    # Port classes
+    old, new = read["ports"]
+    if list(old) != list(new):
+        raise InputError(f"port classes differ: {' '.join(old)} in {args.ports[0]}, {' '.join(new)} in {args.ports[1]}")
+    note = table.note("Port class table of the flow's extraction, release 1.0's routing stage and release 1.1's "
+                      f"final stage, {pair('ports')}.")
+    for name in old:
+        table.figure(f"port {name} registers", note, old[name]["registers"], new[name]["registers"], digits=0)
+        table.figure(f"port {name} setup SS (ps)", note, old[name]["setup"], new[name]["setup"], unit_ps=True)
+        table.figure(f"port {name} hold FF (ps)", note, old[name]["hold"], new[name]["hold"], unit_ps=True)
+
+    # Sign-off
+    old, new = read["signoff"]
+    runs = " and ".join(f"release {release} from {path} (run {figures['name']})"
+                        for release, figures, path in zip(("1.0", "1.1"), (old, new), args.signoff))
+    note = table.note(f"Worst of the setup and output setup items, and of the hold and output hold items, "
+                      f"of the sign-off slack check, {runs}.")
+    if set(old["slack"]) != set(new["slack"]):
+        raise InputError(f"the slack checks of {args.signoff[0]} and {args.signoff[1]} cover different modes or corners")
+    for kind, mode, corner in sorted(old["slack"], key=lambda key: (key[1], "SS TT FF".find(key[2]), key[0] != "setup")):
+        table.figure(f"{kind} {mode} {corner} (ps)", note, old["slack"][(kind, mode, corner)],
+                     new["slack"][(kind, mode, corner)], unit_ps=True)
+    note = table.note(f"Sign-off figures and verdict, {runs}.")
+    table.text("sign-off verdict", note, old["verdict"], new["verdict"],
+               "same" if old["verdict"] == new["verdict"] else "changed")
+    for name, label, _, digits in SIGNOFF_FIGURES:
+        table.figure(label, note, old[name], new[name], digits=digits, unit_ps=name.endswith("slack_ns"))
+    if set(old["ir"]) != set(new["ir"]):
+        raise InputError(f"the ir checks of {args.signoff[0]} and {args.signoff[1]} cover different supply nets")
+    note = table.note(f"Drop items of the sign-off ir check, {runs}.")
+    for net in old["ir"]:
+        table.figure(f"IR drop {net} (%)", note, old["ir"][net][0], new["ir"][net][0], digits=3)
+        table.figure(f"IR drop {net} (mV)", note, old["ir"][net][1], new["ir"][net][1], digits=2)
+
+    # Cells
+    old, new = read["summary"]
+    note = table.note(f"The flow's final summary, {pair('summary')}.")
+    table.figure("cells, physical cells included", note, old["cells"], new["cells"], digits=0)
+    frozen = read["signoff"][1]["frozen"]
+    if isinstance(frozen, str):
+        note = table.note(f"The frozen check of {args.signoff[1]} (run {read['signoff'][1]['name']}) judged "
+                          f"nothing ({frozen}).")
+        for name in FROZEN_FIGURES:
+            table.text(name.replace("_", " "), note, "n/a", "n/a", "n/a")
+    else:
+        note = table.note(f"Frozen check of {args.signoff[1]} (run {read['signoff'][1]['name']}), against the "
+                          "database that the run starts from.")
+        for name in FROZEN_FIGURES:
+            table.text(name.replace("_", " "), note, "n/a", f"{frozen[name]:g}", f"{frozen[name]:+g}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
