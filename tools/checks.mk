@@ -100,6 +100,14 @@ define expect_failure
 	  grep -q -E '$(3)' $(CASES_DIR)/$(1).log || { echo "case $(1): failed without '$(3)'"; exit 1; }
 endef
 
+# Release comparison, the same release on both sides but for a sign-off report without its slack check
+COMPARE_CASE = tests/cases/release_compare
+COMPARE_CASE_ARGS = --revision a --clock $(COMPARE_CASE) $(COMPARE_CASE) \
+  --flow-clock $(COMPARE_CASE)/clock_tree.rpt $(COMPARE_CASE)/clock_tree.rpt \
+  --ports $(COMPARE_CASE)/port_classes.rpt $(COMPARE_CASE)/port_classes.rpt \
+  --summary $(COMPARE_CASE)/summary.rpt $(COMPARE_CASE)/summary.rpt \
+  --signoff $(COMPARE_CASE)/report.json $(COMPARE_CASE)/no_slack.json
+
 check-cases: $(SCAN_MODELS)
 	@mkdir -p $(CASES_DIR)/scan
 	$(call expect_failure,floorplan-fragment,$(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_faults.def,ends on the synchronizer first stage)
@@ -187,6 +195,8 @@ check-cases: $(SCAN_MODELS)
 	$(call expect_failure,readback-sdc,$(PYTHON) scripts/handoff_readback.py sdc --committed tests/cases/readback_flat.slack \
 	  --delivered $(CASES_DIR)/readback_delivered.slack,1 port slacks of .* differ)
 	$(call expect_failure,readback-missing,$(MAKE) --no-print-directory handoff-check HANDOFF_ROOT=$(CASES_DIR)/no_views,READBACK FAIL: missing view)
+	$(call expect_failure,compare-no-slack,$(PYTHON) scripts/release_compare.py $(COMPARE_CASE_ARGS),no_slack.json: no slack check)
+	@test $$(grep -c '^error:' $(CASES_DIR)/compare-no-slack.log) -eq 1 || { echo "case compare-no-slack: more than the slack check failed"; exit 1; }
 	@echo "every check failed on its bad input"
 
 scan-case:
@@ -214,3 +224,17 @@ check-flow:
 	$(call flow_check,$(FLOW_CHECK_DB),$(SHIFT_SDC),0,$(FLOW_CHECK_DIR)/shift.rpt)
 	$(PYTHON) scripts/check_flow.py --mode $(FLOW_CHECK_DIR)/shift.rpt --layout $(FLOW_CHECK_DIR)/func.rpt \
 	  --summary $(FLOW_SUMMARY) --corners $(TIMING_CORNERS)
+
+# Bad inputs of ECO 1's own checks: release A's chains against its ECO's (chain 16 is one flop
+# longer), a fault list whose change alters no logic, and one whose text is not in the sources.
+# They need revision A's ECO netlist and release A's final netlist.
+.PHONY: eco1-check-cases
+eco1-check-cases:
+	@mkdir -p $(CASES_DIR)
+	$(call expect_failure,eco1-chains,$(PYTHON) scripts/compare_chains.py $(FINAL_DIR)/$(DESIGN_TOP).v \
+	  $(ECO1_DIR)/a/final/$(DESIGN_TOP).v,chain 16 differs at position)
+	$(call expect_failure,eco1-fault-survives,$(MAKE) --no-print-directory eco1-faults ECO1_FAULTS=tests/cases/eco1_faults_harmless.txt \
+	  ECO1_FAULT_DIR=$(CASES_DIR)/eco1-faults,fault comment-only: SURVIVED)
+	$(call expect_failure,eco1-fault-unmatched,$(MAKE) --no-print-directory eco1-faults ECO1_FAULTS=tests/cases/eco1_faults_unmatched.txt \
+	  ECO1_FAULT_DIR=$(CASES_DIR)/eco1-faults,stands 0 times)
+	@echo "every ECO 1 check failed on its bad input"

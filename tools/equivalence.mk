@@ -9,8 +9,12 @@ EQ_SCAN ?= 0
 # The clock tree stage copies clock gates, so the final netlist is compared with copies allowed.
 EQ_CLONED_GATES ?= 0
 EQ_THREADS ?= 4
-EQ_DIR = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/eqcheck
-EQ_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+EQ_DIR ?= $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/eqcheck
+# The design description whose RTL the netlist is compared with (a patched copy's for an ECO)
+EQ_DESIGN ?= design.json
+EQ_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(EQ_DESIGN)'))['files']))")
+# Synthesis stages that give the proof its hints
+EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_LIBS = $(LIB_FILES) $(MACRO_LIB_FILES)
 
 .PHONY: equivalence
@@ -20,9 +24,9 @@ equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQ_LIBS)) -G DISP_RANGE=$(DISP_RANGE) \
 	  $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out) -o $(EQ_DIR)/in/ref.v \
-	  --findings $(EQ_DIR)/in/findings.txt $(addprefix $(CURDIR)/,$(EQ_RTL)) > $(EQ_DIR)/ref.log 2>&1 \
+	  --findings $(EQ_DIR)/in/findings.txt $(abspath $(EQ_RTL)) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -5 $(EQ_DIR)/ref.log; exit 1; }
-	$(PYTHON) tools/eqcheck_job.py --netlist $(EQ_NETLIST) --stages $(SYNTH_DIR)/stages --folder $(EQ_DIR) \
+	$(PYTHON) tools/eqcheck_job.py --netlist $(EQ_NETLIST) --stages $(EQ_STAGES) --folder $(EQ_DIR) \
 	  $(addprefix --lib ,$(abspath $(EQ_LIBS))) --threads $(EQ_THREADS) $(if $(filter 1,$(EQ_SCAN)),--scan) \
 	  $(if $(filter 1,$(EQ_CLONED_GATES)),--cloned-gates)
 	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \

@@ -9,8 +9,9 @@ BENCH_THREADS ?= 4
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
 
 # The runs of design.json, one word each with commas between the plusargs (test=gaps,seed=1)
+BENCH_DESIGN ?= design.json
 BENCH_RUNS ?= $(shell $(PYTHON) -c "import json; print(' '.join(','.join(word.lstrip('+') for word in run.split()) \
-  for run in json.load(open('design.json'))['bench']['plusargs']))")
+  for run in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))")
 
 .PHONY: bench bench-verilator bench-netlist bench-models xcheck
 
@@ -77,8 +78,37 @@ xcheck: $(SIM_DIR)/bench.f
 # The four-state run on ECO 1's patched copy of the sources (flow/eco1.mk)
 .PHONY: eco1-xcheck
 eco1-xcheck: eco1-src
-	$(MAKE) --no-print-directory xcheck SIM_DIR=$(ECO1_DIR)/sim RTL_FILES="$(ECO1_RTL)" \
-	  BENCH_FILES="$(addprefix $(ECO1_SRC)/,$(BENCH_FILES))"
+	$(MAKE) --no-print-directory xcheck SIM_DIR=$(ECO1_DIR)/sim $(ECO1_BENCH_ARGS)
+
+# Every run of ECO 1's patched design description, on its patched copy of the sources
+.PHONY: eco1-bench eco1-faults
+ECO1_BENCH_ARGS = RTL_FILES="$(ECO1_RTL)" BENCH_FILES="$(addprefix $(ECO1_SRC)/,$(BENCH_FILES))"
+eco1-bench: eco1-src
+	$(MAKE) --no-print-directory bench SIM_DIR=$(ECO1_DIR)/sim $(ECO1_BENCH_ARGS) BENCH_DESIGN=$(ECO1_DESIGN)
+
+# Faults in ECO 1's logic, one at a time on a copy of the patched RTL, from the list in
+# tests/cases/eco1_faults.txt. Each must make a run of ECO1_FAULT_RUNS end in BENCH FAIL;
+# a fault that every run passes survives, and one whose copy does not build is an error.
+ECO1_FAULTS = tests/cases/eco1_faults.txt
+ECO1_FAULT_RUNS ?= test=err_irq test=regs
+ECO1_FAULT_DIR = $(ECO1_DIR)/faults
+eco1-faults: eco1-src
+	@rm -rf $(ECO1_FAULT_DIR)
+	@total=0; survived=0; errors=0; \
+	while IFS='@' read -r name file before after; do \
+	  case "$$name" in ''|'#'*) continue;; esac; \
+	  total=$$((total + 1)); dir=$(ECO1_FAULT_DIR)/$$name; mkdir -p $$dir; \
+	  cp -r $(ECO1_SRC)/rtl $$dir/; \
+	  if ! $(PYTHON) scripts/apply_fault.py $$dir/$$file "$$before" "$$after"; then errors=$$((errors + 1)); continue; fi; \
+	  $(MAKE) --no-print-directory bench SIM_DIR=$$dir/sim RTL_FILES="$(addprefix $$dir/,$(RTL_FILES))" \
+	    BENCH_FILES="$(addprefix $(ECO1_SRC)/,$(BENCH_FILES))" BENCH_RUNS="$(ECO1_FAULT_RUNS)" > $$dir/bench.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "fault $$name: SURVIVED"; survived=$$((survived + 1)); \
+	  elif grep -q 'BENCH FAIL' $$dir/sim/logs/*.log 2>/dev/null; then \
+	    echo "fault $$name: caught by $$(grep -l 'BENCH FAIL' $$dir/sim/logs/*.log | sed 's|.*/poppy-||; s|\.log$$||' | tr '\n' ' ')"; \
+	  else echo "fault $$name: ERROR, no run ended in BENCH FAIL (see $$dir/bench.log)"; errors=$$((errors + 1)); fi; \
+	done < $(ECO1_FAULTS); \
+	echo "eco1 faults: $$total tried, $$survived survived, $$errors could not be judged"; \
+	[ $$total -gt 0 ] && [ $$survived -eq 0 ] && [ $$errors -eq 0 ]
 
 $(SIM_DIR)/verilator/$(BENCH_TOP): $(SIM_DIR)/bench.f
 	rm -rf $(@D)
