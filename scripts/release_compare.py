@@ -64,10 +64,10 @@ def check_clock_figures(folder):
             raise InputError(f"{folder / f'{corner}.rpt'}: core_clk period {period} is neither {period_ns} ns nor its ps")
         mean, low, high = (value * scale for value in report["arrival"]["all"])
         figures[corner] = {"mean": mean, "max": high, "skew": high - low}
-    log = read_text(folder / "check.log")
+    log = read_text(folder / "verdict.txt")
     verdicts = [found.group(1) for found in map(CLOCK_VERDICT.fullmatch, log.splitlines()) if found]
     if not verdicts:
-        raise InputError(f"{folder / 'check.log'}: no CLOCK PASS or CLOCK FAIL line")
+        raise InputError(f"{folder / 'verdict.txt'}: no CLOCK PASS or CLOCK FAIL line")
     figures["verdict"] = verdicts[-1]
     return figures
 
@@ -235,7 +235,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--revision", required=True, choices=["a", "b"])
     pair = {"nargs": 2, "required": True, "metavar": ("RELEASE_1_0", "RELEASE_1_1")}
-    parser.add_argument("--clock", **pair, help="folders of the clock tree check (ss.rpt, ff.rpt, check.log)")
+    parser.add_argument("--clock", **pair, help="folders of the clock tree check (ss.rpt, ff.rpt, verdict.txt)")
     parser.add_argument("--flow-clock", **pair, help="the flow's clock_tree.rpt")
     parser.add_argument("--ports", **pair, help="the flow's port_classes.rpt")
     parser.add_argument("--summary", **pair, help="the flow's summary.rpt")
@@ -275,7 +275,7 @@ def fill(table, args, read):
     # Clock trees
     old, new = read["clock"]
     note = table.note("The clock tree check (check-clock, scripts/clock_tree.tcl on the database with its "
-                      "extracted SPEF), ss.rpt, ff.rpt and check.log of "
+                      "extracted SPEF), ss.rpt, ff.rpt and verdict.txt of "
                       + " and ".join(f"release {release} in {path}"
                                      for release, path in zip(("1.0", "1.1"), args.clock)) + ".")
     for corner in CORNERS:
