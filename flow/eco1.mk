@@ -103,6 +103,46 @@ eco1: eco1-a eco1-b
 eco1-a: $(ECO1_DIR)/a/final/$(DESIGN_TOP).gds $(ECO1_DIR)/a/final/$(DESIGN_TOP).png
 eco1-b: $(ECO1_DIR)/b/final/$(DESIGN_TOP).gds $(ECO1_DIR)/b/final/$(DESIGN_TOP).png
 
+# Checks of release 1.1 on each revision's ECO layout, in $(ECO1_DIR)/checks
+ECO1_CHECK_DIR = $(ECO1_DIR)/checks
+ECO1_REVISIONS = a b
+.PHONY: $(foreach check,scan-shift equivalence check-floorplan check-clock check-vt,$(addprefix eco1-$(check)-,$(ECO1_REVISIONS))) \
+  eco1-chains eco1-kept-pins eco1-check-config
+
+$(addprefix eco1-scan-shift-,$(ECO1_REVISIONS)): eco1-scan-shift-%:
+	+$(MAKE) --no-print-directory scan-shift SCAN_DB=$(ECO1_DIR)/$*/final/$(DESIGN_TOP).odb SCAN_DIR=$(ECO1_CHECK_DIR)/$*/scan
+
+$(addprefix eco1-equivalence-,$(ECO1_REVISIONS)): eco1-equivalence-%:
+	@test -f $(ECO1_DIR)/$*/final/$(DESIGN_TOP).v || { echo "missing $(ECO1_DIR)/$*/final/$(DESIGN_TOP).v"; exit 1; }
+	+$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(ECO1_DIR)/$*/final/$(DESIGN_TOP).v EQ_SCAN=1 EQ_CLONED_GATES=1 \
+	  EQ_DESIGN=$(ECO1_DESIGN) EQ_STAGES=$(ECO1_SYNTH_DIR)/stages EQ_DIR=$(abspath $(ECO1_CHECK_DIR))/$*/eqcheck
+
+# Placement is frozen, so the utilization, which the placed design sets, is not judged again.
+eco1-check-floorplan-a:
+	$(PYTHON) scripts/check_floorplan.py $(ECO1_DIR)/a/final/$(DESIGN_TOP).def --revision a --routed
+eco1-check-floorplan-b:
+	$(PYTHON) scripts/check_floorplan.py $(ECO1_DIR)/b/final/$(DESIGN_TOP).def --revision b --routed \
+	  --kept-from $(PLACE_DIR)/$(DESIGN_TOP).def
+
+$(addprefix eco1-check-clock-,$(ECO1_REVISIONS)): eco1-check-clock-%:
+	+$(MAKE) --no-print-directory check-clock CLOCK_DB=$(ECO1_DIR)/$*/final/$(DESIGN_TOP).odb \
+	  CLOCK_SPEF=$(ECO1_DIR)/$*/final/$(DESIGN_TOP).spef CLOCK_DIR=$(ECO1_CHECK_DIR)/$*/clock
+
+$(addprefix eco1-check-vt-,$(ECO1_REVISIONS)): eco1-check-vt-%:
+	$(PYTHON) scripts/check_vt.py $(ECO1_DIR)/$*/final/$(DESIGN_TOP).def
+
+# Revision B keeps revision A's chains, pins and memories
+eco1-chains:
+	$(PYTHON) scripts/compare_chains.py $(ECO1_DIR)/a/final/$(DESIGN_TOP).v $(ECO1_DIR)/b/final/$(DESIGN_TOP).v
+
+eco1-kept-pins:
+	$(PYTHON) scripts/check_kept_pins.py $(ECO1_DIR)/a/final/$(DESIGN_TOP).def $(ECO1_DIR)/b/final/$(DESIGN_TOP).def
+
+# Release 1.1's sign-off configurations repeat release 1.0's shared entries
+eco1-check-config:
+	$(PYTHON) scripts/check_revb_config.py signoff/stereo_occ.toml signoff/stereo_occ_eco1.toml
+	$(PYTHON) scripts/check_revb_config.py signoff/stereo_occ.toml signoff/stereo_occ_revb_eco1.toml
+
 # Release 1.0 against release 1.1, one table for each revision. The clock tree check runs on each
 # release's own database into a folder of its own, and the sign-off folders can be pointed at
 # another run.
@@ -114,13 +154,13 @@ RELEASE_SIGNOFF_REVB ?= $(BUILD)/signoff/$(DESIGN_TOP)-revb
 ECO1_SIGNOFF_REVB ?= $(BUILD)/signoff/$(DESIGN_TOP)-revb-eco1
 
 # Clock tree check on database $(1)/$(DESIGN_TOP).odb into folder $(2). Its verdict is kept in
-# check.log and read by the comparison, so that a release beyond the clock limits is still compared.
+# verdict.txt and read by the comparison, so that a release beyond the clock limits is still compared.
 define eco1_compare_clock
 	@test -f $(1)/$(DESIGN_TOP).odb -a -f $(1)/$(DESIGN_TOP).spef || { echo "missing $(1)/$(DESIGN_TOP).odb or .spef"; exit 1; }
 	@mkdir -p $(2)
 	-$(MAKE) --no-print-directory check-clock CLOCK_DB=$(1)/$(DESIGN_TOP).odb CLOCK_SPEF=$(1)/$(DESIGN_TOP).spef \
-	  CLOCK_DIR=$(2) > $(2)/check.log 2>&1
-	@tail -1 $(2)/check.log
+	  CLOCK_DIR=$(2) > $(2)/verdict.txt 2>&1
+	@tail -1 $(2)/verdict.txt
 endef
 
 # Revision $(1): release 1.0 in build $(2), release 1.1 in $(3), sign-off folders $(4) and $(5)

@@ -238,7 +238,7 @@ foreach end $eco1_ends {
     continue
   }
   if {$old ne "NULL"} {
-    lappend old_nets $old
+    lappend old_nets [$old getName]
   }
   connect $iterm $net
 }
@@ -247,9 +247,9 @@ puts "eco1: [llength $added] gates added, [llength [lsort -unique $reused]] rele
 # Sweep the gates left without loads
 set swept {}
 while {[llength $old_nets]} {
-  set net [lindex $old_nets 0]
+  set net [$block findNet [lindex $old_nets 0]]
   set old_nets [lrange $old_nets 1 end]
-  if {[llength [$net getBTerms]]} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
     continue
   }
   set sinks 0
@@ -269,7 +269,7 @@ while {[llength $old_nets]} {
     }
     foreach input [$inst getITerms] {
       if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend old_nets [$input getNet]
+        lappend old_nets [[$input getNet] getName]
         dict set changed_nets [[$input getNet] getName] 1
       }
     }

@@ -128,7 +128,7 @@ def check_outline(layout, settings, revision, report):
     return core
 
 
-def check_cells(layout, lef, core, revision, report):
+def check_cells(layout, lef, core, revision, report, routed=False):
     unknown = sorted({component.master for component in layout.components.values()
                       if component.master not in lef.macros})
     report.fail("cells", [f"no LEF for master {name}" for name in unknown])
@@ -156,7 +156,9 @@ def check_cells(layout, lef, core, revision, report):
     print(f"utilization {utilization:.2f}% of {core_area:.1f} um2 (cells {cell_area:.1f} um2 in {len(cells)}, "
           f"memories {macro_area:.1f} um2 in {len(macros)}, {len(physical)} physical-only cells left out), "
           f"target {target}%")
-    if math.floor(utilization + 0.5) != target:
+    if routed:
+        print("utilization not judged: its target is the placed design's, and an ECO keeps that placement")
+    elif math.floor(utilization + 0.5) != target:
         report.fail("utilization", [f"{utilization:.2f}% does not round to {target}%"])
     return macros, cells + physical
 
@@ -349,6 +351,7 @@ def main():
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--revision", choices=["a", "b"], default="a")
     parser.add_argument("--kept-from", metavar="DEF", help="revision A's DEF, whose kept pins and memories revision B must match")
+    parser.add_argument("--routed", action="store_true", help="a routed layout after an ECO, whose utilization is not judged")
     args = parser.parse_args()
 
     report = Report()
@@ -364,7 +367,7 @@ def main():
         print(f"design {layout.design}, revision {args.revision.upper()}, die {layout.die[2] - layout.die[0]:.3f} x "
               f"{layout.die[3] - layout.die[1]:.3f} um, {len(layout.components)} instances")
         core = check_outline(layout, settings, args.revision, report)
-        macros, cells = check_cells(layout, lef, core, args.revision, report)
+        macros, cells = check_cells(layout, lef, core, args.revision, report, args.routed)
         check_macros(layout, lef, settings, core, macros, cells, report)
         check_pins(layout, settings, report)
         check_layers(layout, lef, settings, limits, report)
