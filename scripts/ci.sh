@@ -92,10 +92,57 @@ else
   step "revision B: final stage of either revision (missing, so the checks did not run)" false
 fi
 
-# Whole sign-off, on the routed design
+# Release 1.1: ECO 1 as a patch on a copy of the sources, then on each revision's routed
+# release 1.0 database (flow/eco1.mk)
+step "ECO 1: patched bench on the patched RTL" make --no-print-directory eco1-bench
+step "ECO 1: four-state run on the patched RTL" make --no-print-directory eco1-xcheck
+step "ECO 1: faults in its logic, each caught by the patched bench" make --no-print-directory eco1-faults
+step "ECO 1: sign-off configurations against release 1.0's" make --no-print-directory eco1-check-config
+eco_both() {
+  local half=$((jobs > 1 ? jobs / 2 : 1))
+  make --no-print-directory eco1-synth > "$build/eco1_synth.log" 2>&1 || { cat "$build/eco1_synth.log"; return 1; }
+  make --no-print-directory eco1-a THREADS="$half" > "$build/eco1_a.log" 2>&1 &
+  local eco_a=$!
+  make --no-print-directory eco1-b THREADS="$half" > "$build/eco1_b.log" 2>&1 &
+  local eco_b=$!
+  local status=0
+  wait $eco_a || status=1
+  wait $eco_b || status=1
+  sed 's/^/A: /' "$build/eco1_a.log"
+  sed 's/^/B: /' "$build/eco1_b.log"
+  return $status
+}
+if [ -f "$build/eco/stereo_occ.odb" ] && [ -f "$build/revb/eco/stereo_occ.odb" ]; then
+  step "ECO 1 on both revisions' routed databases, to the GDS" eco_both
+else
+  step "ECO 1 (release 1.0 databases missing, so it did not run)" false
+fi
+if [ -f "$build/eco1/a/final/stereo_occ.def" ] && [ -f "$build/eco1/b/final/stereo_occ.def" ]; then
+  for revision in a b; do
+    name="ECO 1, revision ${revision^^}"
+    step "$name: floorplan and scan targets" make --no-print-directory eco1-check-floorplan-$revision
+    step "$name: scan shift through every chain" make --no-print-directory eco1-scan-shift-$revision
+    step "$name: equivalence with the patched RTL" make --no-print-directory eco1-equivalence-$revision
+    step "$name: clock insertion delay and skew" make --no-print-directory eco1-check-clock-$revision
+    step "$name: SLVT share" make --no-print-directory eco1-check-vt-$revision
+  done
+  step "ECO 1: revision B's chains against revision A's" make --no-print-directory eco1-chains
+  step "ECO 1: revision B's kept pins and memories against revision A's" make --no-print-directory eco1-kept-pins
+  step "ECO 1: own checks on bad inputs" make --no-print-directory eco1-check-cases
+else
+  step "ECO 1 final stage of either revision (missing, so its checks did not run)" false
+fi
+
+# Whole sign-off, on the routed designs: release 1.1 (with the release bars), then release 1.0,
+# then the comparison of the two releases from the four runs' reports
 if [ "$run" = signoff ]; then
+  step "sign-off of release 1.1, revision A" \
+    signoff run signoff/stereo_occ_eco1.toml --record --release -j "$jobs"
+  step "sign-off of release 1.1, revision B" \
+    signoff run signoff/stereo_occ_revb_eco1.toml "${revb[@]}" --record --release -j "$jobs"
   step "sign-off" signoff run signoff/stereo_occ.toml --record -j "$jobs"
   step "sign-off of revision B" signoff run signoff/stereo_occ_revb.toml "${revb[@]}" --record -j "$jobs"
+  step "release 1.0 against release 1.1, both revisions" make --no-print-directory eco1-compare
 fi
 
 for name in "${failures[@]}"; do
