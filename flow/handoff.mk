@@ -1,18 +1,26 @@
-# Hand-off views of revision A (from $(BUILD)) or B (from $(BUILD)/revb), and their readback
+# Hand-off views of revision A (from $(BUILD)) or B (from $(BUILD)/revb), of release 1.0 or 1.1,
+# and their readback
 
 HANDOFF_REVISION ?= $(if $(filter b B,$(REVISION)),b,a)
 HANDOFF_BUILD ?= $(if $(filter b,$(HANDOFF_REVISION)),$(BUILD)/revb,$(BUILD))
 HANDOFF_ROOT ?= $(BUILD)/handoff
-HANDOFF_DIR = $(HANDOFF_ROOT)/$(HANDOFF_REVISION)
-HANDOFF_LOGS = $(HANDOFF_ROOT)/logs/$(HANDOFF_REVISION)
+# Release 1.0 (the routed layout of the flow) or 1.1 (ECO 1 on it, flow/eco1.mk)
+HANDOFF_RELEASE ?= 1.0
+HANDOFF_TAG = $(if $(filter 1.1,$(HANDOFF_RELEASE)),1.1/,)$(HANDOFF_REVISION)
+HANDOFF_DIR = $(HANDOFF_ROOT)/$(HANDOFF_TAG)
+HANDOFF_LOGS = $(HANDOFF_ROOT)/logs/$(HANDOFF_TAG)
+# Folders of the layout's database, SPEF and DEF, and of its GDS, netlist and DEF: release 1.0
+# takes the ECO stage's database and the final stage's files, release 1.1 the ECO's final stage.
+HANDOFF_DB_DIR = $(if $(filter 1.1,$(HANDOFF_RELEASE)),$(ECO1_DIR)/$(HANDOFF_REVISION)/final,$(HANDOFF_BUILD)/eco)
+HANDOFF_FINAL_DIR = $(if $(filter 1.1,$(HANDOFF_RELEASE)),$(ECO1_DIR)/$(HANDOFF_REVISION)/final,$(HANDOFF_BUILD)/final)
 HANDOFF_THREADS ?= 4
 HANDOFF_MODES = func shift
 
 # Inputs from the finished layout
-HANDOFF_DEF = $(HANDOFF_BUILD)/final/$(DESIGN_TOP).def
-HANDOFF_ECO_DEF = $(HANDOFF_BUILD)/eco/$(DESIGN_TOP).def
-HANDOFF_INPUTS = $(HANDOFF_BUILD)/final/$(DESIGN_TOP).gds $(HANDOFF_BUILD)/final/$(DESIGN_TOP).v $(HANDOFF_DEF) \
-  $(HANDOFF_BUILD)/eco/$(DESIGN_TOP).odb $(HANDOFF_BUILD)/eco/$(DESIGN_TOP).spef $(HANDOFF_ECO_DEF)
+HANDOFF_DEF = $(HANDOFF_FINAL_DIR)/$(DESIGN_TOP).def
+HANDOFF_ECO_DEF = $(HANDOFF_DB_DIR)/$(DESIGN_TOP).def
+HANDOFF_INPUTS = $(HANDOFF_FINAL_DIR)/$(DESIGN_TOP).gds $(HANDOFF_FINAL_DIR)/$(DESIGN_TOP).v $(HANDOFF_DEF) \
+  $(HANDOFF_DB_DIR)/$(DESIGN_TOP).odb $(HANDOFF_DB_DIR)/$(DESIGN_TOP).spef $(HANDOFF_ECO_DEF)
 
 # The final stage writes the ECO's database out unchanged, so its DEF equals the ECO's own. A
 # final stage left from an earlier layout would pair its DEF, GDS and netlist with another
@@ -32,7 +40,7 @@ HANDOFF_BOUND ?= 5
 # Sessions of plain OpenROAD on the routed DEF, one for each mode at once
 define handoff_modes
 	pids=""; for mode in $(HANDOFF_MODES); do \
-	  TIMING_CORNERS="$(TIMING_CORNERS)" DEF_FILE=$(HANDOFF_DEF) SPEF_FILE=$(HANDOFF_BUILD)/eco/$(DESIGN_TOP).spef $(1) \
+	  TIMING_CORNERS="$(TIMING_CORNERS)" DEF_FILE=$(HANDOFF_DEF) SPEF_FILE=$(HANDOFF_DB_DIR)/$(DESIGN_TOP).spef $(1) \
 	    openroad -no_splash -no_init -exit -threads 2 $(2) > $(HANDOFF_LOGS)/$(3)$$mode.log 2>&1 & pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	if [ $$status -ne 0 ]; then tail -n 5 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LOGS)/$(3)$(mode).log); exit 1; fi
@@ -47,16 +55,16 @@ handoff:
 	$(call handoff_same_layout,handoff:)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
-	cp $(HANDOFF_BUILD)/final/$(DESIGN_TOP).gds $(HANDOFF_BUILD)/final/$(DESIGN_TOP).v $(HANDOFF_DIR)/
-	for corner in $(TIMING_CORNERS); do cp $(HANDOFF_BUILD)/eco/$(DESIGN_TOP).spef $(HANDOFF_DIR)/$(DESIGN_TOP)_$$corner.spef; done
+	cp $(HANDOFF_FINAL_DIR)/$(DESIGN_TOP).gds $(HANDOFF_FINAL_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/
+	for corner in $(TIMING_CORNERS); do cp $(HANDOFF_DB_DIR)/$(DESIGN_TOP).spef $(HANDOFF_DIR)/$(DESIGN_TOP)_$$corner.spef; done
 	cp doc/integration.rst doc/pins.rst $(HANDOFF_DIR)/
 	$(call handoff_modes,SDC_FILE=constraints/$$mode.sdc OUTPUT_SDC=$(HANDOFF_DIR)/$(DESIGN_TOP)_$$mode.sdc \
 	  SLACK_FILE=$(HANDOFF_LOGS)/committed_$$mode.slack,flow/handoff_sdc.tcl,sdc_)
 	sed '/^set_driving_cell/d' $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc > $(HANDOFF_LOGS)/views.sdc
 	for corner in $(TIMING_CORNERS); do \
 	  eval libs=\"\$$$$(echo $$corner | tr a-z A-Z)_LIB_FILES\"; \
-	  env -u TIMING_CORNERS LIB_FILES="$$libs" INPUT_DB=$(HANDOFF_BUILD)/eco/$(DESIGN_TOP).odb \
-	    SPEF_FILE=$(HANDOFF_BUILD)/eco/$(DESIGN_TOP).spef VIEW_SDC=$(HANDOFF_LOGS)/views.sdc VIEW_DIR=$(HANDOFF_DIR) \
+	  env -u TIMING_CORNERS LIB_FILES="$$libs" INPUT_DB=$(HANDOFF_DB_DIR)/$(DESIGN_TOP).odb \
+	    SPEF_FILE=$(HANDOFF_DB_DIR)/$(DESIGN_TOP).spef VIEW_SDC=$(HANDOFF_LOGS)/views.sdc VIEW_DIR=$(HANDOFF_DIR) \
 	    VIEW_CORNER=$$corner VIEW_CORNERS="$(TIMING_CORNERS)" $(LAYOUT_TOOL) -exit -threads $(HANDOFF_THREADS) flow/handoff.tcl \
 	    > $(HANDOFF_LOGS)/view_$$corner.log 2>&1 || { tail -n 5 $(HANDOFF_LOGS)/view_$$corner.log; exit 1; }; \
 	done
@@ -66,6 +74,8 @@ handoff:
 handoff-all:
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=a
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=b
+	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=a HANDOFF_RELEASE=1.1
+	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=b HANDOFF_RELEASE=1.1
 
 # Readback: the abstract's pins against the routed DEF, the delivered SDC against the committed
 # one in a plain session, and the block from its abstract and models against its flat timing
@@ -75,6 +85,8 @@ handoff-check:
 	$(call handoff_same_layout,READBACK FAIL:)
 	@mkdir -p $(HANDOFF_LOGS)
 	$(PYTHON) scripts/check_abstract.py $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DEF)
+	$(if $(filter 1.1,$(HANDOFF_RELEASE)),@echo "release 1.1's abstract against release 1.0's routed DEF"; \
+	  $(PYTHON) scripts/check_abstract.py $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_BUILD)/final/$(DESIGN_TOP).def)
 	$(call handoff_modes,SDC_FILE=$(HANDOFF_DIR)/$(DESIGN_TOP)_$$mode.sdc SLACK_FILE=$(HANDOFF_LOGS)/delivered_$$mode.slack \
 	  LATENCY_FILE=$(HANDOFF_LOGS)/latency_$$mode.txt,scripts/handoff_sdc_check.tcl,check_)
 	for mode in $(HANDOFF_MODES); do \
@@ -98,3 +110,5 @@ handoff-check:
 handoff-check-all:
 	$(MAKE) --no-print-directory handoff-check HANDOFF_REVISION=a
 	$(MAKE) --no-print-directory handoff-check HANDOFF_REVISION=b
+	$(MAKE) --no-print-directory handoff-check HANDOFF_REVISION=a HANDOFF_RELEASE=1.1
+	$(MAKE) --no-print-directory handoff-check HANDOFF_REVISION=b HANDOFF_RELEASE=1.1
