@@ -183,3 +183,16 @@ endef
 eco1-compare: eco1-compare-a eco1-compare-b
 $(eval $(call eco1_compare,a,$(BUILD),$(ECO1_DIR)/a,$(RELEASE_SIGNOFF),$(ECO1_SIGNOFF)))
 $(eval $(call eco1_compare,b,$(REVB_BUILD),$(ECO1_DIR)/b,$(RELEASE_SIGNOFF_REVB),$(ECO1_SIGNOFF_REVB)))
+
+# Pictures of what ECO 1 changed in each revision: its added cells and the wires of the nets
+# routed again, for the README (doc/images/eco1_a.png and eco1_b.png)
+.PHONY: eco1-readme-images
+eco1-readme-images: $(foreach revision,$(ECO1_REVISIONS),$(ECO1_DIR)/$(revision)/final/$(DESIGN_TOP).def)
+	@mkdir -p $(dir $(README_IMAGE))
+	for revision in $(ECO1_REVISIONS); do \
+	  QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO1_DIR)/$$revision/final/$(DESIGN_TOP).def \
+	    ADDED_FILE=$(ECO1_DIR)/$$revision/logic/added.txt NETS_FILE=$(ECO1_DIR)/$$revision/logic/rerouted.txt \
+	    IMAGE_MARGIN=12 IMAGE_WIDTH=800 IMAGE_FILE=$(dir $(README_IMAGE))eco1_$$revision.png \
+	    openroad -no_splash -no_init -exit flow/eco1_image.tcl > $(ECO1_DIR)/$$revision/final/eco1_image.log 2>&1 \
+	    || { tail -20 $(ECO1_DIR)/$$revision/final/eco1_image.log; exit 1; }; \
+	done
