@@ -101,16 +101,8 @@ step "ECO 1: sign-off configurations against release 1.0's" make --no-print-dire
 eco_both() {
   local half=$((jobs > 1 ? jobs / 2 : 1))
   make --no-print-directory eco1-synth > "$build/eco1_synth.log" 2>&1 || { cat "$build/eco1_synth.log"; return 1; }
-  make --no-print-directory eco1-a THREADS="$half" > "$build/eco1_a.log" 2>&1 &
-  local eco_a=$!
-  make --no-print-directory eco1-b THREADS="$half" > "$build/eco1_b.log" 2>&1 &
-  local eco_b=$!
-  local status=0
-  wait $eco_a || status=1
-  wait $eco_b || status=1
-  sed 's/^/A: /' "$build/eco1_a.log"
-  sed 's/^/B: /' "$build/eco1_b.log"
-  return $status
+  # One make for both, so that the release stages that both depend on are checked only once
+  make --no-print-directory -j 2 eco1-a eco1-b THREADS="$half"
 }
 if [ -f "$build/eco/stereo_occ.odb" ] && [ -f "$build/revb/eco/stereo_occ.odb" ]; then
   step "ECO 1 on both revisions' routed databases, to the GDS" eco_both
@@ -133,16 +125,20 @@ else
   step "ECO 1 final stage of either revision (missing, so its checks did not run)" false
 fi
 
-# Whole sign-off, on the routed designs: release 1.1 (with the release bars), then release 1.0,
-# then the comparison of the two releases from the four runs' reports
+# Whole sign-off, on the routed designs: release 1.1, then release 1.0, each with --record, and
+# the comparison of the two releases from the four runs' reports. Then release 1.1 again with the
+# release bars, which compare its figures with the record just written (a run can't do both).
 if [ "$run" = signoff ]; then
-  step "sign-off of release 1.1, revision A" \
-    signoff run signoff/stereo_occ_eco1.toml --record --release -j "$jobs"
+  step "sign-off of release 1.1, revision A" signoff run signoff/stereo_occ_eco1.toml --record -j "$jobs"
   step "sign-off of release 1.1, revision B" \
-    signoff run signoff/stereo_occ_revb_eco1.toml "${revb[@]}" --record --release -j "$jobs"
+    signoff run signoff/stereo_occ_revb_eco1.toml "${revb[@]}" --record -j "$jobs"
   step "sign-off" signoff run signoff/stereo_occ.toml --record -j "$jobs"
   step "sign-off of revision B" signoff run signoff/stereo_occ_revb.toml "${revb[@]}" --record -j "$jobs"
   step "release 1.0 against release 1.1, both revisions" make --no-print-directory eco1-compare
+  step "release bars of release 1.1, revision A" \
+    signoff run signoff/stereo_occ_eco1.toml --release -j "$jobs" --out "$build/signoff/release-eco1"
+  step "release bars of release 1.1, revision B" \
+    signoff run signoff/stereo_occ_revb_eco1.toml "${revb[@]}" --release -j "$jobs" --out "$build/signoff/release-revb-eco1"
 fi
 
 for name in "${failures[@]}"; do
