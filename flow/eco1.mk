@@ -164,15 +164,23 @@ define eco1_compare_clock
 endef
 
 # Revision $(1): release 1.0 in build $(2), release 1.1 in $(3), sign-off folders $(4) and $(5)
+# The flow writes its clock and port class reports at routing, before the ECO stage of release
+# 1.0 repairs; flow/release_reports.tcl writes them again from release 1.0's final database and
+# SPEF, as ECO 1's final stage writes its own.
 define eco1_compare
 eco1-compare-$(1):
 	$$(call eco1_compare_clock,$(2)/eco,$(ECO1_COMPARE_DIR)/$(1)/release)
 	$$(call eco1_compare_clock,$(3)/final,$(ECO1_COMPARE_DIR)/$(1)/eco1)
+	@mkdir -p $(ECO1_COMPARE_DIR)/$(1)/release/flow
+	TIMING_CORNERS="$(TIMING_CORNERS)" STAGE_DIR=$(ECO1_COMPARE_DIR)/$(1)/release/flow INPUT_DB=$(2)/eco/$(DESIGN_TOP).odb \
+	  SPEF_FILE=$(2)/eco/$(DESIGN_TOP).spef $(LAYOUT_RUN) flow/release_reports.tcl \
+	  > $(ECO1_COMPARE_DIR)/$(1)/release/flow/reports.log 2>&1 \
+	  || { tail -20 $(ECO1_COMPARE_DIR)/$(1)/release/flow/reports.log; exit 1; }
 	@mkdir -p $(ECO1_COMPARE_OUT)
 	$(PYTHON) scripts/release_compare.py --revision $(1) \
 	  --clock $(ECO1_COMPARE_DIR)/$(1)/release $(ECO1_COMPARE_DIR)/$(1)/eco1 \
-	  --flow-clock $(2)/route/clock_tree.rpt $(3)/final/clock_tree.rpt \
-	  --ports $(2)/route/port_classes.rpt $(3)/final/port_classes.rpt \
+	  --flow-clock $(ECO1_COMPARE_DIR)/$(1)/release/flow/clock_tree.rpt $(3)/final/clock_tree.rpt \
+	  --ports $(ECO1_COMPARE_DIR)/$(1)/release/flow/port_classes.rpt $(3)/final/port_classes.rpt \
 	  --summary $(2)/final/summary.rpt $(3)/final/summary.rpt \
 	  --signoff $(4)/report.json $(5)/report.json > $(ECO1_COMPARE_OUT)/compare_$(1).rst.new
 	@mv $(ECO1_COMPARE_OUT)/compare_$(1).rst.new $(ECO1_COMPARE_OUT)/compare_$(1).rst

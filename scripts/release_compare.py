@@ -299,8 +299,8 @@ def fill(table, args, read):
     old, new = read["ports"]
     if list(old) != list(new):
         raise InputError(f"port classes differ: {' '.join(old)} in {args.ports[0]}, {' '.join(new)} in {args.ports[1]}")
-    note = table.note("Port class table of the flow's extraction, release 1.0's routing stage and release 1.1's "
-                      f"final stage, {pair('ports')}.")
+    note = table.note("Port class table of the flow's extraction on each release's final database, "
+                      f"{pair('ports')}.")
     for name in old:
         table.figure(f"port {name} registers", note, old[name]["registers"], new[name]["registers"], digits=0)
         table.figure(f"port {name} setup SS (ps)", note, old[name]["setup"], new[name]["setup"], unit_ps=True)
