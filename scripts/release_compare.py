@@ -31,6 +31,9 @@ SIGNOFF_FIGURES = [
     ("cell_area_um2", "cell area (um2)", 1.0, 1),
 ]
 FROZEN_FIGURES = ["cells_added", "cells_removed", "cells_moved", "cells_resized", "nets_rerouted"]
+# Kept items of the frozen check, each reported as its number of changes
+FROZEN_KEPT = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+KEPT_TEXT = re.compile(r"(\d+) changes?")
 
 
 def read_text(path):
@@ -190,6 +193,14 @@ def signoff_figures(path):
             if not isinstance(value, (int, float)):
                 raise InputError(f"{path}: the frozen check has no figure {name}")
             values[name] = value
+        items = {item.get("name"): item for item in frozen.get("items", [])}
+        for name in FROZEN_KEPT:
+            if name not in items:
+                continue
+            found = KEPT_TEXT.match(items[name].get("text", ""))
+            if not found:
+                raise InputError(f"{path}: frozen item {name} can't be read: '{items[name].get('text', '')}'")
+            values[f"kept {name}"] = int(found.group(1))
         figures["frozen"] = values
     return figures
 
@@ -344,6 +355,12 @@ def fill(table, args, read):
                           "database that the run starts from.")
         for name in FROZEN_FIGURES:
             table.text(name.replace("_", " "), note, "n/a", f"{frozen[name]:g}", f"{frozen[name]:+g}")
+        missing = [name for name in FROZEN_KEPT if f"kept {name}" not in frozen]
+        if missing:
+            raise InputError(f"{args.signoff[1]}: the frozen check keeps no {', '.join(missing)}")
+        for name in FROZEN_KEPT:
+            changes = frozen[f"kept {name}"]
+            table.text(f"kept {name.replace('_', ' ')}, changes", note, "n/a", f"{changes}", f"{changes:+d}")
 
 
 if __name__ == "__main__":
