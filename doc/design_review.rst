@@ -221,10 +221,11 @@ ECO 1 patch, and the checks named below are those of release 1.1.
      - Only the cone's nets are routed again, with every other net held
        (as special wiring spliced back into the DEF, for example). Clock,
        port and worst-path figures are compared with release 1.0's.
-     - the table of release 1.0 against 1.1 for each revision in
-       ``runs/012_eco1.rst`` (insertion delay and skew at SS and FF, port
-       slacks by class, worst setup and hold per mode and corner); the
-       nets_rerouted goal
+     - the tables of release 1.0 against 1.1 for each revision in the run
+       record "ECO 1 on both revisions: release 1.1", section "Release 1.0
+       against release 1.1" (insertion delay and skew at SS and FF, port
+       slacks by class, worst setup and hold per mode and corner, IR drop,
+       cells); the nets_rerouted goal
    * - 21
      - Chain 16 changes length and polarity, possibly differently in the
        two revisions. One more QN-only flop inverts the chain again, and an

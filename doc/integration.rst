@@ -26,10 +26,15 @@ Views
 
 ``make handoff`` writes the views of revision A into
 ``$(BUILD)/handoff/a``. With ``HANDOFF_REVISION=b`` it reads revision B's
-layout from ``$(BUILD)/revb`` and writes ``$(BUILD)/handoff/b``, and
-``make handoff-all`` writes both. The target only reads a finished layout and
-starts no stage of the flow. It stops if an input is missing (run
-``make final`` first) or if a view comes out empty.
+layout from ``$(BUILD)/revb`` and writes ``$(BUILD)/handoff/b``. With
+``HANDOFF_RELEASE=1.1`` it takes release 1.1, ECO 1's layout of that
+revision in ``$(BUILD)/eco1/a/final`` or ``$(BUILD)/eco1/b/final``, and
+writes ``$(BUILD)/handoff/1.1/a`` or ``b``. ``make handoff-all`` writes all
+four. The target only reads a finished layout and starts no stage of the
+flow. It stops if an input is missing (run ``make final`` or ``make eco1``
+first) or if a view comes out empty. The table names release 1.0's sources;
+release 1.1 takes every view from the ECO's final stage, which writes the
+database, DEF, netlist, SPEF and GDS of one layout.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +155,8 @@ beside the pin, the second where the west strip meets the channel between the
 two rows of line buffer SRAMs, and from there a wide M6 wire runs east along
 the channel to the root of the tree. The specification allows at most 380 ps
 of insertion delay and 60 ps of skew at the registers and SRAM clock pins.
-``hclk`` drives 217 registers through a small tree of its own.
+``hclk`` drives 217 registers through a small tree of its own, and 218 in
+release 1.1.
 
 The port budgets count from the mean clock arrival at the block's registers,
 so the top balances the rectifier's and the renderer's registers to that
@@ -395,6 +401,83 @@ picoseconds earlier, and it has less setup slack at the west inputs and
 inside the block, where a path from ``u_res_out.last_taken`` to
 ``u_stream.ready`` crosses the die. Its views are written and read back by the
 same targets as revision A's, with ``HANDOFF_REVISION=b``.
+
+Release 1.1 (ECO 1)
+-------------------
+
+Release 1.1 is ECO 1 on the routed layout of each revision of release 1.0.
+For an integrator it changes the following, and nothing else:
+
+* CTRL bit 3, ERR_IRQ_EN, lets STATUS.ERROR and STATUS.OVERRUN raise ``irq``
+  (interface document, "Register map" and "Counts and interrupt"). A driver
+  writes CTRL whole, with ERR_IRQ_EN in every write, and never by
+  read-modify-write.
+* Scan chain 16 holds 218 flops and delivers its input not inverted, in both
+  revisions. The new flop follows ``u_regs.irq_enable`` in the chain. The
+  other 16 chains are unchanged, and a full load still takes 1,450 shift
+  cycles.
+* ``hclk`` drives 218 registers.
+* The netlist, GDS, SPEF and timing models are those of the ECO layout.
+
+Ports, pins, pin order, the outline, the memories, the power straps and the
+clock tree cells are those of release 1.0: sign-off's frozen check of each
+revision compares the ECO layout with that revision's release 1.0 final
+DEF, and ``make handoff-check`` with ``HANDOFF_RELEASE=1.1`` also compares
+the abstract of release 1.1 with release 1.0's routed DEF, pin by pin and
+shape by shape. An abstract of release 1.0 therefore stands for release 1.1
+in a top's floorplan, but the timing models, the netlist and the SPEF must
+be those of release 1.1.
+
+The figures of release 1.1 come from the ``make signoff`` run of the run
+record "ECO 1 on both revisions: release 1.1" (flow of commit e956ac1), which
+rebuilt release 1.0 with the same figures as "Figures of the latest runs"
+gives. Where a cell gives two figures, the first is at SS and the second at
+FF. The run record's tables compare every figure of the two releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A, 1.0 / 1.1
+     - revision B, 1.0 / 1.1
+   * - ``core_clk`` insertion delay, skew
+     - unchanged (clock tree check)
+     - unchanged (clock tree check)
+   * - ``hclk`` insertion delay, mean (flow)
+     - 178.0 / 178.7 ps, 119.2 / 119.6 ps
+     - 180.1 / 180.4 ps, 116.3 / 116.4 ps
+   * - sign-off's arrival at the register that the budgets count from,
+       ``core_clk`` and ``hclk``
+     - 325.8 and 165.1 / 166.0 ps, 208.0 and 111.3 / 111.7 ps
+     - 320.3 and 169.5 / 169.8 ps, 204.0 and 110.3 / 110.5 ps
+   * - worst setup slack at SS, function mode (sign-off)
+     - +29.4 / +27.4 ps
+     - +3.9 / +3.9 ps
+   * - worst hold slack at FF (sign-off)
+     - +6.8 / +6.4 ps
+     - +5.2 / +5.2 ps
+   * - AHB-Lite outputs, setup at SS (flow, worst port)
+     - +379.0 / +347.1 ps
+     - +332.5 / +298.9 ps
+   * - static IR drop, power
+     - unchanged (1.56% and 1.43%, 225.6 mW)
+     - unchanged (1.56% and 1.42%, 225.0 mW)
+
+The new flop and ECO 1's cones load the released address decode of the read
+mux, so the AHB-Lite class's worst port loses 32 ps (A) and 34 ps (B) of its
+large margin, and ``hrdata[9]`` of revision B 44 ps (+342.8 ps before,
++298.9 ps after, in the flow). Revision A's worst setup and hold paths, from ``frame_sync`` and
+``core_rst_n``, keep their cells and delays; sign-off counts their budgets
+from the register nearest the mean clock arrival, and after the ECO a
+neighbouring register, 2.0 ps later at SS and 0.4 ps earlier at FF, is the
+nearest. A top that balances its registers to the block's mean arrival sees
+no change on these ports. The other port classes of both revisions are
+within 2 ps of release 1.0 in the flow, for the same reason.
+
+The models of release 1.1 were read back like release 1.0's
+(``make handoff-check`` with ``HANDOFF_RELEASE=1.1``, on build ``e2`` of the
+same run record, whose layouts equal the ``make signoff`` run's): every
+budgeted port of both revisions within its bound at SS and FF.
 
 Figures of the latest runs
 --------------------------

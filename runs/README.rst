@@ -241,6 +241,106 @@ views are estimates. Commits name the RTL and flow that the run used.
      - 105,339
      - 15,249 (sign-off)
      - `sign-off of both revisions <011_signoff_both_revisions.rst>`_ (SIGNOFF PASS)
+   * - eco1-function
+     - 7cb8829 (its patch), build e2
+     - sign-off lock, design, bench, coverage, mutants on the patched design
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ECO 1 <012_eco1.rst>`_ (28 of 30 mutants, 12 of 12 ECO faults caught)
+   * - eco1-a-1
+     - 529ffdd, build e2
+     - ECO 1 on revision A's release 1.0 database, GDS; sign-off frozen, goals, equiv, rtl, structure, routing, lvs, slack
+     - +28.1 (sign-off +27.4)
+     - 0
+     - +11.6 (FF, sign-off +6.4)
+     - 0
+     - 0
+     - 108,142
+     -
+     - `ECO 1 <012_eco1.rst>`_ (goals error: figures not measured by a partial run)
+   * - eco1-b-1
+     - 529ffdd, build e2
+     - ECO 1 on revision B's release 1.0 database, GDS; sign-off frozen, goals, slack, routing, lvs
+     - +6.3 (sign-off +3.9)
+     - 0
+     - +8.8 (FF, sign-off +5.2)
+     - 0
+     - 0
+     - 105,369
+     -
+     - `ECO 1 <012_eco1.rst>`_ (goals error, as for eco1-a-1)
+   * - make signoff, tries 1 and 2
+     - a8d1c4b
+     - stopped; failed at the ECO stage
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ECO 1 <012_eco1.rst>`_ (pytest missing; revision B's ECO raced; --record with --release refused)
+   * - signoff-eco1-1
+     - e956ac1, make signoff
+     - release 1.1 of revision A, whole sign-off
+     - +28.1 (sign-off +27.4)
+     - 0
+     - +11.6 (FF, sign-off +6.4)
+     - 0
+     - 0
+     - 108,142
+     - 15,429 (sign-off)
+     - `ECO 1 <012_eco1.rst>`_ (SIGNOFF PASS)
+   * - signoff-revb-eco1-1
+     - e956ac1, make signoff
+     - release 1.1 of revision B, whole sign-off
+     - +6.3 (sign-off +3.9)
+     - 0
+     - +8.8 (FF, sign-off +5.2)
+     - 0
+     - 0
+     - 105,369
+     - 15,252 (sign-off)
+     - `ECO 1 <012_eco1.rst>`_ (SIGNOFF PASS)
+   * - signoff-6
+     - e956ac1, make signoff
+     - release 1.0 of revision A, rebuilt, whole sign-off
+     - +28.1 (sign-off +29.4)
+     - 0
+     - +11.6 (FF, sign-off +6.8)
+     - 0
+     - 0
+     - 108,108
+     - 15,426 (sign-off)
+     - `ECO 1 <012_eco1.rst>`_ (SIGNOFF PASS, figures of signoff-5)
+   * - signoff-revb-2
+     - e956ac1, make signoff
+     - release 1.0 of revision B, rebuilt, whole sign-off
+     - +6.3 (sign-off +3.9)
+     - 0
+     - +8.8 (FF, sign-off +5.2)
+     - 0
+     - 0
+     - 105,339
+     - 15,249 (sign-off)
+     - `ECO 1 <012_eco1.rst>`_ (SIGNOFF PASS, figures of signoff-revb-1)
+   * - release-eco1-1, release-revb-eco1-1
+     - e956ac1, make signoff
+     - release 1.1 of both revisions, whole sign-off with ``--release``
+     - as signoff-eco1-1 and signoff-revb-eco1-1
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ECO 1 <012_eco1.rst>`_ (SIGNOFF PASS with the release bars, 30 passed each)
 
 ``runs/signoff.csv`` is written by ``signoff run ... --record`` for each revision
-(``make signoff``); it holds the figures of signoff-5 and signoff-revb-1.
+(``make signoff``); it holds the figures of signoff-eco1-1 and signoff-revb-eco1-1 (names
+``stereo_occ-eco1`` and ``stereo_occ-revb-eco1``) beside those of release 1.0.

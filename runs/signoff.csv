@@ -16,6 +16,23 @@ stereo_occ,setup_slack_ns,0.029364
 stereo_occ,synth_cells,80611
 stereo_occ,timed_endpoints,98566
 stereo_occ,wire_length_um,477422
+stereo_occ-eco1,bench_cycles,54234
+stereo_occ-eco1,bench_pairs_per_cycle,1
+stereo_occ-eco1,bench_workload_end_ns,36487.7
+stereo_occ-eco1,bench_workload_start_ns,53.96
+stereo_occ-eco1,cell_area_um2,15429.3
+stereo_occ-eco1,core_area_um2,72970.7
+stereo_occ-eco1,die_area_um2,75464.3
+stereo_occ-eco1,excepted_endpoints,606
+stereo_occ-eco1,exceptions,30
+stereo_occ-eco1,hold_slack_ns,0.006371
+stereo_occ-eco1,max_delays_ns,6.0101
+stereo_occ-eco1,period_ns,0.6734
+stereo_occ-eco1,power_mw,225.612
+stereo_occ-eco1,setup_slack_ns,0.027402
+stereo_occ-eco1,synth_cells,80933
+stereo_occ-eco1,timed_endpoints,98570
+stereo_occ-eco1,wire_length_um,477767
 stereo_occ-revb,bench_cycles,54234
 stereo_occ-revb,bench_pairs_per_cycle,1
 stereo_occ-revb,bench_workload_end_ns,36487.7
@@ -33,3 +50,20 @@ stereo_occ-revb,setup_slack_ns,0.003903
 stereo_occ-revb,synth_cells,80611
 stereo_occ-revb,timed_endpoints,98548
 stereo_occ-revb,wire_length_um,455732
+stereo_occ-revb-eco1,bench_cycles,54234
+stereo_occ-revb-eco1,bench_pairs_per_cycle,1
+stereo_occ-revb-eco1,bench_workload_end_ns,36487.7
+stereo_occ-revb-eco1,bench_workload_start_ns,53.96
+stereo_occ-revb-eco1,cell_area_um2,15252.4
+stereo_occ-revb-eco1,core_area_um2,66570.7
+stereo_occ-revb-eco1,die_area_um2,68919.6
+stereo_occ-revb-eco1,excepted_endpoints,606
+stereo_occ-revb-eco1,exceptions,30
+stereo_occ-revb-eco1,hold_slack_ns,0.005165
+stereo_occ-revb-eco1,max_delays_ns,6.0101
+stereo_occ-revb-eco1,period_ns,0.6734
+stereo_occ-revb-eco1,power_mw,225.037
+stereo_occ-revb-eco1,setup_slack_ns,0.003903
+stereo_occ-revb-eco1,synth_cells,80933
+stereo_occ-revb-eco1,timed_endpoints,98552
+stereo_occ-revb-eco1,wire_length_um,456002
