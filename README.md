@@ -23,9 +23,10 @@ memories. Revision B is the same scan netlist in a die 352.6 um wide.
 | release | commit | flow and sign-off | what it is |
 |---|---|---|---|
 | 1.0 | 20c7360 | flow of d883af7; signoff-5 (A) and signoff-revb-1 (B), [Sign-off of both revisions from one make signoff](runs/011_signoff_both_revisions.rst) | both revisions from the RTL |
-| 1.1 | this commit (tag `v1.1`) | flow of e956ac1; signoff-eco1-1 (A) and signoff-revb-eco1-1 (B), [ECO 1 on both revisions: release 1.1](runs/012_eco1.rst) | ECO 1 on each revision's routed release 1.0 database |
+| 1.1 | 7b8ec04 (tag `v1.1`) | flow of e956ac1; signoff-eco1-1 (A) and signoff-revb-eco1-1 (B), [ECO 1 on both revisions: release 1.1](runs/012_eco1.rst) | ECO 1 on each revision's routed release 1.0 database |
 
-A tag (`v1.0`) does not travel with every copy of the repository, so releases are named by their
+Release 1.0 is 20c7360 with the flow of d883af7, and release 1.1 is 7b8ec04 with the flow of
+e956ac1. A tag (`v1.0`, `v1.1`) does not travel with every copy of the repository, so releases are named by their
 commits. Release 1.0 still builds from the sources as they are: `make` and `make revb-final`
 rebuild its DEFs byte for byte equal to those of 20c7360 (run record [ECO 1 on both revisions: release 1.1](runs/012_eco1.rst)).
 No view is committed: `make signoff` rebuilds the layouts, and `make handoff-all` then writes
