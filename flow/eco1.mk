@@ -115,7 +115,7 @@ $(addprefix eco1-scan-shift-,$(ECO1_REVISIONS)): eco1-scan-shift-%:
 $(addprefix eco1-equivalence-,$(ECO1_REVISIONS)): eco1-equivalence-%:
 	@test -f $(ECO1_DIR)/$*/final/$(DESIGN_TOP).v || { echo "missing $(ECO1_DIR)/$*/final/$(DESIGN_TOP).v"; exit 1; }
 	+$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(ECO1_DIR)/$*/final/$(DESIGN_TOP).v EQ_SCAN=1 EQ_CLONED_GATES=1 \
-	  EQ_DESIGN=$(ECO1_DESIGN) EQ_STAGES=$(ECO1_SYNTH_DIR)/stages EQ_DIR=$(abspath $(ECO1_CHECK_DIR))/$*/eqcheck
+	  EQ_DESIGN=$(ECO1_DESIGN) EQ_STAGES=$(ECO1_SYNTH_DIR)/stages EQ_DIR=$(abspath $(ECO1_CHECK_DIR))/$*/equivalence
 
 # Placement is frozen, so the utilization, which the placed design sets, is not judged again.
 eco1-check-floorplan-a:
