@@ -107,6 +107,10 @@ First review
 Second review
 -------------
 
+Its rows were numbered 12 to 16 up to release 1.0. They are S1 to S5 from
+release 1.1 on, and rows 12 to 16 are the cases of the review of ECO 1,
+which were numbered so when that review was made.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 30 18
@@ -116,7 +120,7 @@ Second review
      - severity
      - fix
      - covered by
-   * - 12
+   * - S1
      - An early ``frame_sync`` ended the frame at the end of its current
        row, so the new frame's first pixels filled the old row and every
        later frame stayed shifted.
@@ -124,7 +128,7 @@ Second review
      - Input stops at the sync; the partial row is completed with padding
        pairs of luma 0; pairs after the sync wait for the next start.
      - ``sync`` (mid-frame sync with a padded row)
-   * - 13
+   * - S2
      - After a core reset mid-frame the stream either hung (no start
        pending, source waiting) or took a held pair of the old frame as
        the new frame's first.
@@ -132,20 +136,20 @@ Second review
      - After a core reset, and for a frame whose applied ENABLE is 0, the
        block takes and drops pairs until the next ``frame_sync``.
      - ``core_reset``
-   * - 14
+   * - S3
      - A second commit while a transfer was outstanding reloaded the hold
        register; the core kept the old values or copied a mix.
      - serious
      - The hold register never changes while a transfer is outstanding; a
        commit then is remembered and sent afterwards.
      - ``config`` (second commit during a transfer), ``slow_commit``
-   * - 15
+   * - S4
      - The core's configuration after a core reset alone was not defined.
      - moderate
      - A core reset clears the applied and pending configuration;
        STATUS.CORE_CFG shows it, and software commits again.
      - ``core_reset``
-   * - 16
+   * - S5
      - A row length that is not a multiple of 16 needs more accesses per
        line memory around the row end than a single-port SRAM allows.
      - moderate
@@ -172,7 +176,7 @@ ECO 1 patch, and the checks named below are those of release 1.1.
      - severity
      - fix
      - covered by
-   * - 17
+   * - 12
      - Every CTRL write sets ERR_IRQ_EN to its bit 3. A driver that sets it
        at start-up and later reconfigures with the usual ENABLE and COMMIT
        write turns it off, and the next early frame raises no ``irq``. A
@@ -185,7 +189,7 @@ ECO 1 patch, and the checks named below are those of release 1.1.
      - ``err_irq`` (ERR_IRQ_EN kept across a reconfiguration, then an
        early frame raises ``irq``; a CTRL write without bit 3 turns it
        off); ``regs``, whose expected CTRL read-back changes in the patch
-   * - 18
+   * - 13
      - Lost counts are not always reported. A core reset clears an overrun
        flag that waits for the next transfer, and frames discarded with
        ENABLE at 0 send nothing, so neither STATUS.OVERRUN nor ``irq`` ever
@@ -199,7 +203,7 @@ ECO 1 patch, and the checks named below are those of release 1.1.
      - ``err_irq`` (an overrun followed by a delivered frame raises
        ``irq``; an overrun followed by a core reset raises none, and
        CORE_CFG reads 0)
-   * - 19
+   * - 14
      - The frozen check would fail on its own except list. A name under
        except that matches no change fails, and the ECO's added gates and
        hold buffers change no kept item, nor does a clock tree leaf buffer
@@ -211,7 +215,7 @@ ECO 1 patch, and the checks named below are those of release 1.1.
      - the frozen check of each revision's ECO sign-off
        (``signoff/stereo_occ_eco1.toml``,
        ``signoff/stereo_occ_revb_eco1.toml``)
-   * - 20
+   * - 15
      - The nets_rerouted goal could not hold, and clock trunks could move.
        On an ECO the detailed router moves neighbouring wires and clock
        trunks, and can stop on untouched nets without access points until
@@ -226,7 +230,7 @@ ECO 1 patch, and the checks named below are those of release 1.1.
        against release 1.1" (insertion delay and skew at SS and FF, port
        slacks by class, worst setup and hold per mode and corner, IR drop,
        cells); the nets_rerouted goal
-   * - 21
+   * - 16
      - Chain 16 changes length and polarity, possibly differently in the
        two revisions. One more QN-only flop inverts the chain again, and an
        insertion point taken from each revision's own placement gives the
