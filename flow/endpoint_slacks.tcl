@@ -2,7 +2,15 @@
 set ::clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF_FILE)
+# One SPEF serves both corners. With SPEF_BY_CORNER at 1 it is read once for each corner, as
+# sign-off's notes on several corners in one session advise; at 0, once for both.
+if {[info exists ::env(SPEF_BY_CORNER)] && $::env(SPEF_BY_CORNER)} {
+  foreach corner $::env(TIMING_CORNERS) {
+    read_spef -corner $corner $::env(SPEF_FILE)
+  }
+} else {
+  read_spef $::env(SPEF_FILE)
+}
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
