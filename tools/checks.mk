@@ -36,14 +36,20 @@ check-clock:
 	done
 	$(PYTHON) scripts/check_clock.py $(CLOCK_DIR)/*.rpt
 
-# Slack of the worst endpoints in the flow's extraction against a sign-off run's (SIGNOFF_OUT),
-# the gap that the ECO margins answer for
+# Slack of the worst endpoints in the flow's extraction against a sign-off run's (SIGNOFF_OUT)
+# of the same layout, the gap that the ECO margins answer for. SLACK_DB defaults to revision A's
+# release 1.0 database; SLACK_SPEF_BY_CORNER=1 reads its SPEF once for each corner rather than
+# once for both.
 SLACK_DIR ?= $(CHECKS_DIR)/slacks
 SIGNOFF_OUT ?= $(BUILD)/signoff/slack
+SLACK_DB ?= $(BUILD)/eco/$(DESIGN_TOP).odb
+SLACK_SPEF_BY_CORNER ?= 0
 slack-gap:
 	@mkdir -p $(SLACK_DIR)
-	TIMING_CORNERS="$(TIMING_CORNERS)" INPUT_DB=$(BUILD)/eco/$(DESIGN_TOP).odb SPEF_FILE=$(BUILD)/eco/$(DESIGN_TOP).spef \
-	  ENDPOINT_COUNT=2000 SLACK_DIR=$(SLACK_DIR) $(LAYOUT_TOOL) -exit -threads $(CHECK_THREADS) flow/endpoint_slacks.tcl \
+	@test -f $(SLACK_DB) || { echo "slack-gap: missing $(SLACK_DB)"; exit 1; }
+	TIMING_CORNERS="$(TIMING_CORNERS)" INPUT_DB=$(SLACK_DB) SPEF_FILE=$(dir $(SLACK_DB))$(DESIGN_TOP).spef \
+	  SPEF_BY_CORNER=$(SLACK_SPEF_BY_CORNER) ENDPOINT_COUNT=2000 SLACK_DIR=$(SLACK_DIR) \
+	  $(LAYOUT_TOOL) -exit -threads $(CHECK_THREADS) flow/endpoint_slacks.tcl \
 	  > $(SLACK_DIR)/slacks.log 2>&1 || { tail -3 $(SLACK_DIR)/slacks.log; exit 1; }
 	$(PYTHON) scripts/slack_gap.py $(SLACK_DIR) $(SIGNOFF_OUT)
 
