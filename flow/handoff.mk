@@ -106,6 +106,30 @@ handoff-check:
 	$(PYTHON) scripts/handoff_readback.py models --flat $(HANDOFF_LOGS)/delivered_func.slack --bound $(HANDOFF_BOUND) \
 	  --latency $(HANDOFF_LOGS)/latency_func.txt \
 	  $(foreach corner,$(TIMING_CORNERS),--model $(HANDOFF_LOGS)/model_$(corner).slack) --report $(HANDOFF_LOGS)/readback.rpt
+	$(handoff_swapped_case)
+
+# A bad input for the model comparison, on every readback: the slow view read as the fast one,
+# as a view written with several corners loaded would be (sign-off's notes, "closing", asap7 at
+# size). The comparison must fail on the fast corner's classes.
+HANDOFF_SLOW = $(firstword $(TIMING_CORNERS))
+HANDOFF_FAST = $(lastword $(TIMING_CORNERS))
+define handoff_swapped_case
+	@echo "case: the $(HANDOFF_SLOW) view read as the $(HANDOFF_FAST) one"
+	@TIMING_CORNERS=$(HANDOFF_FAST) BLOCK_LEF=$(HANDOFF_DIR)/$(DESIGN_TOP).lef BLOCK_LIB=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(HANDOFF_SLOW).lib \
+	  WRAPPER=$(HANDOFF_LOGS)/wrapper.v WRAPPER_TOP=$(DESIGN_TOP)_wrapper SDC_FILE=$(HANDOFF_LOGS)/wrapper_$(HANDOFF_FAST).sdc \
+	  SLACK_FILE=$(HANDOFF_LOGS)/case_swapped.slack openroad -no_splash -no_init -exit scripts/handoff_model.tcl \
+	  > $(HANDOFF_LOGS)/case_swapped_model.log 2>&1 || { tail -n 5 $(HANDOFF_LOGS)/case_swapped_model.log; exit 1; }
+	@$(PYTHON) scripts/handoff_readback.py models --flat $(HANDOFF_LOGS)/delivered_func.slack --bound $(HANDOFF_BOUND) \
+	  --latency $(HANDOFF_LOGS)/latency_func.txt --model $(HANDOFF_LOGS)/model_$(HANDOFF_SLOW).slack \
+	  --model $(HANDOFF_LOGS)/case_swapped.slack --report $(HANDOFF_LOGS)/case_swapped.rpt \
+	  > $(HANDOFF_LOGS)/case_swapped.log 2>&1; status=$$?; grep '^FAULT' $(HANDOFF_LOGS)/case_swapped.log | head -n 3 | sed 's/^/  /'; \
+	  if [ $$status -eq 0 ]; then echo "READBACK FAIL: the comparison passed the $(HANDOFF_SLOW) view read as the $(HANDOFF_FAST) one"; exit 1; fi; \
+	  grep -q -E '^FAULT: class .* $(HANDOFF_FAST) (max|min): the model differs' $(HANDOFF_LOGS)/case_swapped.log || \
+	    { echo "READBACK FAIL: the swapped views failed without a fault at $(HANDOFF_FAST)"; tail -n 3 $(HANDOFF_LOGS)/case_swapped.log; exit 1; }; \
+	  if grep -q -E '^FAULT: class .* $(HANDOFF_SLOW) ' $(HANDOFF_LOGS)/case_swapped.log; then \
+	    echo "READBACK FAIL: the swapped views failed at $(HANDOFF_SLOW) too"; exit 1; fi
+	@echo "case: failed as it should, on $$(grep -c '^FAULT' $(HANDOFF_LOGS)/case_swapped.log) faults at $(HANDOFF_FAST)"
+endef
 
 handoff-check-all:
 	$(MAKE) --no-print-directory handoff-check HANDOFF_REVISION=a
