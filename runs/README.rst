@@ -340,6 +340,28 @@ views are estimates. Commits name the RTL and flow that the run used.
      -
      -
      - `ECO 1 <012_eco1.rst>`_ (SIGNOFF PASS with the release bars, 30 passed each)
+   * - slack-gap-1 .. 6
+     - 5ec9d57
+     - timing of the routed layouts of e956ac1's make signoff (releases 1.0 and 1.1, both revisions) against their sign-off runs
+     - near-worst gap at most +3.0 setup
+     -
+     - near-worst gap at most +5.1
+     -
+     -
+     -
+     -
+     - `corrected notes <013_corrected_closing_notes.rst>`_ (SPEF read once or per corner: equal)
+   * - readback-case-1
+     - 966d2f8
+     - ``make handoff-check-all`` on build e2, the SS model read as the FF one in each readback
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `corrected notes <013_corrected_closing_notes.rst>`_ (four readbacks passed, each case failed at FF)
 
 ``runs/signoff.csv`` is written by ``signoff run ... --record`` for each revision
 (``make signoff``); it holds the figures of signoff-eco1-1 and signoff-revb-eco1-1 (names

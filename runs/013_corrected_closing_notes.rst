@@ -1,0 +1,154 @@
+Sign-off's corrected notes on closing, read against the flow
+============================================================
+
+Sign-off's notes on closing (``signoff help closing``) were corrected after
+version 1.2. One earlier line was wrong: a partition's timing view has to be
+written for each corner in a session of its own, since with several corners
+loaded the fast view gets the slow corner's delays and hides hold misses at
+the top. The installed sign-off is version 1.6d, the version of every
+release 1.1 run. This record reads the corrected notes against the flow and
+holds the runs that settled each point. No layout was rebuilt and no
+sign-off run was made: every run below reads the layouts of the
+``make signoff`` build of commit e956ac1 (release 1.0 rebuilt byte for byte,
+and release 1.1; runs, "ECO 1 on both revisions: release 1.1"), or the
+hand-off views of build ``e2``, whose layouts equal that build's.
+
+Views one corner a session
+--------------------------
+
+``make handoff`` already wrote each corner's timing model in a session of its
+own, with only that corner's libraries loaded (``flow/handoff.mk``, one
+session per corner, ``flow/handoff.tcl``), and from an SDC without
+``set_driving_cell``, which the notes also name (the driving cell of the
+clock port is counted into every arc). The views of release 1.1, revision A
+on build ``e2`` give ``irq`` a clock-to-output of 290.5 ps at SS and 175.5 ps
+at FF (the first entry of each rise table), so the fast view holds fast
+delays.
+
+The readback did not yet show that it would catch a view with the slow
+delays. Commit 966d2f8 adds a bad input to every ``make handoff-check``: the
+SS view read as the FF one in the same wrapper, whose comparison with flat
+timing must fail at FF and nowhere else. ``make handoff-check-all`` on build
+``e2`` (commit 966d2f8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - views
+     - readback
+     - SS view read as FF
+     - most optimistic class at FF in that case
+   * - release 1.0, revision A
+     - READBACK PASS
+     - failed, 11 faults, all at FF
+     - ``pix_ready`` hold, +201.1 ps
+   * - release 1.0, revision B
+     - READBACK PASS
+     - failed, 11 faults, all at FF
+     - ``pix_ready`` hold, +213.4 ps
+   * - release 1.1, revision A
+     - READBACK PASS
+     - failed, 12 faults, all at FF
+     - ``pix_ready`` hold, +201.1 ps
+   * - release 1.1, revision B
+     - READBACK PASS
+     - failed, 11 faults, all at FF
+     - ``pix_ready`` hold, +213.4 ps
+
+So a slow view delivered as the fast one would have read the hold of each
+class of outputs at the top 123 to 213 ps better than the block gives, at the
+class's worst port, which is the fault that the notes describe; the readback
+would have stopped it.
+
+One SPEF read once or for each corner
+-------------------------------------
+
+The notes also say that a final report which read the SPEF once, with
+several corners loaded, left hold at the fast corner 6 ps off, and that
+``read_spef -corner`` for each corner matched sign-off. The flow's stages
+from routing on read their one SPEF once for both corners. Commits 3a901ad
+and 5ec9d57 let ``make slack-gap`` read it either way
+(``SLACK_SPEF_BY_CORNER=1``) on any routed database (``SLACK_DB``). On the
+release 1.0 databases of both revisions, the 2,000 worst endpoints of each
+corner and side came out byte for byte the same both ways. The flow's
+single read therefore does not bias its timing here, and no stage was
+changed; the release layouts stay as they were.
+
+Gap between the flow's timing and sign-off's
+--------------------------------------------
+
+The same runs measured the gap that the ECO stage's margins (4 ps setup,
+7 ps hold) answer for, which had last been measured on route-6. Each row is
+``make slack-gap`` at commit 5ec9d57 on the routed database and SPEF of one
+layout against the sign-off run of that layout in the same build, function
+mode. The figure is the largest amount by which the flow read an endpoint
+better than sign-off, among the endpoints within 20 ps of sign-off's worst
+(a negative figure: the flow read all of them worse).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - sign-off run
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+     - sign-off's worst FF hold (func), where
+   * - release 1.0, A
+     - signoff-6
+     - -0.5
+     - +3.5
+     - +2.6
+     - +4.1
+     - +8.9 ps, a scan input in ``u_match_lr``
+   * - release 1.0, B
+     - signoff-revb-2
+     - +2.3
+     - +2.8
+     - +2.2
+     - +3.6
+     - +5.2 ps, ``u_lb_right.u_line_3.u_ram/wd_in[120]``
+   * - release 1.1, A
+     - signoff-eco1-1
+     - +1.4
+     - +5.1
+     - +3.0
+     - +4.5
+     - +8.5 ps, a scan input in ``u_match_lr``
+   * - release 1.1, B
+     - signoff-revb-eco1-1
+     - +2.3
+     - +2.8
+     - +1.7
+     - +3.6
+     - +5.2 ps, ``u_lb_right.u_line_3.u_ram/wd_in[120]``
+
+Median gaps were -4.6 to -4.3 ps for SS setup and +0.2 to +0.3 ps for hold.
+Every near-worst gap lies inside the ECO stage's margins, as on route-6
+(there up to 3.7 ps setup and 6.7 ps hold). These are function-mode figures
+only: ``slack_gap.py`` reads function mode, and revision A's worst hold at
+sign-off (+6.8 ps in release 1.0, +6.4 ps in 1.1) is in shift mode at FF,
+at ``u_reset_sync.u_sync.sample``, where ``core_rst_n`` is a plain input.
+
+Other corrected notes
+---------------------
+
+* Generated and divided clocks, whose latency mixes corners in one session:
+  the SDCs create ``core_clk`` and ``hclk`` on their ports and no generated
+  clock, so these notes do not apply.
+* Flat timing of a block inside a top read hold 4 to 6 ps worse than the
+  block alone, on another design. Revision B's worst hold at sign-off is
+  +5.2 ps in both releases, so a flat top could read it near zero or below.
+  The integration notes now give that figure; no flat top has been timed.
+* ``tool:`` rows: ``signoff/pending`` is empty, so there was no such row to
+  try again.
+
+Not done
+--------
+
+No stage of the flow was changed and nothing was signed off again, so the
+release 1.0 and 1.1 figures stand as recorded. The slack gap covers function
+mode only. The readback's new case checks the comparison at FF with a
+swapped view; a view mixed in a subtler way (slow wires with fast cells,
+say) was not tried.
