@@ -107,11 +107,20 @@ outputs at SS, where flat timing
 gives back the clock path that a port's register shares with the reference
 pin.
 
-The SPEF is the flow's extraction, not sign-off's. The last recorded
-``make slack-gap`` ran on route-6, where near the worst endpoints the flow
-read setup up to
-2.9 ps (SS) and 3.7 ps (FF) better than sign-off, and hold at FF up to 6.7 ps
-better. The ECO stage repairs below those margins.
+Each model is written in a session with only its own corner's libraries
+loaded. Every readback also reads the SS model as the FF one, which must
+fail at FF: on the views of both releases it did, with the hold of each
+class of outputs 123 to 213 ps too optimistic at its worst port (runs, "Sign-off's corrected notes on closing,
+read against the flow").
+
+The SPEF is the flow's extraction, not sign-off's. ``make slack-gap`` on
+the layouts of both releases (runs, "Sign-off's corrected notes on closing,
+read against the flow"), in function mode, found the flow reading the
+endpoints near sign-off's worst at most 3.0 ps better than sign-off in setup
+and at most 5.1 ps better in hold; on route-6 it had been 3.7 and 6.7 ps. The
+ECO stage repairs below margins of 4 ps (setup) and 7 ps (hold). Reading
+that SPEF once for each corner rather than once for both gave the same
+endpoint slacks.
 
 Pins
 ----
@@ -616,5 +625,7 @@ Not checked
   and no test patterns are delivered. The chains were shifted in simulation
   without timing, so shift mode rests on static timing alone.
 * Flat timing of the block inside a top has not been run. Hold inside the
-  block may read a few picoseconds worse when the top is timed flat.
-* No slack gap of route-7 or revb-5 is recorded.
+  block may read a few picoseconds worse when the top is timed flat;
+  sign-off's notes on closing give 4 to 6 ps on another design. Revision B's
+  worst hold at sign-off is +5.2 ps (an SRAM write data pin at FF), so a flat
+  top may read it near zero.
