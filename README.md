@@ -111,6 +111,13 @@ Closed:
   [Hand-off views and their readback](runs/010_handoff_views.rst); run record [ECO 1 on both revisions: release 1.1](runs/012_eco1.rst)).
 - The patched bench, its 12 faults in ECO 1's logic, and equivalence of both ECO netlists with the
   patched RTL. signoff/pending is empty.
+- Sign-off's corrected notes on closing, read against the flow (run record
+  [Sign-off's corrected notes on closing, read against the flow](runs/013_corrected_closing_notes.rst)):
+  the timing models were already written one corner a session, and every `make handoff-check` now
+  also reads the SS model as the FF one, which failed at FF on all four sets of views. The flow's
+  SPEF, read once for each corner instead of once for both, gave byte-equal endpoint slacks, and
+  its gap to sign-off on both releases (at most 3.0 ps setup, 5.1 ps hold near the worst
+  endpoints) lies inside the ECO margins of 4 and 7 ps. No layout or figure changed.
 
 Open, and what the checks left out:
 
@@ -126,7 +133,8 @@ Open, and what the checks left out:
   revision B's skew with the SRAMs is 51.5 ps against about 45 ps, inside the specification's
   limits (run record [Clock tree margin on the new outline](runs/007_clock_tree_margin.rst)).
   Revision B's setup margin is +3.9 ps, on a path from `u_res_out.last_taken` to `u_stream.ready`
-  that crosses the die.
+  that crosses the die, and its hold margin +5.2 ps, which a flat top may read 4 to 6 ps worse
+  (sign-off's notes on closing; no flat top has been timed).
 - The DRC deck ran on 156 of the die's 780 windows, as sign-off draws them, and ASAP7 has no LVS
   deck, so lvs traced the GDS's metal and vias to the cells' pins. Sign-off judges no antenna
   rules on this kit, so the ECO's rerouted nets were not checked for antennas.
