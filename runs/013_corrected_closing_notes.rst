@@ -137,6 +137,16 @@ Other corrected notes
 * Generated and divided clocks, whose latency mixes corners in one session:
   the SDCs create ``core_clk`` and ``hclk`` on their ports and no generated
   clock, so these notes do not apply.
+* A clock gate whose enable or test enable is held at 1 can pass no rising
+  edge in the flow's timing, leaving its registers untimed. In shift mode
+  ``scan_en`` and ``test_mode`` are held at 1, and the 142 clock gates' test
+  enables follow ``scan_en``. ``make check-flow`` counts unconstrained
+  endpoints in each mode and found none in shift mode on the routed
+  database of release 1.0 of revision A (the ``make signoff`` build of
+  e956ac1). A query made once by hand, not committed, in a session of the
+  same kind on that revision's final release 1.0 database found
+  all 23,423 register clock pins and all 142 clock gate outputs clocked in
+  shift mode.
 * Flat timing of a block inside a top read hold 4 to 6 ps worse than the
   block alone, on another design. Revision B's worst hold at sign-off is
   +5.2 ps in both releases, so a flat top could read it near zero or below.
