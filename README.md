@@ -169,6 +169,7 @@ is read from `$FLOW_HOME/platforms/asap7` (`FLOW_HOME` defaults to `/opt/orfs/fl
 | `make signoff` | rebuilds both revisions from the sources and ECO 1 on both, runs the project's own checks, the whole sign-off of all four configurations with `--record`, the comparison of the releases (`make eco1-compare`), and release 1.1's sign-off again with `--release` |
 | `make handoff-all` | the hand-off views of both revisions of both releases in `build/handoff/a`, `b`, `1.1/a` and `1.1/b`; `make handoff-check-all` reads them back |
 | `make bench-verilator` | the testbench's runs on the RTL |
+| `make slack-gap SLACK_DB=... SIGNOFF_OUT=...` | the flow's timing of a routed database (revision A's release 1.0 by default) against a sign-off run of the same layout, near the worst endpoints |
 
 Each stage keeps its database and DEF under `build/<stage>/`, and a stage is redone only when the
 content of its inputs or settings changes. `runs/README.rst` lists the runs that decided something,
