@@ -7,8 +7,9 @@ written for each corner in a session of its own, since with several corners
 loaded the fast view gets the slow corner's delays and hides hold misses at
 the top. The installed sign-off is version 1.6d, the version of every
 release 1.1 run. This record reads the corrected notes against the flow and
-holds the runs that settled each point. No layout was rebuilt and no
-sign-off run was made: every run below reads the layouts of the
+holds the runs that settled each point. Outside the sections on ``make
+signoff`` at the end, no layout was rebuilt and no sign-off run was made:
+every run reads the layouts of the
 ``make signoff`` build of commit e956ac1 (release 1.0 rebuilt byte for byte,
 and release 1.1; runs, "ECO 1 on both revisions: release 1.1"), or the
 hand-off views of build ``e2``, whose layouts equal that build's.
@@ -154,11 +155,34 @@ Other corrected notes
 * ``tool:`` rows: ``signoff/pending`` is empty, so there was no such row to
   try again.
 
+make signoff again, at commit 331a94d
+-------------------------------------
+
+After these changes ``make signoff`` ran as one command on a fresh clone of
+commit 331a94d (the commits after it change only docs and run records),
+with an empty ``build/`` and an empty HOME, at the default 8 jobs. It took
+2 h 36 min and passed all 46 steps, with SIGNOFF PASS for the four
+configurations (release 1.1 A 29 checks, B 29; release 1.0 A 28, B 29) and
+for the ``--release`` runs of release 1.1 (30 checks each, record 19 of 19).
+The four final DEFs had the SHA-256 sums recorded for releases 1.0 and 1.1
+(runs, "ECO 1 on both revisions: release 1.1"), every figure in the four
+reports equalled that of the run of e956ac1 but the simulation time,
+``runs/signoff.csv`` was left unchanged by ``--record``, and
+``make eco1-compare`` wrote the same tables.
+
+``make handoff-all`` and ``make handoff-check-all`` then ran on that build.
+The machine was shut down during the readback of revision B's release 1.0
+views, after revision A's release 1.0 readback had passed and its case (the
+SS view read as the FF one) had failed as it should with 11 faults. That run
+has no result past that point, and its build and log went with the machine.
+The readbacks and cases of all four sets that stand are those of build
+``e2`` above (commit 966d2f8, the same flow and layouts).
+
 Not done
 --------
 
-No stage of the flow was changed and nothing was signed off again, so the
-release 1.0 and 1.1 figures stand as recorded. The slack gap covers function
+No stage of the flow was changed, so the release 1.0 and 1.1 figures stand
+as recorded, and the run above reproduced them. The slack gap covers function
 mode only. The readback's new case checks the comparison at FF with a
 swapped view; a view mixed in a subtler way (slow wires with fast cells,
 say) was not tried.

@@ -362,6 +362,17 @@ views are estimates. Commits name the RTL and flow that the run used.
      -
      -
      - `corrected notes <013_corrected_closing_notes.rst>`_ (four readbacks passed, each case failed at FF)
+   * - signoff-331a94d
+     - 331a94d, make signoff
+     - both releases of both revisions rebuilt on a fresh clone with an empty ``build/`` and HOME, whole sign-off with ``--record`` and release 1.1 with ``--release``
+     - as the runs of e956ac1
+     -
+     - as the runs of e956ac1
+     -
+     -
+     -
+     -
+     - `corrected notes <013_corrected_closing_notes.rst>`_ (46 passed, SIGNOFF PASS for all four and with the release bars; DEFs equal; hand-off run cut off by a machine shutdown)
 
 ``runs/signoff.csv`` is written by ``signoff run ... --record`` for each revision
 (``make signoff``); it holds the figures of signoff-eco1-1 and signoff-revb-eco1-1 (names
