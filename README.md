@@ -117,7 +117,10 @@ Closed:
   also reads the SS model as the FF one, which failed at FF on all four sets of views. The flow's
   SPEF, read once for each corner instead of once for both, gave byte-equal endpoint slacks, and
   its gap to sign-off on both releases (at most 3.0 ps setup, 5.1 ps hold near the worst
-  endpoints) lies inside the ECO margins of 4 and 7 ps. No layout or figure changed.
+  endpoints) lies inside the ECO margins of 4 and 7 ps. No layout or figure changed: `make signoff`,
+  run again as one command on a fresh clone of commit 331a94d with an empty `build/` and HOME,
+  passed all 46 steps with SIGNOFF PASS for all four configurations and the same DEFs and figures.
+  The hand-off run on that build was cut off by a machine shutdown and has no result.
 
 Open, and what the checks left out:
 
