@@ -178,6 +178,22 @@ has no result past that point, and its build and log went with the machine.
 The readbacks and cases of all four sets that stand are those of build
 ``e2`` above (commit 966d2f8, the same flow and layouts).
 
+make signoff on a replacement machine, at commit 3a603a1
+--------------------------------------------------------
+
+On the machine that replaced it, with pytest and NumPy installed for
+Python as the README asks, ``make signoff`` ran as one command on a fresh
+clone of commit 3a603a1 (docs and run records only since 331a94d), with an
+empty ``build/`` and an empty HOME, at the default 8 jobs. It took 2 h 37 min
+and passed all 46 steps, with SIGNOFF PASS for the four configurations
+(release 1.1 A 29 checks, B 29; release 1.0 A 28, B 29) and for the
+``--release`` runs of release 1.1 (30 checks each, record 19 of 19). The four
+final DEFs had the recorded SHA-256 sums (runs, "ECO 1 on both revisions:
+release 1.1"), ``--record`` left ``runs/signoff.csv`` unchanged, and the 66
+rows of each table of ``make eco1-compare`` equal the rows recorded there.
+No hand-off run was made on this build: the session's time did not allow
+one after the sign-off.
+
 Not done
 --------
 

@@ -373,6 +373,17 @@ views are estimates. Commits name the RTL and flow that the run used.
      -
      -
      - `corrected notes <013_corrected_closing_notes.rst>`_ (46 passed, SIGNOFF PASS for all four and with the release bars; DEFs equal; hand-off run cut off by a machine shutdown)
+   * - signoff-3a603a1
+     - 3a603a1, make signoff
+     - as signoff-331a94d, on a replacement machine
+     - as the runs of e956ac1
+     -
+     - as the runs of e956ac1
+     -
+     -
+     -
+     -
+     - `corrected notes <013_corrected_closing_notes.rst>`_ (46 passed, SIGNOFF PASS for all four and with the release bars; DEFs and compare tables equal)
 
 ``runs/signoff.csv`` is written by ``signoff run ... --record`` for each revision
 (``make signoff``); it holds the figures of signoff-eco1-1 and signoff-revb-eco1-1 (names

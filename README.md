@@ -120,7 +120,9 @@ Closed:
   endpoints) lies inside the ECO margins of 4 and 7 ps. No layout or figure changed: `make signoff`,
   run again as one command on a fresh clone of commit 331a94d with an empty `build/` and HOME,
   passed all 46 steps with SIGNOFF PASS for all four configurations and the same DEFs and figures.
-  The hand-off run on that build was cut off by a machine shutdown and has no result.
+  The hand-off run on that build was cut off by a machine shutdown and has no result. The same
+  command on a fresh clone of commit 3a603a1, on a replacement machine, passed again in the same
+  way (46 steps, the same four DEFs and comparison tables); no hand-off run was made on that build.
 
 Open, and what the checks left out:
 
