@@ -19,6 +19,20 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set block [ord::get_db_block]
 
 check_placement -verbose
+
+# DEF carries no dont_touch, so the spare cells and their tie nets get it again here
+if {[info exists ::env(DONT_TOUCH)]} {
+  foreach inst [$block getInsts] {
+    if {[string match $::env(DONT_TOUCH) [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match $::env(DONT_TOUCH) [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+}
 write_db $::env(STAGE_DIR)/$::env(DESIGN_TOP).odb
 write_def $::env(STAGE_DIR)/$::env(DESIGN_TOP).def
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(STAGE_DIR)/$::env(DESIGN_TOP).v

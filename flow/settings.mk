@@ -150,3 +150,18 @@ export ECO1_REGISTERS = u_regs.err_irq_enable u_regs.irq
 export ECO1_OUTPUTS = hrdata[3]
 # The new flop joins the fabric chain (chain 16) after this flop, in both revisions
 export ECO1_CHAIN_AFTER = u_regs.irq_enable$$_SDFF_PP0_
+
+# Spare cells (release 1.2)
+# One group: a tie cell whose output holds every input of the others, the flop's clock included
+export SPARE_CELLS = tie:TIELOx1_ASAP7_75t_L nand2_0:NAND2x1_ASAP7_75t_L nand2_1:NAND2x1_ASAP7_75t_L \
+                     nor2_0:NOR2x1_ASAP7_75t_L nor2_1:NOR2x1_ASAP7_75t_L inv_0:INVx1_ASAP7_75t_L \
+                     inv_1:INVx1_ASAP7_75t_L aoi22:AOI22x1_ASAP7_75t_L oai22:OAI22x1_ASAP7_75t_L \
+                     xor2:XOR2x1_ASAP7_75t_L buf:BUFx4_ASAP7_75t_L flop:SDFHx1_ASAP7_75t_L
+# Grid pitch from the core's south-west corner (um)
+export SPARE_PITCH = 24
+# Extra groups inside the placed bounding boxes of the control units, where late changes fall
+export SPARE_CONTROL = u_regs:2 u_cfg_sync:1 u_stats_sync:1 u_stream:2 u_stats:2
+# Groups of each revision, and the farthest any standard-cell site may lie from a complete group (um)
+export SPARE_GROUPS_A = 124
+export SPARE_GROUPS_B = 110
+export SPARE_DISTANCE = 20
