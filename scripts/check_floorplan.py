@@ -10,7 +10,7 @@ import tomllib
 import numpy as np
 
 from design_files import ROOT, Def, InputError, Netlist, read_lefs, flow_settings, trace_chains, \
-    clock_port, DEF_TO_LEF_NAME
+    clock_port, spare_flops, DEF_TO_LEF_NAME
 
 UTILIZATION_TARGET = {"a": 52, "b": 57}
 # The outline is sized on the scan netlist (flops swapped, chains stitched, ports buffered), and
@@ -299,7 +299,7 @@ def check_layers(layout, lef, settings, limits, report):
           f"supply {straps}, {len(supplies)} supply pins (allowed on {top_supply})")
 
 
-def check_chains(layout, lef, settings, report):
+def check_chains(layout, lef, settings, spare_groups, report):
     netlist = Netlist.from_def(layout)
     scan_flop = settings["SCAN_FLOP"]
     core_chains = int(settings["SCAN_CORE_CHAINS"])
@@ -327,7 +327,15 @@ def check_chains(layout, lef, settings, report):
         lengths.append(len(chain.flops))
 
     chained = {flop for chain in chains for flop in chain.flops}
-    flops = {name for name, master in netlist.masters.items() if master == scan_flop}
+    spares, faults = spare_flops(netlist, scan_flop)
+    chained_spares = [flop for flop in spares if flop in chained]
+    report.fail("spare flops", faults)
+    report.fail("spare flops", [f"{flop} is on a chain" for flop in chained_spares])
+    if len(spares) != spare_groups:
+        report.fail("spare flops", [f"{len(spares)} spare flops, {spare_groups} expected (one for each group)"])
+    print(f"spare flops: {len(spares)} ({spare_groups} expected), counted apart from the chains")
+
+    flops = {name for name, master in netlist.masters.items() if master == scan_flop} - set(spares)
     loose = sorted(flops - chained)
     report.fail("scan", [f"{len(loose)} scan flops on no chain, such as {', '.join(loose[:3])}"] if loose else [])
     plain = sorted(name for name, master in netlist.masters.items() if master == settings["SCAN_SOURCE_FLOP"])
@@ -352,6 +360,8 @@ def main():
     parser.add_argument("--revision", choices=["a", "b"], default="a")
     parser.add_argument("--kept-from", metavar="DEF", help="revision A's DEF, whose kept pins and memories revision B must match")
     parser.add_argument("--routed", action="store_true", help="a routed layout after an ECO, whose utilization is not judged")
+    parser.add_argument("--spare-groups", type=int, default=0, metavar="N",
+                        help="spare groups in the layout, each with one flop off the chains")
     args = parser.parse_args()
 
     report = Report()
@@ -371,7 +381,7 @@ def main():
         check_macros(layout, lef, settings, core, macros, cells, report)
         check_pins(layout, settings, report)
         check_layers(layout, lef, settings, limits, report)
-        check_chains(layout, lef, settings, report)
+        check_chains(layout, lef, settings, args.spare_groups, report)
         if args.kept_from:
             check_kept(layout, Def(args.kept_from), lef, report)
     except (InputError, OSError, KeyError, tomllib.TOMLDecodeError) as error:

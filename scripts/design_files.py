@@ -67,9 +67,10 @@ class Lef:
     def __init__(self):
         self.macros = {}
         self.routing_layers = []
+        self.sites = {}
 
     def read(self, path):
-        macro = pin = layer = None
+        macro = pin = layer = site = None
         in_port = False
         with open_input(path) as text:
             for line in text:
@@ -81,7 +82,13 @@ class Lef:
                     macro = LefMacro(words[1])
                     self.macros[macro.name] = macro
                 elif macro is None:
-                    if keyword == "LAYER" and len(words) == 2:
+                    if keyword == "SITE" and len(words) == 2:
+                        site = words[1]
+                    elif keyword == "SIZE" and site:
+                        self.sites[site] = (float(words[1]), float(words[3]))
+                    elif keyword == "END" and len(words) == 2 and words[1] == site:
+                        site = None
+                    elif keyword == "LAYER" and len(words) == 2:
                         layer = words[1]
                     elif keyword == "TYPE" and layer and words[1] == "ROUTING":
                         self.routing_layers.append(layer)
@@ -172,6 +179,14 @@ def parenthesized(tokens, start):
     return tokens[start + 1:end], end + 1
 
 
+class DefRow:
+    __slots__ = ("name", "site", "x", "y", "count_x", "count_y", "step_x", "step_y")
+
+    def __init__(self, name, site, x, y, count_x, count_y, step_x, step_y):
+        self.name, self.site, self.x, self.y = name, site, x, y
+        self.count_x, self.count_y, self.step_x, self.step_y = count_x, count_y, step_x, step_y
+
+
 class Def:
     """What the checks need of a DEF, in microns."""
 
@@ -186,6 +201,8 @@ class Def:
         self.units = 1000.0
         self.die = None
         self.rows = []
+        self.row_sites = []
+        self.sections = set()
         self.components = {}
         self.pins = {}
         self.nets = {}
@@ -226,6 +243,7 @@ class Def:
         keyword = tokens[0]
         if section is None:
             if keyword in self.SKIPPED or keyword in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                self.sections.add(keyword)
                 return keyword
             if keyword not in self.HEADER:
                 raise InputError(f"{self.path}: unknown statement '{' '.join(tokens)[:80]}'")
@@ -239,9 +257,18 @@ class Def:
                 self.die = (min(xs), min(ys), max(xs), max(ys))
             elif keyword == "ROW":
                 x, y = float(tokens[3]) / self.units, float(tokens[4]) / self.units
-                count_x, count_y = int(tokens[7]), int(tokens[9])
-                step_x, step_y = float(tokens[11]) / self.units, float(tokens[12]) / self.units
-                self.rows.append((tokens[2], x, y, count_x * step_x, max(count_y * step_y, 0.0)))
+                count_x = count_y = 1
+                step_x = step_y = 0.0
+                if tokens[6] == "DO":
+                    count_x, count_y = int(tokens[7]), int(tokens[9])
+                    if tokens[10] == "STEP":
+                        step_x, step_y = float(tokens[11]) / self.units, float(tokens[12]) / self.units
+                    elif count_x > 1 or count_y > 1:
+                        raise InputError(f"{self.path}: row {tokens[1]} repeats its site without a STEP")
+                elif tokens[6] not in (";", "+"):
+                    raise InputError(f"{self.path}: can't read row {tokens[1]}")
+                self.rows.append((tokens[1], x, y, count_x * step_x, max(count_y * step_y, 0.0)))
+                self.row_sites.append(DefRow(tokens[1], tokens[2], x, y, count_x, count_y, step_x, step_y))
             return None
         if keyword != "-":
             raise InputError(f"{self.path}: '{' '.join(tokens)[:80]}' outside a section entry")
@@ -587,3 +614,53 @@ def trace_chains(netlist, scan_flop, count):
                 chain.error = f"QN of {target} is open"
                 break
     return chains
+
+
+# Spare cells
+
+SPARE_PREFIX = "spare_"
+SPARE_NAME = re.compile(r"(spare_\d\d_\d\d(?:c\d*)?)_(\w+)")
+SPARE_TIE_PIN = "L"
+SPARE_FLOP_INPUTS = ("D", "SI", "SE", "CLK")
+
+
+def spare_cells(setting):
+    """Suffix and master of each cell of a group, in the order of SPARE_CELLS."""
+    cells = {}
+    for entry in setting.split():
+        suffix, _, master = entry.partition(":")
+        if not suffix or not master:
+            raise InputError(f"SPARE_CELLS entry '{entry}' is not suffix:master")
+        cells[suffix] = master
+    return cells
+
+
+def spare_group(name):
+    """Group and cell suffix of a spare instance, or None for a name that fits no group."""
+    found = SPARE_NAME.fullmatch(name)
+    return (found.group(1), found.group(2)) if found else None
+
+
+def spare_flops(netlist, scan_flop):
+    """The spare flops of a netlist, and each of their inputs that is not on its group's tie net."""
+    flops = sorted(name for name, master in netlist.masters.items()
+                   if master == scan_flop and name.startswith(SPARE_PREFIX))
+    faults = []
+    for flop in flops:
+        parts = spare_group(flop)
+        if parts is None:
+            faults.append(f"{flop} fits no spare group name")
+            continue
+        group = parts[0]
+        tie_net = netlist.pins.get(f"{group}_tie", {}).get(SPARE_TIE_PIN)
+        if tie_net is None:
+            faults.append(f"{flop}: {group} has no tie net (no {group}_tie driving one)")
+            continue
+        pins = netlist.pins.get(flop, {})
+        for pin in SPARE_FLOP_INPUTS:
+            net = pins.get(pin)
+            if net is None:
+                faults.append(f"{flop} {pin} is open, not on {group}'s tie net {tie_net}")
+            elif net != tie_net:
+                faults.append(f"{flop} {pin} is on {net}, not on {group}'s tie net {tie_net}")
+    return flops, faults

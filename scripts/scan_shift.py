@@ -8,7 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-from design_files import InputError, Netlist, flow_settings, trace_chains
+from design_files import InputError, Netlist, flow_settings, spare_flops, trace_chains
 
 SHIFT_PERIOD_NS = 5.0
 CLOCKS = ("core_clk", "hclk")
@@ -108,10 +108,21 @@ def generate(args):
                if not chain.error and chain.end != f"scan_out[{chain.index}]"]
     if broken:
         raise InputError("; ".join(broken))
-    scan_flops = sum(master == settings["SCAN_FLOP"] for master in netlist.masters.values())
-    chained = sum(len(chain.flops) for chain in chains)
-    if chained != scan_flops:
-        raise InputError(f"{scan_flops - chained} of {scan_flops} scan flops are on no chain")
+
+    # Spare flops stay off the chains, every input on their group's tie net
+    spares, faults = spare_flops(netlist, settings["SCAN_FLOP"])
+    chained = {flop for chain in chains for flop in chain.flops}
+    faults += [f"spare flop {flop} is on a chain" for flop in spares if flop in chained]
+    if len(spares) != args.spare_groups:
+        faults.append(f"{len(spares)} spare flops, {args.spare_groups} expected (one for each group)")
+
+    released = {name for name, master in netlist.masters.items() if master == settings["SCAN_FLOP"]} - set(spares)
+    loose = sorted(released - chained)
+    if loose:
+        faults.append(f"{len(loose)} of {len(released)} scan flops are on no chain, such as {', '.join(loose[:3])}")
+    if faults:
+        raise InputError("; ".join(faults[:6]) + (f"; and {len(faults) - 6} more" if len(faults) > 6 else ""))
+    print(f"{args.netlist}: {len(spares)} spare flops ({args.spare_groups} expected), off the chains and tied")
 
     cycles = max(len(chain.flops) for chain in chains) + COMPARED_BITS - 1
     output = Path(args.output)
@@ -120,7 +131,7 @@ def generate(args):
     summary = [{"chain": chain.index, "flops": len(chain.flops), "inverted": chain.inverted,
                 "compared": cycles - len(chain.flops) + 1} for chain in chains]
     (output / "chains.json").write_text(json.dumps(summary, indent=1) + "\n")
-    print(f"{args.netlist}: {len(chains)} chains, {chained} flops, {cycles} shift cycles at {SHIFT_PERIOD_NS} ns")
+    print(f"{args.netlist}: {len(chains)} chains, {len(chained)} flops, {cycles} shift cycles at {SHIFT_PERIOD_NS} ns")
     print(f"wrote {output / 'scan_shift_tb.sv'}")
 
 
@@ -158,6 +169,8 @@ def main():
     make = commands.add_parser("generate", help="write the testbench for a stitched netlist")
     make.add_argument("netlist")
     make.add_argument("output", help="folder for the testbench")
+    make.add_argument("--spare-groups", type=int, default=0, metavar="N",
+                      help="spare groups in the layout, each with one flop off the chains")
     verdict = commands.add_parser("check", help="judge the simulation log")
     verdict.add_argument("output", help="folder of the testbench")
     verdict.add_argument("log")
