@@ -13,6 +13,7 @@ include tools/tools.mk
 -include tools/sim.mk
 -include tools/checks.mk
 -include tools/equivalence.mk
+-include tools/spares_checks.mk
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 DISP_RANGES ?= 64 80 96 112 128 144
@@ -183,6 +184,7 @@ $(FINAL_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/$(DESIGN_TOP).def flow/gds.py
 
 include flow/handoff.mk
 include flow/eco1.mk
+include flow/spares.mk
 
 # Pictures, drawn by OpenROAD from a stage's DEF (make image draws the routed layout)
 image: $(FINAL_DIR)/$(DESIGN_TOP).png

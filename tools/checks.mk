@@ -3,13 +3,14 @@
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_REVISION ?= a
 CHECK_DEF ?= $(BUILD)/place/$(DESIGN_TOP).def
+CHECK_SPARE_GROUPS ?= 0
 VT_INPUTS ?= $(SYNTH_NETLIST) $(CHECK_DEF)
 CHECK_THREADS ?= 4
 
 .PHONY: check-floorplan check-vt check-clock slack-gap scan-shift scan-models check-cases scan-case
 
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py $(CHECK_DEF) --revision $(CHECK_REVISION)
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_DEF) --revision $(CHECK_REVISION) --spare-groups $(CHECK_SPARE_GROUPS)
 
 check-vt:
 	$(PYTHON) scripts/check_vt.py $(VT_INPUTS)
@@ -58,6 +59,7 @@ slack-gap:
 # instead of ORing it into the old one.
 SCAN_DIR ?= $(CHECKS_DIR)/scan
 SCAN_DB ?= $(BUILD)/place/$(DESIGN_TOP).odb
+SCAN_SPARE_GROUPS ?= 0
 SCAN_MODELS = $(CHECKS_DIR)/kit/models.f
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
 
@@ -77,7 +79,7 @@ $(SCAN_MODELS):
 
 # Testbench for netlist $(1) in folder $(2), simulation and verdict
 define scan_run
-	$(PYTHON) scripts/scan_shift.py generate $(1) $(2)
+	$(PYTHON) scripts/scan_shift.py generate $(1) $(2) --spare-groups $(SCAN_SPARE_GROUPS)
 	{ cat $(SCAN_MODELS); echo $(1); echo $(2)/scan_shift_tb.sv; } > $(2)/files.f
 	$(call scan_sim,$(2)) > $(2)/sim.log 2>&1; echo "simulator exit $$?" >> $(2)/sim.log
 	$(PYTHON) scripts/scan_shift.py check $(2) $(2)/sim.log
