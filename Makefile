@@ -35,15 +35,19 @@ include flow/revb.mk
 
 export RTL_FILES SYNTH_NETLIST
 
-.PHONY: all synth synth-ranges size floorplan place cts route eco final image readme-image versions ci signoff FORCE
+.PHONY: all synth synth-ranges size floorplan place cts route eco final image readme-image versions ci signoff signoff-all FORCE
 all: final
 
-# Continuous integration, and the whole sign-off from the sources (scripts/ci.sh lists the steps)
+# Continuous integration, and the whole sign-off from the sources (scripts/ci.sh lists the steps):
+# signoff signs off release 1.2, and signoff-all releases 1.0 and 1.1 as well
 ci:
 	scripts/ci.sh ci
 
 signoff:
 	scripts/ci.sh signoff
+
+signoff-all:
+	scripts/ci.sh signoff-all
 
 # Stage hashes
 # A stage is redone when the content of its inputs or settings changes, not their dates. Each

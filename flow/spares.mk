@@ -127,3 +127,34 @@ spares-readme-images: $(foreach revision,$(SPARES_REVISIONS),$(SPARES_DIR)/$(rev
 	  QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/spares_image.py $(SPARES_DIR)/$$revision/final/$(DESIGN_TOP).def \
 	    $(dir $(README_IMAGE))spares_$$revision.png --lef $(SC_LEF) $(MACRO_LEFS) || exit 1; \
 	done
+
+# Release 1.1 against release 1.2, one table for each revision. The sign-off folders default to
+# whole runs of both releases and can be pointed at runs that hold the slack, placement, power and
+# ir checks alone.
+SPARES_COMPARE_DIR ?= $(CHECKS_DIR)/spares-compare
+SPARES_COMPARE_OUT ?= $(SPARES_DIR)
+ECO1_SIGNOFF_FIGURES ?= $(BUILD)/signoff/$(DESIGN_TOP)-eco1
+ECO1_SIGNOFF_FIGURES_REVB ?= $(BUILD)/signoff/$(DESIGN_TOP)-revb-eco1
+SPARES_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN_TOP)-spares
+SPARES_SIGNOFF_REVB ?= $(BUILD)/signoff/$(DESIGN_TOP)-revb-spares
+
+# Revision $(1): release 1.1 in $(2), release 1.2 in $(3), sign-off folders $(4) and $(5)
+define spares_compare
+spares-compare-$(1):
+	$$(call eco1_compare_clock,$(2),$(SPARES_COMPARE_DIR)/$(1)/eco1)
+	$$(call eco1_compare_clock,$(3),$(SPARES_COMPARE_DIR)/$(1)/spares)
+	@mkdir -p $(SPARES_COMPARE_OUT)
+	$(PYTHON) scripts/release_compare.py --revision $(1) --releases 1.1 1.2 --spares $(3)/$(DESIGN_TOP).def \
+	  --clock $(SPARES_COMPARE_DIR)/$(1)/eco1 $(SPARES_COMPARE_DIR)/$(1)/spares \
+	  --flow-clock $(2)/clock_tree.rpt $(3)/clock_tree.rpt \
+	  --ports $(2)/port_classes.rpt $(3)/port_classes.rpt \
+	  --summary $(2)/summary.rpt $(3)/summary.rpt \
+	  --signoff $(4)/report.json $(5)/report.json > $(SPARES_COMPARE_OUT)/compare_$(1).rst.new
+	@mv $(SPARES_COMPARE_OUT)/compare_$(1).rst.new $(SPARES_COMPARE_OUT)/compare_$(1).rst
+	@cat $(SPARES_COMPARE_OUT)/compare_$(1).rst
+endef
+
+.PHONY: spares-compare spares-compare-a spares-compare-b
+spares-compare: spares-compare-a spares-compare-b
+$(eval $(call spares_compare,a,$(ECO1_DIR)/a/final,$(SPARES_DIR)/a/final,$(ECO1_SIGNOFF_FIGURES),$(SPARES_SIGNOFF)))
+$(eval $(call spares_compare,b,$(ECO1_DIR)/b/final,$(SPARES_DIR)/b/final,$(ECO1_SIGNOFF_FIGURES_REVB),$(SPARES_SIGNOFF_REVB)))

@@ -125,10 +125,53 @@ else
   step "ECO 1 final stage of either revision (missing, so its checks did not run)" false
 fi
 
-# Whole sign-off, on the routed designs: release 1.1, then release 1.0, each with --record, and
-# the comparison of the two releases from the four runs' reports. Then release 1.1 again with the
-# release bars, which compare its figures with the record just written (a run can't do both).
+# Release 1.2: spare groups on each revision's routed release 1.1 database (flow/spares.mk)
+step "releases 1.0 and 1.1: final DEFs against their recorded sums" make --no-print-directory check-release-defs
+step "release 1.2: sign-off configurations against release 1.0's" make --no-print-directory spares-check-config
+if [ -f "$build/eco1/a/final/stereo_occ.odb" ] && [ -f "$build/eco1/b/final/stereo_occ.odb" ]; then
+  step "release 1.2: spare groups on both revisions, to the GDS" \
+    make --no-print-directory -j 2 spares-a spares-b THREADS="$(( jobs > 1 ? jobs / 2 : 1 ))"
+else
+  step "release 1.2 (release 1.1 databases missing, so it did not run)" false
+fi
+if [ -f "$build/spares/a/final/stereo_occ.def" ] && [ -f "$build/spares/b/final/stereo_occ.def" ]; then
+  for revision in a b; do
+    name="Release 1.2, revision ${revision^^}"
+    step "$name: floorplan, scan and spare flop targets" make --no-print-directory spares-check-floorplan-$revision
+    step "$name: scan shift through every chain, spare flops apart" make --no-print-directory spares-scan-shift-$revision
+    step "$name: spare groups and their distance from every site" make --no-print-directory spares-check-$revision
+    step "$name: equivalence with the patched RTL" make --no-print-directory spares-equivalence-$revision
+    step "$name: clock insertion delay and skew" make --no-print-directory spares-check-clock-$revision
+    step "$name: SLVT share" make --no-print-directory spares-check-vt-$revision
+  done
+  step "release 1.2: revision B's chains against revision A's" make --no-print-directory spares-chains
+  step "release 1.2: revision B's kept pins and memories against revision A's" make --no-print-directory spares-kept-pins
+  step "release 1.2: own checks on bad inputs" \
+    sh -c 'make --no-print-directory spares-check-cases && make --no-print-directory release-defs-case'
+else
+  step "release 1.2 final stage of either revision (missing, so its checks did not run)" false
+fi
+
+# Whole sign-off of release 1.2, each revision with --record, then with the release bars, which
+# compare its figures with the record just written (a run can't do both). make signoff-all also
+# signs off releases 1.1 and 1.0 again and compares them, as their own release runs did.
+figure_checks=slack,placement,power,ir,frozen
+if [ "$run" = signoff ] || [ "$run" = signoff-all ]; then
+  step "sign-off of release 1.2, revision A" signoff run signoff/stereo_occ_spares.toml --record -j "$jobs"
+  step "sign-off of release 1.2, revision B" \
+    signoff run signoff/stereo_occ_revb_spares.toml "${revb[@]}" --record -j "$jobs"
+fi
 if [ "$run" = signoff ]; then
+  # Release 1.1's figures for the comparison, from the checks that give them
+  step "release 1.1's sign-off figures, revision A" \
+    signoff run signoff/stereo_occ_eco1.toml --only "$figure_checks" -j "$jobs" --out "$build/signoff/eco1-figures"
+  step "release 1.1's sign-off figures, revision B" \
+    signoff run signoff/stereo_occ_revb_eco1.toml "${revb[@]}" --only "$figure_checks" -j "$jobs" \
+    --out "$build/signoff/eco1-figures-revb"
+  step "release 1.1 against release 1.2, both revisions" make --no-print-directory spares-compare \
+    ECO1_SIGNOFF_FIGURES="$build/signoff/eco1-figures" ECO1_SIGNOFF_FIGURES_REVB="$build/signoff/eco1-figures-revb"
+fi
+if [ "$run" = signoff-all ]; then
   step "sign-off of release 1.1, revision A" signoff run signoff/stereo_occ_eco1.toml --record -j "$jobs"
   step "sign-off of release 1.1, revision B" \
     signoff run signoff/stereo_occ_revb_eco1.toml "${revb[@]}" --record -j "$jobs"
@@ -139,6 +182,13 @@ if [ "$run" = signoff ]; then
     signoff run signoff/stereo_occ_eco1.toml --release -j "$jobs" --out "$build/signoff/release-eco1"
   step "release bars of release 1.1, revision B" \
     signoff run signoff/stereo_occ_revb_eco1.toml "${revb[@]}" --release -j "$jobs" --out "$build/signoff/release-revb-eco1"
+  step "release 1.1 against release 1.2, both revisions" make --no-print-directory spares-compare
+fi
+if [ "$run" = signoff ] || [ "$run" = signoff-all ]; then
+  step "release bars of release 1.2, revision A" \
+    signoff run signoff/stereo_occ_spares.toml --release -j "$jobs" --out "$build/signoff/release-spares"
+  step "release bars of release 1.2, revision B" \
+    signoff run signoff/stereo_occ_revb_spares.toml "${revb[@]}" --release -j "$jobs" --out "$build/signoff/release-revb-spares"
 fi
 
 for name in "${failures[@]}"; do

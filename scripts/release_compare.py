@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Release 1.0 against release 1.1 of one revision, as an RST table of clock, port, sign-off and cell figures."""
+"""One release against the next, for one revision, as an RST table of clock, port, sign-off and cell figures."""
 
 import argparse
 import json
@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 from check_clock import read_report
-from design_files import ROOT, InputError
+from design_files import ROOT, Def, InputError, flow_settings, read_lefs, SPARE_PREFIX
 
 NUMBER = r"-?[\d.]+(?:[eE][+-]?\d+)?"
 FLOW_ARRIVAL = re.compile(rf"(\w+) (\w+) (registers|memories) (\d+) late arrival "
@@ -22,6 +22,7 @@ SLACK_ITEM = re.compile(r"(setup|output_setup|hold|output_hold)/(\w+)/(\w+)")
 SLACK_TEXT = re.compile(rf"({NUMBER}) ns \(")
 IR_TEXT = re.compile(rf"({NUMBER}) % \(at most {NUMBER}\), ({NUMBER}) mV at ")
 CLOCK_VERDICT = re.compile(r"CLOCK (PASS|FAIL)")
+LEAKAGE_TEXT = re.compile(rf"leakage ({NUMBER}) mW")
 CORNERS = ("ss", "ff")
 SIGNOFF_FIGURES = [
     ("setup_slack_ns", "sign-off worst setup slack (ps)", 1000.0, 1),
@@ -182,6 +183,12 @@ def signoff_figures(path):
     if not drops:
         raise InputError(f"{path}: the ir check has no drop items")
     figures["ir"] = drops
+    if not isinstance(main.get("core_area_um2"), (int, float)):
+        raise InputError(f"{path}: no figure core_area_um2")
+    figures["core_area_um2"] = main["core_area_um2"]
+    leakage = leakage_mw(signoff_check(report, path, "power"))
+    if leakage is not None:
+        figures["leakage_mw"] = leakage
 
     frozen = signoff_check(report, path, "frozen")
     if frozen.get("status") == "n/a":
@@ -205,10 +212,37 @@ def signoff_figures(path):
     return figures
 
 
+def leakage_mw(check):
+    """The leakage part of the power check, where its items or figures give one."""
+    for name, figure in check.get("figures", {}).items():
+        if "leakage" in name and isinstance(figure.get("value"), (int, float)):
+            return figure["value"] * (1000.0 if name.endswith("_w") else 1.0)
+    for item in check.get("items", []):
+        found = LEAKAGE_TEXT.search(item.get("text", ""))
+        if found:
+            return float(found.group(1))
+    return None
+
+
+def spare_figures(path):
+    """Count and LEF area of the spare cells in a DEF."""
+    settings = flow_settings(["TECH_LEF", "SC_LEF", "MACRO_LEFS"])
+    lef = read_lefs([settings["TECH_LEF"], settings["SC_LEF"], *settings["MACRO_LEFS"].split()])
+    layout = Def(path)
+    spares = [component for name, component in layout.components.items() if name.startswith(SPARE_PREFIX)]
+    if not spares:
+        raise InputError("no spare cell")
+    missing = sorted({component.master for component in spares if component.master not in lef.macros})
+    if missing:
+        raise InputError(f"no LEF size for {', '.join(missing)}")
+    return len(spares), sum(lef.macros[component.master].area() for component in spares)
+
+
 # Table
 
 class Table:
-    def __init__(self, threshold):
+    def __init__(self, threshold, releases):
+        self.releases = releases
         self.rows = []
         self.notes = []
         self.moved = []
@@ -228,7 +262,7 @@ class Table:
         self.rows.append((f"{label} [{note}]_", old, new, difference))
 
     def render(self, title):
-        header = ("Figure", "Release 1.0", "Release 1.1", "Difference")
+        header = ("Figure", f"Release {self.releases[0]}", f"Release {self.releases[1]}", "Difference")
         widths = [max(len(row[column]) for row in [header, *self.rows]) for column in range(4)]
         rule = "  ".join("=" * width for width in widths)
         line = lambda row: "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip()
@@ -245,7 +279,9 @@ class Table:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--revision", required=True, choices=["a", "b"])
-    pair = {"nargs": 2, "required": True, "metavar": ("RELEASE_1_0", "RELEASE_1_1")}
+    parser.add_argument("--releases", nargs=2, default=["1.0", "1.1"], metavar=("OLD", "NEW"))
+    parser.add_argument("--spares", metavar="DEF", help="the new release's DEF, whose spare cells are counted apart")
+    pair = {"nargs": 2, "required": True, "metavar": ("OLD", "NEW")}
     parser.add_argument("--clock", **pair, help="folders of the clock tree check (ss.rpt, ff.rpt, verdict.txt)")
     parser.add_argument("--flow-clock", **pair, help="the flow's clock_tree.rpt")
     parser.add_argument("--ports", **pair, help="the flow's port_classes.rpt")
@@ -265,7 +301,12 @@ def main():
             except (InputError, OSError, KeyError, StopIteration, ValueError) as error:
                 errors.append(f"{path}: {error}" if str(path) not in str(error) else str(error))
 
-    table = Table(args.threshold)
+    if args.spares:
+        try:
+            read["spares"] = spare_figures(args.spares)
+        except (InputError, OSError, KeyError) as error:
+            errors.append(f"{args.spares}: {error}" if args.spares not in str(error) else str(error))
+    table = Table(args.threshold, args.releases)
     if not errors:
         try:
             fill(table, args, read)
@@ -275,20 +316,21 @@ def main():
         for error in errors:
             print(f"error: {error}", file=sys.stderr)
         return 1
-    sys.stdout.write(table.render(f"Revision {args.revision.upper()}: release 1.0 against release 1.1"))
+    old, new = args.releases
+    sys.stdout.write(table.render(f"Revision {args.revision.upper()}: release {old} against release {new}"))
     return 0
 
 
 def fill(table, args, read):
     pair = lambda name: " and ".join(f"release {release} from {path}"
-                                     for release, path in zip(("1.0", "1.1"), getattr(args, name)))
+                                     for release, path in zip(args.releases, getattr(args, name)))
 
     # Clock trees
     old, new = read["clock"]
     note = table.note("The clock tree check (check-clock, scripts/clock_tree.tcl on the database with its "
                       "extracted SPEF), ss.rpt, ff.rpt and verdict.txt of "
                       + " and ".join(f"release {release} in {path}"
-                                     for release, path in zip(("1.0", "1.1"), args.clock)) + ".")
+                                     for release, path in zip(args.releases, args.clock)) + ".")
     for corner in CORNERS:
         for figure, label in (("mean", "insertion mean"), ("max", "insertion max"), ("skew", "skew")):
             table.figure(f"core_clk {corner.upper()} {label} (ps)", note, old[corner][figure], new[corner][figure],
@@ -320,7 +362,7 @@ def fill(table, args, read):
     # Sign-off
     old, new = read["signoff"]
     runs = " and ".join(f"release {release} from {path} (run {figures['name']})"
-                        for release, figures, path in zip(("1.0", "1.1"), (old, new), args.signoff))
+                        for release, figures, path in zip(args.releases, (old, new), args.signoff))
     note = table.note(f"Worst of the setup and output setup items, and of the hold and output hold items, "
                       f"of the sign-off slack check, {runs}.")
     if set(old["slack"]) != set(new["slack"]):
@@ -333,6 +375,20 @@ def fill(table, args, read):
                "same" if old["verdict"] == new["verdict"] else "changed")
     for name, label, _, digits in SIGNOFF_FIGURES:
         table.figure(label, note, old[name], new[name], digits=digits, unit_ps=name.endswith("slack_ns"))
+    if "leakage_mw" in old and "leakage_mw" in new:
+        table.figure("leakage power (mW)", note, old["leakage_mw"], new["leakage_mw"], digits=4)
+    table.figure("cell area over core area (%)", note, 100 * old["cell_area_um2"] / old["core_area_um2"],
+                 100 * new["cell_area_um2"] / new["core_area_um2"], digits=2)
+    if "spares" in read:
+        count, area = read["spares"]
+        spare_note = table.note(f"The spare cells of {args.spares} ({count} cells of {area:.1f} um2 by their LEF "
+                                "sizes) taken out of the new release's figures.")
+        table.figure("placed cells without spares", spare_note, old["placed_cells"], new["placed_cells"] - count,
+                     digits=0)
+        table.figure("cell area without spares (um2)", spare_note, old["cell_area_um2"], new["cell_area_um2"] - area)
+        table.figure("cell area over core area without spares (%)", spare_note,
+                     100 * old["cell_area_um2"] / old["core_area_um2"],
+                     100 * (new["cell_area_um2"] - area) / new["core_area_um2"], digits=2)
     if set(old["ir"]) != set(new["ir"]):
         raise InputError(f"the ir checks of {args.signoff[0]} and {args.signoff[1]} cover different supply nets")
     note = table.note(f"Drop items of the sign-off ir check, {runs}.")
