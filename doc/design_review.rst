@@ -6,7 +6,8 @@ requirements and working concrete cases through it by hand. A second set
 of cases came later from another reading of the plan. Nothing was run for
 either; every fix went into the specification or the interface document,
 and each serious case has a bench run or a flow check that covers it.
-The plan of release 1.1 was reviewed the same way after release 1.0.
+The plans of release 1.1 and 1.2 were reviewed the same way after the
+release before each.
 Bench runs are named by their ``+test`` argument.
 
 First review
@@ -242,3 +243,101 @@ ECO 1 patch, and the checks named below are those of release 1.1.
        the integration notes.
      - the comparison of revision B's chains with revision A's in the 1.1
        build; the scan shift through all 17 chains on both ECO netlists
+
+Review of release 1.2 (spare cells)
+-----------------------------------
+
+The spare cell plan of release 1.2 was read against the requirements, the
+project's own checks, the floorplan of both revisions and the rules of
+sign-off's frozen check, with cases worked through by hand before any
+run. The fixes went into the plan and the specification's section "Spare
+cells and metal-only changes (release 1.2)". The runs named below are in
+the run record "Spare cells: release 1.2".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - The spare flops fail the project's own scan checks. The scan shift
+       test counts every SDFHx1 and stops when any is on no chain, and the
+       floorplan check's chain rule fails on scan flops off the chains, in
+       CI too. A plain flop instead trips the rule that every flop was
+       swapped for a scan flop.
+     - serious
+     - Both checks count ``spare_*`` flops apart, check their inputs on the
+       group's tie net, and compare the count with the specification's.
+       Every other flop must still be on a chain.
+     - scan shift through all 17 chains and the floorplan check on both
+       revisions of release 1.2; ``make spares-check-cases``, in which each
+       check fails on an untied spare flop and on a released flop taken
+       off its chain
+   * - 18
+     - The grid cannot give the stated distance if points under memories
+       are dropped: capture registers in the 8 um memory channels would be
+       38 um from a group, and registers in the channel between the memory
+       rows 26.5 um.
+     - serious
+     - Points under a memory or halo move to the nearest free rows, and
+       close points merge. The count, area and bound are derived together
+       in the specification.
+     - ``make spares-check-a`` and ``spares-check-b`` on every site (worst
+       19.37 um in A and 19.71 um in B, bound 20 um); the same check fails
+       with a group taken out
+   * - 19
+     - The frozen table and goals do not match what the check counts. Fill
+       is not counted, so a fill name under except matches nothing and
+       fails, and ``logic`` reports added cells that are not buffers or
+       sizes, so unlisted spares would fail it.
+     - serious
+     - ``except = ["spare_*"]`` with a reason and no fill name. Goals of
+       cells removed 0, cells added exactly the spare count, and nets
+       rerouted at most the number of groups. A trial with one group runs
+       the logic group before the grid is fixed.
+     - the trial (frozen passed with 12 cells added and 1 net rerouted);
+       the frozen check and goals of both release 1.2 configurations
+   * - 20
+     - "The nearest leaf net" can be the wrong clock. Near the AHB-Lite
+       registers the nearest leaf can be a gated ``core_clk`` leaf, and a
+       spare flop there for a change in ``u_regs`` would make an
+       unsynchronized crossing that updates only while the gate is open.
+     - serious
+     - A spare flop takes a leaf of the same clock, behind the same gate,
+       as the registers that it joins, and the group is chosen by distance
+       to such a leaf. The leaf's skew and the flop's hold at FF are
+       measured.
+     - the specification's procedure for a metal-only change; the next
+       metal-only change's crossings, clock and hold figures (none made
+       yet)
+   * - 21
+     - The flop was said to be off the dont-use list, but the list holds
+       ``SDF*``. A script that enforced the sentence would reject the
+       spare flop.
+     - moderate
+     - The flop is the design's own scan flop, on the dont-use list only so
+       that synthesis leaves it to the scan swap.
+     - the spare count in the scan shift test
+   * - 22
+     - "Under 1% of the cells" is wrong by sign-off's count. With about
+       1,500 spare cells against about 96,600 placed cells the share is
+       1.5%, while the area stays near 1%.
+     - moderate
+     - Counts restated from the placed design in the specification: 1.5%
+       of the placed cells and 1.1% of the cell area in revision A.
+     - the cell and area rows of the release 1.1 against 1.2 tables
+   * - 23
+     - A tied clock pin may fail sign-off's constrained check, which wants
+       every register clocked, and may report tied clock pins as
+       unclocked registers.
+     - moderate
+     - A trial with one group runs the timing group before the grid is
+       fixed. If the tied pin fails, spare flops are clocked from the
+       nearest ungated leaf and ``clock_tree`` lists ``spare_*`` under
+       except.
+     - the trial (constrained and clocks passed with the clock pin tied);
+       the clock figures of release 1.2 against 1.1

@@ -553,3 +553,126 @@ Each revision's ECO is signed off with its own configuration
 (``signoff/stereo_occ_eco1.toml`` and ``signoff/stereo_occ_revb_eco1.toml``),
 whose frozen check compares the layout with that revision's release 1.0
 final database.
+
+Spare cells and metal-only changes (release 1.2)
+------------------------------------------------
+
+Release 1.2 adds spare cells to both revisions, so that a later change
+can be made in the metal layers alone. The function does not change, so
+release 1.1's patched sources and reference netlist stay the design, and
+``rtl/`` and ``tb/`` stay as released. Like ECO 1, the change is made on
+each revision's routed release 1.1 database, with no new synthesis,
+placement, clock tree or full routing.
+
+A spare group holds 12 LVT cells of 1.41 um2 in all, enough for the usual
+late changes of this block: a reset value (NOR2 and INV), a status or
+interrupt term (AOI22 or OAI22), an enable qualified by one more signal
+(NAND2 and INV), or a one-cycle delay (the flop and an INV, since the flop
+drives only QN).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - instances
+     - name suffix
+   * - TIELOx1
+     - 1
+     - ``tie``
+   * - NAND2x1
+     - 2
+     - ``nand2_0``, ``nand2_1``
+   * - NOR2x1
+     - 2
+     - ``nor2_0``, ``nor2_1``
+   * - INVx1
+     - 2
+     - ``inv_0``, ``inv_1``
+   * - AOI22x1, OAI22x1, XOR2x1
+     - 1 each
+     - ``aoi22``, ``oai22``, ``xor2``
+   * - BUFx4
+     - 1
+     - ``buf``
+   * - SDFHx1 (the design's scan flop)
+     - 1
+     - ``flop``
+
+Every cell is named ``spare_<column>_<row>_<suffix>`` and is dont_touch.
+Every input of the group, the flop's D, SI, SE and CLK included, is on
+the group's tie net ``spare_<column>_<row>_lo``, driven by its own TIELOx1.
+The outputs are open. The flop is on no scan chain and on no clock tree,
+so the tree and its power stay as released. SDFHx1 is on the synthesis
+dont-use list only so that synthesis leaves every flop to the scan swap.
+A trial with one group, signed off on the logic and timing groups, showed
+that a tied clock pin passes the constrained and clock checks (run
+record "Spare cells: release 1.2").
+
+The groups come from a grid of 24 um from the core's south-west corner,
+the same in both revisions. Each point is the centre of a grid square,
+clipped to the core. Revision A's core (381.7 x 191.2 um) gives 16 x 8 =
+128 points and revision B's (348.2 um wide) 15 x 8 = 120. A point under a
+memory or its 2 um halo moves to the nearest free rows, so that the 8 um
+memory channels and the channel between the north and south memory rows
+keep their groups. A moved point less than half a pitch (12 um) from
+another group merges into it. Eight more groups go inside the placed
+bounding boxes of the control units, two each in ``u_regs``, ``u_stream``
+and ``u_stats`` and one each in ``u_cfg_sync`` and ``u_stats_sync``, at
+the mean place of each half of the unit's cells. These are named after
+their grid square with a ``c`` (for example ``spare_05_07c``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - grid points, moved, merged
+     - 128, 32, 12
+     - 120, 32, 18
+   * - groups (grid and control)
+     - 124 (116 and 8)
+     - 110 (102 and 8)
+   * - spare cells and area
+     - 1,488 cells, 175.4 um2
+     - 1,320 cells, 155.6 um2
+   * - share of release 1.1's placed cells and cell area
+     - 1.5% and 1.1%
+     - 1.4% and 1.0%
+   * - farthest site from a whole group (bound 20 um)
+     - 19.37 um
+     - 19.71 um
+
+The counts of 124 and 110 groups are the ones that the scan shift test
+and the floorplan check compare against (``SPARE_GROUPS_A`` and
+``SPARE_GROUPS_B``). The distance from a site to a group is taken to the
+farthest corner of the box around the group's 12 cells, so that the whole
+group lies within it. With a pitch of 24 um, no site is more than 17.0 um
+(half the diagonal) from a grid point, and a group spans up to about 5 um
+by 3 rows around its point, so the bound is 20 um. ``make spares-check-a``
+and ``spares-check-b`` measure it over every site of every row.
+
+Each group goes on fill-only sites nearest its point, widest cell first.
+A site is taken only where no held wire on M1 or M2 comes within spacing
+of the cell's pins and obstructions, where the M2 above the cell is free,
+and where each connected pin has a free M2 track, so that the tie net can
+be routed without moving a held wire. Only the fill under the new cells is
+taken out, and the rows are filled again. Only the tie nets are routed,
+with every other net held as in ECO 1.
+
+A later metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change that uses spare cells disconnects their inputs from the tie net,
+connects them to the logic by new wires, and leaves the tie net on the
+inputs that stay unused. A spare flop's clock pin must be connected to a
+leaf net of the same clock, behind the same clock gate, as the registers
+that it joins. For a change in ``u_regs`` that is an ungated ``hclk``
+leaf, never a gated ``core_clk`` leaf, which would make an unsynchronized
+crossing and would update only while the gate is open. The group is
+chosen by its distance to such a leaf, not to the logic alone. The change
+then measures that leaf's skew to the flop's neighbours and the flop's
+hold at FF, where the released margin is 5 to 7 ps and the only delay
+available without new base layers is the group's BUFx4. The sign-off
+configuration of that change starts its frozen check from release 1.2
+and keeps the base layers.
