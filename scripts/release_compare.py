@@ -183,9 +183,10 @@ def signoff_figures(path):
     if not drops:
         raise InputError(f"{path}: the ir check has no drop items")
     figures["ir"] = drops
-    if not isinstance(main.get("core_area_um2"), (int, float)):
-        raise InputError(f"{path}: no figure core_area_um2")
-    figures["core_area_um2"] = main["core_area_um2"]
+    for name in ("core_area_um2", "utilisation_pct"):
+        if not isinstance(main.get(name), (int, float)):
+            raise InputError(f"{path}: no figure {name}")
+        figures[name] = main[name]
     leakage = leakage_mw(signoff_check(report, path, "power"))
     if leakage is not None:
         figures["leakage_mw"] = leakage
@@ -377,8 +378,7 @@ def fill(table, args, read):
         table.figure(label, note, old[name], new[name], digits=digits, unit_ps=name.endswith("slack_ns"))
     if "leakage_mw" in old and "leakage_mw" in new:
         table.figure("leakage power (mW)", note, old["leakage_mw"], new["leakage_mw"], digits=4)
-    table.figure("cell area over core area (%)", note, 100 * old["cell_area_um2"] / old["core_area_um2"],
-                 100 * new["cell_area_um2"] / new["core_area_um2"], digits=2)
+    table.figure("utilization (%)", note, old["utilisation_pct"], new["utilisation_pct"], digits=2)
     if "spares" in read:
         count, area = read["spares"]
         spare_note = table.note(f"The spare cells of {args.spares} ({count} cells of {area:.1f} um2 by their LEF "
@@ -386,9 +386,8 @@ def fill(table, args, read):
         table.figure("placed cells without spares", spare_note, old["placed_cells"], new["placed_cells"] - count,
                      digits=0)
         table.figure("cell area without spares (um2)", spare_note, old["cell_area_um2"], new["cell_area_um2"] - area)
-        table.figure("cell area over core area without spares (%)", spare_note,
-                     100 * old["cell_area_um2"] / old["core_area_um2"],
-                     100 * (new["cell_area_um2"] - area) / new["core_area_um2"], digits=2)
+        table.figure("utilization without spares (%)", spare_note, old["utilisation_pct"],
+                     new["utilisation_pct"] - 100 * area / new["core_area_um2"], digits=2)
     if set(old["ir"]) != set(new["ir"]):
         raise InputError(f"the ir checks of {args.signoff[0]} and {args.signoff[1]} cover different supply nets")
     note = table.note(f"Drop items of the sign-off ir check, {runs}.")
