@@ -67,3 +67,37 @@ stereo_occ-revb-eco1,setup_slack_ns,0.003903
 stereo_occ-revb-eco1,synth_cells,80933
 stereo_occ-revb-eco1,timed_endpoints,98552
 stereo_occ-revb-eco1,wire_length_um,456002
+stereo_occ-revb-spares,bench_cycles,54234
+stereo_occ-revb-spares,bench_pairs_per_cycle,1
+stereo_occ-revb-spares,bench_workload_end_ns,36487.7
+stereo_occ-revb-spares,bench_workload_start_ns,53.96
+stereo_occ-revb-spares,cell_area_um2,15408
+stereo_occ-revb-spares,core_area_um2,66570.7
+stereo_occ-revb-spares,die_area_um2,68919.6
+stereo_occ-revb-spares,excepted_endpoints,606
+stereo_occ-revb-spares,exceptions,30
+stereo_occ-revb-spares,hold_slack_ns,0.005177
+stereo_occ-revb-spares,max_delays_ns,6.0101
+stereo_occ-revb-spares,period_ns,0.6734
+stereo_occ-revb-spares,power_mw,225.041
+stereo_occ-revb-spares,setup_slack_ns,0.00391
+stereo_occ-revb-spares,synth_cells,80933
+stereo_occ-revb-spares,timed_endpoints,98552
+stereo_occ-revb-spares,wire_length_um,457020
+stereo_occ-spares,bench_cycles,54234
+stereo_occ-spares,bench_pairs_per_cycle,1
+stereo_occ-spares,bench_workload_end_ns,36487.7
+stereo_occ-spares,bench_workload_start_ns,53.96
+stereo_occ-spares,cell_area_um2,15604.6
+stereo_occ-spares,core_area_um2,72970.7
+stereo_occ-spares,die_area_um2,75464.3
+stereo_occ-spares,excepted_endpoints,606
+stereo_occ-spares,exceptions,30
+stereo_occ-spares,hold_slack_ns,0.007873
+stereo_occ-spares,max_delays_ns,6.0101
+stereo_occ-spares,period_ns,0.6734
+stereo_occ-spares,power_mw,225.616
+stereo_occ-spares,setup_slack_ns,0.02743
+stereo_occ-spares,synth_cells,80933
+stereo_occ-spares,timed_endpoints,98570
+stereo_occ-spares,wire_length_um,478806
