@@ -29,12 +29,17 @@ Views
 layout from ``$(BUILD)/revb`` and writes ``$(BUILD)/handoff/b``. With
 ``HANDOFF_RELEASE=1.1`` it takes release 1.1, ECO 1's layout of that
 revision in ``$(BUILD)/eco1/a/final`` or ``$(BUILD)/eco1/b/final``, and
-writes ``$(BUILD)/handoff/1.1/a`` or ``b``. ``make handoff-all`` writes all
-four. The target only reads a finished layout and starts no stage of the
-flow. It stops if an input is missing (run ``make final`` or ``make eco1``
-first) or if a view comes out empty. The table names release 1.0's sources;
-release 1.1 takes every view from the ECO's final stage, which writes the
-database, DEF, netlist, SPEF and GDS of one layout.
+writes ``$(BUILD)/handoff/1.1/a`` or ``b``. With ``HANDOFF_RELEASE=1.2`` it
+takes release 1.2, the spare stage's layout in ``$(BUILD)/spares/a/final``
+or ``b/final``, writes ``$(BUILD)/handoff/1.2/a`` or ``b``, and adds
+``spares.csv``, the list of spare cells (group, cell, instance, master,
+location, orientation and tie net). ``make handoff-all`` writes all six.
+The target only reads a finished layout and starts no stage of the flow.
+It stops if an input is missing (run ``make final``, ``make eco1`` or
+``make spares`` first) or if a view comes out empty. The table names
+release 1.0's sources; releases 1.1 and 1.2 take every view from the final
+stage of ECO 1 or of the spare stage, which writes the database, DEF,
+netlist, SPEF and GDS of one layout.
 
 .. list-table::
    :header-rows: 1
@@ -487,6 +492,84 @@ The models of release 1.1 were read back like release 1.0's
 (``make handoff-check`` with ``HANDOFF_RELEASE=1.1``, on build ``e2`` of the
 same run record, whose layouts equal the ``make signoff`` run's): every
 budgeted port of both revisions within its bound at SS and FF.
+
+Release 1.2 (spare cells)
+-------------------------
+
+Release 1.2 adds spare cell groups to release 1.1 of each revision, so that
+a later fix can be made in the metal layers alone. Nothing else changes for
+an integrator:
+
+* Ports, pins, pin order, the outline, the memories, the power straps, the
+  clock tree, the logic and every placed cell are those of release 1.1
+  (sign-off's frozen check), and the abstract's pins equal release 1.0's
+  (``make handoff-check`` with ``HANDOFF_RELEASE=1.2``).
+* The netlist holds 1,488 spare cells in revision A and 1,320 in B, in 124
+  and 110 groups of 12, each named ``spare_<column>_<row>_<cell>`` with its
+  inputs on the group's tie net and its outputs open. Equivalence with
+  release 1.1's RTL is unchanged, since no spare cell reaches a port or a
+  register.
+* The spare flops are on no chain and have their clock pin tied, so the 17
+  chains, their lengths and polarities, the shift cycles and the clock tree
+  are those of release 1.1.
+* Leakage grows by the spares' own (about 1.5 uW at TT), and the timing,
+  IR drop and power figures are release 1.1's within the amounts in the
+  table below.
+
+The groups lie on a 24 um grid, with those under a memory moved into the
+memory channels, the channel between the memory rows or the core's edge,
+and eight more among the control units. Every standard-cell site is within
+20 um of a whole group. ``spares.csv`` of the hand-off gives every cell's
+place. A metal-only change connects the cells that it needs and leaves the
+rest tied. A spare flop must take its clock from a leaf of the same clock,
+behind the same gate, as the registers that it joins (for the AHB-Lite
+registers an ungated ``hclk`` leaf), and the change must measure that
+leaf's skew and the flop's hold at FF, where the margin is 5 to 7 ps
+(specification, "Spare cells and metal-only changes (release 1.2)"). The
+views of such a change replace all of release 1.2's but the abstract.
+
+The figures of release 1.2 come from the ``make signoff`` run of the run
+record "Spare cells: release 1.2" (flow of commit d05d624), and release
+1.1's from the same run's slack, placement, power and ir checks of release
+1.1. The run record's tables compare every figure of the two releases.
+Where a cell gives two figures, the first is at SS and the second at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A, 1.1 / 1.2
+     - revision B, 1.1 / 1.2
+   * - ``core_clk`` insertion delay and skew (clock tree check), ``hclk``
+       (flow)
+     - unchanged
+     - within 0.1 ps (367.4 / 367.5 ps max at SS)
+   * - port class slacks (flow)
+     - within 0.2 ps
+     - within 0.1 ps
+   * - worst setup slack at SS, function mode (sign-off)
+     - +27.4 / +27.4 ps
+     - +3.9 / +3.9 ps
+   * - worst hold slack at FF (sign-off)
+     - +6.4 / +7.9 ps
+     - +5.2 / +5.2 ps
+   * - static IR drop, power
+     - unchanged (1.56% and 1.43%, 225.6 mW)
+     - unchanged (1.56% and 1.42%, 225.0 mW)
+   * - leakage at TT
+     - 2.692 / 2.694 mW
+     - 2.690 / 2.692 mW
+   * - placed cells, utilization
+     - 96,608 / 98,096, 54.33 / 54.57%
+     - 94,549 / 95,869, 59.25 / 59.49%
+
+In revision A the port paths from ``frame_sync``, ``core_rst_n`` and
+``scan_in`` and to ``res_valid`` and ``scan_out`` move by 1.3 ps at TT and
+1.5 ps at FF, in opposite directions for inputs and outputs, with their
+cells and delays unchanged. Sign-off counts these budgets from the register
+nearest the mean clock arrival, and a neighbouring register became that
+reference, as it did in release 1.1. A top that balances its registers to
+the block's mean arrival sees no change.
 
 Figures of the latest runs
 --------------------------

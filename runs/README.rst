@@ -385,6 +385,66 @@ views are estimates. Commits name the RTL and flow that the run used.
      -
      - `corrected notes <013_corrected_closing_notes.rst>`_ (46 passed, SIGNOFF PASS for all four and with the release bars; DEFs and compare tables equal)
 
+   * - spares-place-1 .. 5
+     - 67ddb5b (place-5; place-1 to 4 were not committed)
+     - spare stage on both revisions' release 1.1 databases, to the GDS
+     - as release 1.1
+     -
+     - as release 1.1
+     -
+     - place-2: 42 markers, place-3: 31, place-4 and 5: 0
+     - A 109,630 (1,488 spares), B 106,689 (1,320)
+     - A 15,604.6, B 15,408.0
+     - `spare cells <014_spares.rst>`_ (sites free of held M2; supply rules for the new cells)
+   * - spares-trial
+     - place-4's stage, not committed
+     - one group on revision A, sign-off ``--only logic,timing``
+     - +27.4
+     -
+     - +6.4
+     -
+     - 0
+     - A 108,154
+     -
+     - `spare cells <014_spares.rst>`_ (a tied clock pin passes constrained and clocks; frozen counts 12 cells and 1 net)
+   * - spares-a-first
+     - place-4's stage, then 67ddb5b
+     - whole sign-off of revision A, on place-4 and then on place-5
+     - +27.4
+     -
+     - +7.9
+     -
+     - 0
+     - A 109,630
+     - 15,604.6
+     - `spare cells <014_spares.rst>`_ (grid and ir failed on place-4's unconnected supplies; on place-5 all but record passed)
+   * - signoff-d05d624
+     - d05d624, make signoff
+     - releases 1.0 and 1.1 rebuilt and checked against their sums, the spare stage, own checks, sign-off of both release 1.2 configurations with ``--record`` and ``--release``
+     - A +27.4, B +3.9
+     -
+     - A +7.9, B +5.2
+     -
+     - 0
+     - A 109,630, B 106,689
+     - A 15,604.6, B 15,408.0
+     - `spare cells <014_spares.rst>`_ (signoff-spares-1 and signoff-revb-spares-1 SIGNOFF PASS, and with the release bars; 63 of 64 steps, the bad-input fixture fixed at 4c64e53)
+   * - ci-4c64e53
+     - 4c64e53
+     - ``.ci/run`` on a fresh clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `spare cells <014_spares.rst>`_ (58 passed in 1,531 s)
+
 ``runs/signoff.csv`` is written by ``signoff run ... --record`` for each revision
-(``make signoff``); it holds the figures of signoff-eco1-1 and signoff-revb-eco1-1 (names
-``stereo_occ-eco1`` and ``stereo_occ-revb-eco1``) beside those of release 1.0.
+(``make signoff``); it holds the figures of signoff-spares-1 and signoff-revb-spares-1 (names
+``stereo_occ-spares`` and ``stereo_occ-revb-spares``) and of signoff-eco1-1 and
+signoff-revb-eco1-1 (``stereo_occ-eco1`` and ``stereo_occ-revb-eco1``) beside those of release 1.0.
+``runs/release_defs.sha256`` holds the SHA-256 of the final DEFs of releases 1.0 and 1.1 of both
+revisions, as ``sha256sum`` wrote them inside the build folder; ``make check-release-defs`` compares
+a rebuild with it.

@@ -24,15 +24,40 @@ memories. Revision B is the same scan netlist in a die 352.6 um wide.
 |---|---|---|---|
 | 1.0 | 20c7360 | flow of d883af7; signoff-5 (A) and signoff-revb-1 (B), [Sign-off of both revisions from one make signoff](runs/011_signoff_both_revisions.rst) | both revisions from the RTL |
 | 1.1 | 7b8ec04 (tag `v1.1`) | flow of e956ac1; signoff-eco1-1 (A) and signoff-revb-eco1-1 (B), [ECO 1 on both revisions: release 1.1](runs/012_eco1.rst) | ECO 1 on each revision's routed release 1.0 database |
+| 1.2 | tag `v1.2` | flow of d05d624; signoff-spares-1 (A) and signoff-revb-spares-1 (B), [Spare cells: release 1.2](runs/014_spares.rst) | spare cell groups on each revision's routed release 1.1 database |
 
-Release 1.0 is 20c7360 with the flow of d883af7, and release 1.1 is 7b8ec04 with the flow of
-e956ac1. A tag (`v1.0`, `v1.1`) does not travel with every copy of the repository, so releases are named by their
-commits. Release 1.0 still builds from the sources as they are: `make` and `make revb-final`
-rebuild its DEFs byte for byte equal to those of 20c7360 (run record [ECO 1 on both revisions: release 1.1](runs/012_eco1.rst)).
+Release 1.0 is 20c7360 with the flow of d883af7, release 1.1 is 7b8ec04 with the flow of
+e956ac1, and release 1.2 is the commit tagged `v1.2` with the flow of d05d624. A tag (`v1.0`, `v1.1`, `v1.2`) does
+not travel with every copy of the repository, so releases are named by their commits. Releases 1.0
+and 1.1 still build from the sources as they are: `make`, `make revb-final` and `make eco1` rebuild
+their four final DEFs byte for byte, and `make check-release-defs` compares them with the sums in
+[runs/release_defs.sha256](runs/release_defs.sha256), which `make signoff` does first.
 No view is committed: `make signoff` rebuilds the layouts, and `make handoff-all` then writes
 each revision's GDS, netlist, SPEF for SS and FF, abstract LEF, Liberty models for SS and FF, and
-stand-alone SDCs for function and shift mode, for both releases, which `make handoff-check-all`
-reads back.
+stand-alone SDCs for function and shift mode, for all three releases (with a list of spare cells
+for release 1.2), which `make handoff-check-all` reads back.
+
+## What release 1.2 added
+
+Spare cells, so that a later fix can be made in the metal layers alone. Each group holds a
+TIELOx1, two NAND2x1, two NOR2x1, two INVx1, an AOI22x1, an OAI22x1, an XOR2x1, a BUFx4 and the
+design's scan flop, named `spare_<column>_<row>_<cell>`, every input (the flop's clock included)
+on the group's tie net, outputs open, dont_touch, and the flop on no chain. Groups come from a
+24 um grid from the core's south-west corner, with points under a memory moved into the memory
+channels and close ones merged, and eight more sit among the control units: 124 groups (1,488
+cells, 175 um2) in revision A and 110 (1,320 cells) in B, every standard-cell site within 20 um
+of a whole group ([doc/specification.rst](doc/specification.rst), "Spare cells and metal-only
+changes (release 1.2)"). A script places them on each revision's routed release 1.1 database on
+fill-only sites whose pins can be reached without moving a held wire, takes out only the fill
+under them, fills again and routes only the tie nets ([flow/spares.mk](flow/spares.mk)). Apart
+from fill, no released cell, wire, pin or clock tree cell moves.
+
+![Spare groups and tie wires of revision A](doc/images/spares_a.png)
+
+Spare cells (green) and their tie wires, drawn wider than they are, among the memories (grey) of
+revision A, drawn by `make spares-readme-images` on a build whose release 1.2 DEFs equal those of
+the `make signoff` run at d05d624 (SHA-256 5ffc8540... for A, c9b26827... for B); revision B's is
+[doc/images/spares_b.png](doc/images/spares_b.png).
 
 ## What ECO 1 changed
 
@@ -55,7 +80,48 @@ the 89 nets that it routed again are drawn, near the AHB-Lite registers under th
 olive bars are M9 supply straps. Revision B's picture is
 [doc/images/eco1_b.png](doc/images/eco1_b.png).
 
+## Targets and results of release 1.2
+
+One `make signoff`, run as one command on a fresh clone of commit d05d624 with an empty `build/`
+and an empty HOME, rebuilt releases 1.0 and 1.1 of both revisions with their recorded DEF sums,
+ran the spare stage on both, passed every own check of release 1.2, and gave SIGNOFF PASS for
+both release 1.2 configurations, then again with the release bars (run record
+[Spare cells: release 1.2](runs/014_spares.rst)). Every figure below comes from that run:
+sign-off's from signoff-spares-1 (A) and signoff-revb-spares-1 (B), the flow's and the own
+checks' from the same build. Release 1.1's figure in brackets is from the same run's checks of
+release 1.1 (slack, placement, power, ir). SRAM timing, power and IR drop rest on typical-only
+views and fixed powers, so figures through the memories are estimates.
+
+| target | limit | revision A, release 1.2 | revision B, release 1.2 | from |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | signoff-spares-1, signoff-revb-spares-1 |
+| setup, every mode and corner | not negative | +27.4 ps (1.1: +27.4) | +3.9 ps (1.1: +3.9) | sign-off slack |
+| hold, every mode and corner | not negative | +7.9 ps (1.1: +6.4) | +5.2 ps (1.1: +5.2) | sign-off slack |
+| throughput | 1.0 pair per cycle | 1.000 | same netlist | sign-off bench, run `workload` |
+| cells | about 80,000 | 80,933 synthesized, 109,630 routed | 106,689 routed | sign-off size, spare stage's final summary |
+| die area | at most 75,800 um2 A, 68,920 um2 B | 75,464 um2 | 68,920 um2 | sign-off goals |
+| cells moved, resized, removed | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | sign-off frozen and goals |
+| cells added | exactly the spare count | 1,488 (124 groups) | 1,320 (110 groups) | sign-off goals |
+| nets routed again | at most one a group | 124 | 110 | sign-off goals |
+| kept: ports, pins, pin order, outline, placement, clock tree, logic | unchanged from 1.1 | 0 changes | 0 changes | sign-off frozen |
+| farthest site from a whole group | at most 20 um | 19.37 um | 19.71 um | `make spares-check-a`, `-b` |
+| spare flops off the chains, tied | the group count | 124 | 110 | `make spares-scan-shift-a`, `-b`; `make spares-check-floorplan-a`, `-b` |
+| scan shift, 17 chains | every chain flushes | pass, 23,404 flops | pass | `make spares-scan-shift-a`, `-b` |
+| core insertion delay, SS | at most 380 ps | 365.9 ps | 367.5 ps | `make spares-check-clock-a`, `-b` |
+| core clock skew, SS | at most 60 ps | 45.6 ps | 51.6 ps | `make spares-check-clock-a`, `-b` |
+| clock gate stage, SS | at most 50 ps | 32.8 ps | 33.7 ps | `make spares-check-clock-a`, `-b` |
+| SLVT share | at most 32% | 0% | 0% | `make spares-check-vt-a`, `-b` |
+| static IR drop | at most 3% per rail | VDD 1.56%, VSS 1.43% | VDD 1.56%, VSS 1.42% | sign-off ir |
+| power at the workload, leakage | (estimate) | 225.6 mW, 2.694 mW (1.1: 2.692) | 225.0 mW, 2.692 mW | sign-off power |
+| utilization with, without spares | (placement frozen) | 54.57%, 54.33% | 59.49%, 59.25% | sign-off placement |
+| router DRC | none | 0 markers | 0 markers | spare route stage, sign-off routing |
+| equivalence with the patched RTL | proved | proved | proved | `make spares-equivalence-a`, `-b`; sign-off rtl and equiv |
+| chains and kept pins of B | equal to A's | | equal | `make spares-chains`, `make spares-kept-pins` |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 in control | 100% lines, 99.3% branches; 28 of 30, 20 of 20 | same RTL | sign-off coverage and mutants |
+
 ## Targets and results of release 1.1
+
+Release 1.1's table stays as it was signed off; `make signoff-all` signs off releases 1.0 and 1.1 again.
 
 One `make signoff`, run as one command on a fresh clone of commit e956ac1 with an empty `build/`
 and an empty HOME, rebuilt release 1.0 of both revisions, ran ECO 1 on both, passed every own
@@ -99,6 +165,25 @@ of signoff-5 and signoff-revb-1, and the same `make signoff` run reproduced them
 
 Closed:
 
+- Release 1.2 of both revisions, signed off from one `make signoff` on a fresh clone of d05d624
+  (run record [Spare cells: release 1.2](runs/014_spares.rst)): SIGNOFF PASS for
+  stereo_occ-spares and stereo_occ-revb-spares, and again with `--release` (30 checks each,
+  record 19 of 19). The goals stated before the first
+  whole run held exactly (cells added 1,488 and 1,320, nothing removed, moved or resized, one tie
+  net routed a group), with no change to release 1.1's ports, pins, pin order, outline,
+  placement, clock tree or logic. Clock, port and IR figures equal release 1.1's; revision B keeps
+  +3.9 ps setup and +5.2 ps hold.
+- The trial with one group before the grid was committed: a tied clock pin passes the constrained
+  and clock checks, so the spare flops stay off the tree.
+- The project's own checks for spares: scan shift and the floorplan check count the spare flops
+  apart and check their ties, and a distance check measures every site; each was seen to fail on
+  an untied spare flop, a released flop taken off its chain, and a group taken out. Releases 1.0
+  and 1.1 rebuild with their recorded DEF sums, and that check fails on a changed sum.
+- The hand-off views of release 1.2, with `spares.csv`, read back on both revisions, with the
+  abstract's pins equal to release 1.0's routed pins (build e4, whose release 1.2 DEFs equal the
+  `make signoff` run's).
+- CI (`.ci/run` on a fresh clone of 4c64e53 with an empty HOME): 58 steps passed in 25.5 minutes,
+  beside a sign-off run on the same machine.
 - Release 1.1 of both revisions, signed off from one `make signoff` (run record [ECO 1 on both revisions: release 1.1](runs/012_eco1.rst)): the ECO goals
   met, no change to release 1.0's ports, pins, pin order, outline, placement or clock tree, and
   revision B's worst setup path at release 1.0's +3.9 ps. Both were signed off
@@ -126,6 +211,23 @@ Closed:
 
 Open, and what the checks left out:
 
+- The `make signoff` run at d05d624 passed 63 of its 64 steps in 2 h 26 min and failed one: release 1.0's own checks on bad
+  inputs, because the comparison script had begun to read core area, utilization and leakage that
+  a fixture report lacked. Commit 4c64e53 adds them to the fixture, and `make check-cases` passed
+  on that run's build at 1c62de9; no layout or sign-off figure depends on it.
+- Releases 1.0 and 1.1 were rebuilt byte for byte but not signed off again in that run;
+  `make signoff-all` does that, and was last run as `make signoff` at 3a603a1.
+- The distance bound is 20 um, not the plan's 18: groups span up to 5 um and three rows on top of
+  the grid's 17 um half-diagonal. Merging moved points leaves 124 and 110 groups, not about 128
+  and 120.
+- No metal-only change has used a spare yet, so the procedure for a spare flop's clock leaf and
+  its FF hold (margin 5 to 7 ps) is written but untried. The spare flops' clock pins are tied, so
+  their leaf nets must be wired in metal then.
+- Revision A's worst hold reads +7.9 ps against release 1.1's +6.4, and its TT figures move by
+  1.3 ps, on the same port paths whose cells and delays are unchanged: sign-off counts a port's
+  budget from the register nearest the mean clock arrival, and a neighbouring register became that
+  reference, as in release 1.1. Nothing was repaired.
+- ASAP7 has no antenna rules in sign-off, so the tie nets were not checked for antennas.
 - Revision A's worst setup slack reads +27.4 ps against release 1.0's +29.4, and its hold +6.4
   against +6.8 ps, on the `frame_sync` and `core_rst_n` port paths. Their cells and delays are
   unchanged to the femtosecond: sign-off counts each port's budget from the register nearest the
@@ -156,7 +258,7 @@ the window as a memory, and a3491aa keeps `frame_sync` off the stream controller
 whose load enable missed the port budget in signoff-4. The outline was resized at f050a84 to 52%
 of the scan netlist. Revision B reuses revision A's scan netlist unchanged but for sizing and
 buffering. Release 1.1 leaves `rtl/` and `tb/` as released and carries its change in
-`eco/eco1.patch`.
+`eco/eco1.patch`; release 1.2 changes no RTL.
 
 ## Building and testing
 
@@ -170,9 +272,11 @@ is read from `$FLOW_HOME/platforms/asap7` (`FLOW_HOME` defaults to `/opt/orfs/fl
 | `make` | synthesis, floorplan, placement, clock tree, routing, the ECO stage and the final DEF, GDS, netlist and picture of revision A in `build/` |
 | `make revb-final` | revision B from revision A's scan netlist, in `build/revb/` |
 | `make eco1` | release 1.1: ECO 1 on both revisions' routed databases, in `build/eco1/a` and `b` (`make eco1-bench` runs the patched bench) |
-| `make ci` | the test command: model tests, sign-off's function checks, both flows to the GDS, the early sign-off on each placed DEF, the patched bench and its faults, both ECO stages, and every own check (`scripts/ci.sh`) |
-| `make signoff` | rebuilds both revisions from the sources and ECO 1 on both, runs the project's own checks, the whole sign-off of all four configurations with `--record`, the comparison of the releases (`make eco1-compare`), and release 1.1's sign-off again with `--release` |
-| `make handoff-all` | the hand-off views of both revisions of both releases in `build/handoff/a`, `b`, `1.1/a` and `1.1/b`; `make handoff-check-all` reads them back |
+| `make ci` | the test command: model tests, sign-off's function checks, both flows to the GDS, the early sign-off on each placed DEF, the patched bench and its faults, both ECO stages, both spare stages, and every own check (`scripts/ci.sh`) |
+| `make spares` | release 1.2: spare groups on both revisions' release 1.1 databases, in `build/spares/a` and `b` (`make spares-readme-images` draws them) |
+| `make signoff` | rebuilds releases 1.0 and 1.1 of both revisions and checks their DEFs against the recorded sums, runs the spare stage and every own check, signs off both release 1.2 configurations with `--record`, compares them with release 1.1's figures (`make spares-compare`), and signs them off again with `--release` |
+| `make signoff-all` | the same, and the whole sign-off of releases 1.0 and 1.1 with their comparison and release bars |
+| `make handoff-all` | the hand-off views of both revisions of the three releases in `build/handoff/a`, `b`, `1.1/a`, `1.1/b`, `1.2/a` and `1.2/b`; `make handoff-check-all` reads them back |
 | `make bench-verilator` | the testbench's runs on the RTL |
 | `make slack-gap SLACK_DB=... SIGNOFF_OUT=...` | the flow's timing of a routed database (revision A's release 1.0 by default) against a sign-off run of the same layout, near the worst endpoints |
 
