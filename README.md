@@ -24,10 +24,10 @@ memories. Revision B is the same scan netlist in a die 352.6 um wide.
 |---|---|---|---|
 | 1.0 | 20c7360 | flow of d883af7; signoff-5 (A) and signoff-revb-1 (B), [Sign-off of both revisions from one make signoff](runs/011_signoff_both_revisions.rst) | both revisions from the RTL |
 | 1.1 | 7b8ec04 (tag `v1.1`) | flow of e956ac1; signoff-eco1-1 (A) and signoff-revb-eco1-1 (B), [ECO 1 on both revisions: release 1.1](runs/012_eco1.rst) | ECO 1 on each revision's routed release 1.0 database |
-| 1.2 | tag `v1.2` | flow of d05d624; signoff-spares-1 (A) and signoff-revb-spares-1 (B), [Spare cells: release 1.2](runs/014_spares.rst) | spare cell groups on each revision's routed release 1.1 database |
+| 1.2 | b937e17 (tag `v1.2`) | flow of d05d624; signoff-spares-1 (A) and signoff-revb-spares-1 (B), [Spare cells: release 1.2](runs/014_spares.rst) | spare cell groups on each revision's routed release 1.1 database |
 
 Release 1.0 is 20c7360 with the flow of d883af7, release 1.1 is 7b8ec04 with the flow of
-e956ac1, and release 1.2 is the commit tagged `v1.2` with the flow of d05d624. A tag (`v1.0`, `v1.1`, `v1.2`) does
+e956ac1, and release 1.2 is b937e17 with the flow of d05d624. A tag (`v1.0`, `v1.1`, `v1.2`) does
 not travel with every copy of the repository, so releases are named by their commits. Releases 1.0
 and 1.1 still build from the sources as they are: `make`, `make revb-final` and `make eco1` rebuild
 their four final DEFs byte for byte, and `make check-release-defs` compares them with the sums in
