@@ -648,8 +648,10 @@ and the floorplan check compare against (``SPARE_GROUPS_A`` and
 ``SPARE_GROUPS_B``). The distance from a site to a group is taken to the
 farthest corner of the box around the group's 12 cells, so that the whole
 group lies within it. With a pitch of 24 um, no site is more than 17.0 um
-(half the diagonal) from a grid point, and a group spans up to about 5 um
-by 3 rows around its point, so the bound is 20 um. ``make spares-check-a``
+(half the diagonal) from a grid point, and most groups span about 5 um
+and three rows around their point, so the bound is 20 um. Groups in the
+narrow memory channels stretch along them, up to about 12 um, where the
+channel's sites are near the group anyway. ``make spares-check-a``
 and ``spares-check-b`` measure it over every site of every row.
 
 Each group goes on fill-only sites nearest its point, widest cell first.

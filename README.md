@@ -217,8 +217,8 @@ Open, and what the checks left out:
   on that run's build at 1c62de9; no layout or sign-off figure depends on it.
 - Releases 1.0 and 1.1 were rebuilt byte for byte but not signed off again in that run;
   `make signoff-all` does that, and was last run as `make signoff` at 3a603a1.
-- The distance bound is 20 um, not the plan's 18: groups span up to 5 um and three rows on top of
-  the grid's 17 um half-diagonal. Merging moved points leaves 124 and 110 groups, not about 128
+- The distance bound is 20 um, not the plan's 18: most groups span about 5 um and three rows,
+  on top of the grid's 17 um half-diagonal. Merging moved points leaves 124 and 110 groups, not about 128
   and 120.
 - No metal-only change has used a spare yet, so the procedure for a spare flop's clock leaf and
   its FF hold (margin 5 to 7 ps) is written but untried. The spare flops' clock pins are tied, so
