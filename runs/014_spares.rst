@@ -432,4 +432,6 @@ CI
 ``ci15``) passed 58 steps in 1,531 s, while the release 1.2 sign-off runs
 of build ``f1`` shared the machine. It includes the spare stage of both
 revisions through routing, their own checks and equivalence of both
-release 1.2 netlists with the patched RTL.
+release 1.2 netlists with the patched RTL. After release 1.2 was committed,
+``.ci/run`` on a fresh clone of 89b1152 with an empty HOME, alone on the
+machine, passed the same 58 steps in 1,525 s.

@@ -439,7 +439,7 @@ views are estimates. Commits name the RTL and flow that the run used.
      -
      -
      -
-     - `spare cells <014_spares.rst>`_ (58 passed in 1,531 s)
+     - `spare cells <014_spares.rst>`_ (58 passed in 1,531 s; at 89b1152, 58 passed in 1,525 s)
 
 ``runs/signoff.csv`` is written by ``signoff run ... --record`` for each revision
 (``make signoff``); it holds the figures of signoff-spares-1 and signoff-revb-spares-1 (names

@@ -182,8 +182,8 @@ Closed:
 - The hand-off views of release 1.2, with `spares.csv`, read back on both revisions, with the
   abstract's pins equal to release 1.0's routed pins (build e4, whose release 1.2 DEFs equal the
   `make signoff` run's).
-- CI (`.ci/run` on a fresh clone of 4c64e53 with an empty HOME): 58 steps passed in 25.5 minutes,
-  beside a sign-off run on the same machine.
+- CI (`.ci/run` on a fresh clone with an empty HOME): 58 steps passed in 25.5 minutes at 4c64e53,
+  beside a sign-off run on the same machine, and again in 25.4 minutes at 89b1152.
 - Release 1.1 of both revisions, signed off from one `make signoff` (run record [ECO 1 on both revisions: release 1.1](runs/012_eco1.rst)): the ECO goals
   met, no change to release 1.0's ports, pins, pin order, outline, placement or clock tree, and
   revision B's worst setup path at release 1.0's +3.9 ps. Both were signed off
