@@ -189,6 +189,7 @@ $(FINAL_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/$(DESIGN_TOP).def flow/gds.py
 include flow/handoff.mk
 include flow/eco1.mk
 include flow/spares.mk
+include flow/eco2.mk
 
 # Pictures, drawn by OpenROAD from a stage's DEF (make image draws the routed layout)
 image: $(FINAL_DIR)/$(DESIGN_TOP).png

@@ -165,3 +165,9 @@ export SPARE_CONTROL = u_regs:2 u_cfg_sync:1 u_stats_sync:1 u_stream:2 u_stats:2
 export SPARE_GROUPS_A = 124
 export SPARE_GROUPS_B = 110
 export SPARE_DISTANCE = 20
+
+# ECO 2 (release 1.3)
+# The spare flops join chain 16 after this flop, in both revisions, and take their clock from an
+# ungated leaf net of this clock
+export ECO2_CHAIN_AFTER = u_regs.err_irq_enable$$_SDFF_PP0_
+export ECO2_CLOCK = hclk
