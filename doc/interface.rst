@@ -8,9 +8,11 @@ Everything below is what can be seen at the ports, and is meant to be
 enough to write a testbench from. The function that turns pixels into
 results is defined in the specification, section "Function".
 
-This document describes release 1.1. Release 1.0 differs only in CTRL bit 3
-(ERR_IRQ_EN), which it reads as 0 and ignores on a write, so its ``irq``
-follows IRQ_STATUS.FRAME alone.
+This document describes release 1.3. Releases 1.1 and 1.2 differ only in
+IRQ_STATUS bit 1 (CFG_DONE) and CTRL bit 4 (CFG_IRQ_EN), which they read as
+0 and ignore on a write, so they give no sign that a configuration has
+reached the core other than CTRL.COMMIT. Release 1.0 lacks CTRL bit 3
+(ERR_IRQ_EN) as well, so its ``irq`` follows IRQ_STATUS.FRAME alone.
 
 Ports
 -----
@@ -264,6 +266,12 @@ bits not listed read 0 and ignore writes.
      - rw
      - 0
      - drive ``irq`` from STATUS.ERROR and STATUS.OVERRUN; from release 1.1 (release 1.0 reads 0 and ignores the write)
+   * -
+     -
+     - [4] CFG_IRQ_EN
+     - rw
+     - 0
+     - drive ``irq`` from IRQ_STATUS.CFG_DONE; from release 1.3 (earlier releases read 0 and ignore the write)
    * - 0x04
      - ROW_LEN
      - [12:0]
@@ -306,6 +314,12 @@ bits not listed read 0 and ignore writes.
      - w1c
      - 0
      - a frame's counts have arrived
+   * -
+     -
+     - [1] CFG_DONE
+     - w1c
+     - 0
+     - the last configuration transfer has finished with the core holding it; from release 1.3 (earlier releases read 0)
    * - 0x18
      - OCC_LEFT
      - [31:0]
@@ -339,17 +353,20 @@ of 0 to ROWS reads back 1. The row length must be a multiple of 16
 because each line memory word holds 16 pixels and is read and written
 once per 16 positions.
 
-Every write of CTRL sets ENABLE, IRQ_EN and ERR_IRQ_EN to bits 0, 1 and 3
-of the written value. Software must therefore write CTRL whole, with the
-enables it wants in every write, and never by read-modify-write. COMMIT
-reads 1 while a transfer is outstanding, so writing back a value read then
-would commit again.
+Every write of CTRL sets ENABLE, IRQ_EN, ERR_IRQ_EN and CFG_IRQ_EN to bits
+0, 1, 3 and 4 of the written value. Software must therefore write CTRL
+whole, with the enables it wants in every write, and never by
+read-modify-write. COMMIT reads 1 while a transfer is outstanding, so
+writing back a value read then would commit again.
 
 For example, a driver that uses both interrupts starts the block with a
 write of 0xF (ENABLE, IRQ_EN, COMMIT and ERR_IRQ_EN). After new thresholds
 it commits them with 0xF again, and a write of 0xE commits ENABLE = 0 for
-the next frame and keeps both interrupts on. A driver written for
-release 1.0 commits with 0x7, which turns ERR_IRQ_EN off.
+the next frame and keeps both interrupts on. A driver that also waits for
+its commits by interrupt writes 0x1F instead. A driver written for
+release 1.0 commits with 0x7, which turns ERR_IRQ_EN and CFG_IRQ_EN off,
+and one written for release 1.1 commits with 0xF, which turns CFG_IRQ_EN
+off.
 
 Bus behaviour
 -------------
@@ -373,8 +390,8 @@ Configuration transfer
 ----------------------
 
 The core works from its own copy of ENABLE, ROW_LEN, ROWS and THRESH.
-IRQ_EN and ERR_IRQ_EN are not part of it and never cross. Writing the
-registers changes nothing in the core until software commits.
+IRQ_EN, ERR_IRQ_EN and CFG_IRQ_EN are not part of it and never cross.
+Writing the registers changes nothing in the core until software commits.
 
 * A write of CTRL with COMMIT = 1, while no transfer is outstanding,
   copies the registers as they are after that write (ENABLE from the
@@ -397,6 +414,43 @@ registers changes nothing in the core until software commits.
   following start.
 * The transfer works at any ratio of the two clock rates. Only the COMMIT
   figures above assume the function-mode rates.
+
+When the last transfer finishes and the core holds its configuration,
+IRQ_STATUS.CFG_DONE is set, in the same ``hclk`` cycle in which
+CTRL.COMMIT falls to 0. It is set whatever CFG_IRQ_EN is, and stays set
+until software writes 1 to it. A driver that must know when the core has
+the new configuration uses it like this.
+
+1. It writes CTRL with CFG_IRQ_EN and COMMIT set, 0x1F for example.
+2. It waits for ``irq``, which rises in the same cycle as CFG_DONE.
+3. It writes 0x2 to IRQ_STATUS, which clears CFG_DONE and lets ``irq``
+   fall, unless FRAME or an error still holds it.
+
+The core then holds the configuration, and the next frame start that is
+taken applies it. A driver that does not use the interrupt can poll
+CTRL.COMMIT as before, or IRQ_STATUS.CFG_DONE.
+
+Special cases of CFG_DONE:
+
+* A commit while a transfer is outstanding sets CFG_DONE once, when the
+  transfer that it starts has finished, and not at the end of the one
+  before.
+* A write of COMMIT whose data phase is the cycle before a transfer
+  finishes starts the next transfer as that one ends, so CFG_DONE waits
+  for the next one too. A write whose data phase is the very cycle in
+  which the transfer finishes comes one cycle too late. CFG_DONE is then
+  set for the transfer that finished, while COMMIT keeps reading 1 for the
+  new one. A driver that commits again while it waits should therefore
+  clear CFG_DONE on the interrupt and wait for another if COMMIT still
+  reads 1.
+* A write of 1 to CFG_DONE in the cycle in which it is set leaves it set.
+* A core reset during a transfer that clears what the core has taken
+  makes the fabric send the hold register again (see "Resets"), and
+  CFG_DONE is set only once the core holds the resent configuration.
+* A core reset after the core has acknowledged the transfer can leave
+  CFG_DONE set while STATUS.CORE_CFG reads 0, because the core lost the
+  configuration after the transfer finished. A driver that sees a core
+  reset, or CORE_CFG at 0, commits again whatever CFG_DONE says.
 
 Counts and interrupt
 --------------------
@@ -437,17 +491,20 @@ transfer carries are not reported:
 
   irq <= (FRAME_next and IRQ_EN_next)
          or ((ERROR_next or OVERRUN_next) and ERR_IRQ_EN_next)
+         or (CFG_DONE_next and CFG_IRQ_EN_next)
 
 Each ``_next`` is the value that its bit (IRQ_STATUS.FRAME, CTRL.IRQ_EN,
-STATUS.ERROR, STATUS.OVERRUN, CTRL.ERR_IRQ_EN) takes at the same edge, so
-``irq`` follows the status bits and the enables in the cycle after the
-arrival or the write that changes them. Writing 1 to STATUS.ERROR,
-STATUS.OVERRUN or IRQ_STATUS.FRAME clears that bit, and ``irq`` falls in
-the next cycle unless another source still holds it. With ERR_IRQ_EN at 0,
-``irq`` is IRQ_STATUS.FRAME and IRQ_EN as in release 1.0. With ERR_IRQ_EN
-at 1, an early frame raises ``irq`` in the cycle after its counts arrive,
-even with IRQ_EN at 0, and ``irq`` stays high until software clears
-STATUS.ERROR.
+STATUS.ERROR, STATUS.OVERRUN, CTRL.ERR_IRQ_EN, IRQ_STATUS.CFG_DONE,
+CTRL.CFG_IRQ_EN) takes at the same edge, so ``irq`` follows the status
+bits and the enables in the cycle after the arrival, the end of a
+transfer or the write that changes them. Writing 1 to STATUS.ERROR,
+STATUS.OVERRUN, IRQ_STATUS.FRAME or IRQ_STATUS.CFG_DONE clears that bit,
+and ``irq`` falls in the next cycle unless another source still holds it.
+With CFG_IRQ_EN at 0, ``irq`` is as in release 1.1, and with ERR_IRQ_EN
+at 0 as well it is IRQ_STATUS.FRAME and IRQ_EN as in release 1.0. With
+ERR_IRQ_EN at 1, an early frame raises ``irq`` in the cycle after its
+counts arrive, even with IRQ_EN at 0, and ``irq`` stays high until
+software clears STATUS.ERROR.
 
 Resets
 ------
@@ -480,15 +537,16 @@ A core reset alone:
 * clears the core's applied and pending configuration (ENABLE = 0), so
   STATUS.CORE_CFG reads 0 and software must commit again; until then
   every frame is discarded;
-* leaves every register in the fabric domain as it was, ERR_IRQ_EN and
-  ``irq`` included;
+* leaves every register in the fabric domain as it was, ERR_IRQ_EN,
+  CFG_IRQ_EN, CFG_DONE and ``irq`` included;
 * lets a configuration transfer that was outstanding finish after the
   reset ends, and its configuration becomes the pending one. If the reset
   cleared what the core had already taken, the fabric sees that at the
   end of the transfer and sends the hold register again, with COMMIT
-  reading 1 until it arrives. A reset that starts in the last few ``hclk``
-  cycles of a transfer, after the core has acknowledged, can still clear
-  the configuration without a resend; STATUS.CORE_CFG then reads 0;
+  reading 1 and CFG_DONE at 0 until it arrives. A reset that starts in the
+  last few ``hclk`` cycles of a transfer, after the core has acknowledged,
+  can still clear the configuration without a resend; STATUS.CORE_CFG then
+  reads 0 although CFG_DONE is set;
 * may lose a counts transfer that was outstanding, and clears a pending
   overrun flag. Neither loss sets STATUS.OVERRUN or raises ``irq``.
 
@@ -498,13 +556,13 @@ next frame starts cleanly at its first pair.
 
 A fabric reset alone:
 
-* returns every register to its reset value (ERR_IRQ_EN to 0), clears a
-  remembered commit, and holds ``irq`` at 0;
+* returns every register to its reset value (ERR_IRQ_EN, CFG_IRQ_EN and
+  CFG_DONE to 0), clears a remembered commit, and holds ``irq`` at 0;
 * leaves the stream running with the configuration that the core has
   applied and any that is pending;
 * either completes or abandons a configuration transfer that was
   outstanding; the core then holds the old pending configuration or the
-  committed one, never a mix;
+  committed one, never a mix, and that transfer never sets CFG_DONE;
 * delivers a counts transfer that was outstanding after the reset ends,
   unless the core had already seen it acknowledged. Frames that end while
   the fabric is in reset are dropped as overruns, except the first.
