@@ -14,6 +14,7 @@ include tools/tools.mk
 -include tools/checks.mk
 -include tools/equivalence.mk
 -include tools/spares_checks.mk
+-include tools/eco2_checks.mk
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 DISP_RANGES ?= 64 80 96 112 128 144
@@ -39,7 +40,7 @@ export RTL_FILES SYNTH_NETLIST
 all: final
 
 # Continuous integration, and the whole sign-off from the sources (scripts/ci.sh lists the steps):
-# signoff signs off release 1.2, and signoff-all releases 1.0 and 1.1 as well
+# signoff signs off release 1.3, and signoff-all releases 1.0 to 1.2 as well
 ci:
 	scripts/ci.sh ci
 

@@ -10,7 +10,7 @@ import tomllib
 import numpy as np
 
 from design_files import ROOT, Def, InputError, Netlist, read_lefs, flow_settings, trace_chains, \
-    clock_port, spare_flops, DEF_TO_LEF_NAME
+    clock_port, read_assignment, spare_flops, used_spare_flops, DEF_TO_LEF_NAME
 
 UTILIZATION_TARGET = {"a": 52, "b": 57}
 # The outline is sized on the scan netlist (flops swapped, chains stitched, ports buffered), and
@@ -299,7 +299,7 @@ def check_layers(layout, lef, settings, limits, report):
           f"supply {straps}, {len(supplies)} supply pins (allowed on {top_supply})")
 
 
-def check_chains(layout, lef, settings, spare_groups, report):
+def check_chains(layout, lef, settings, spare_groups, used_table, report):
     netlist = Netlist.from_def(layout)
     scan_flop = settings["SCAN_FLOP"]
     core_chains = int(settings["SCAN_CORE_CHAINS"])
@@ -327,16 +327,32 @@ def check_chains(layout, lef, settings, spare_groups, report):
         lengths.append(len(chain.flops))
 
     chained = {flop for chain in chains for flop in chain.flops}
-    spares, faults = spare_flops(netlist, scan_flop)
+    used, faults = used_spare_flops(netlist, scan_flop, read_assignment(used_table) if used_table else [])
+    report.fail("used spare flops", faults)
+    report.fail("used spare flops", [f"used spare flop {flop} is on no chain" for flop in used if flop not in chained])
+    spares, faults = spare_flops(netlist, scan_flop, used)
     chained_spares = [flop for flop in spares if flop in chained]
     report.fail("spare flops", faults)
     report.fail("spare flops", [f"{flop} is on a chain" for flop in chained_spares])
-    if len(spares) != spare_groups:
-        report.fail("spare flops", [f"{len(spares)} spare flops, {spare_groups} expected (one for each group)"])
-    print(f"spare flops: {len(spares)} ({spare_groups} expected), counted apart from the chains")
+    expected = spare_groups - len(used)
+    if used_table:
+        if len(spares) != expected:
+            report.fail("spare flops", [f"{len(spares)} unused spare flops, {expected} expected "
+                                        f"(one for each of {spare_groups} groups, less {len(used)} used)"])
+        print(f"spare flops: {len(spares)} unused ({expected} expected), counted apart from the chains; "
+              f"{len(used)} used, counted as chain flops")
+        for chain in chains:
+            positions = [f"{flop} at {position}" for position, flop in enumerate(chain.flops, 1) if flop in used]
+            if positions:
+                print(f"chain {chain.index}: {len(chain.flops)} flops, "
+                      f"{'inverting' if chain.inverted else 'non-inverting'}, used spare flops {', '.join(positions)}")
+    else:
+        if len(spares) != spare_groups:
+            report.fail("spare flops", [f"{len(spares)} spare flops, {spare_groups} expected (one for each group)"])
+        print(f"spare flops: {len(spares)} ({spare_groups} expected), counted apart from the chains")
 
     flops = {name for name, master in netlist.masters.items() if master == scan_flop} - set(spares)
-    loose = sorted(flops - chained)
+    loose = sorted(flops - chained - set(used))
     report.fail("scan", [f"{len(loose)} scan flops on no chain, such as {', '.join(loose[:3])}"] if loose else [])
     plain = sorted(name for name, master in netlist.masters.items() if master == settings["SCAN_SOURCE_FLOP"])
     report.fail("scan", [f"{len(plain)} flops were not swapped to {scan_flop}, such as {plain[0]}"] if plain else [])
@@ -352,6 +368,7 @@ def check_chains(layout, lef, settings, spare_groups, report):
               f"{min(core_lengths)} to {max(core_lengths)} flops (spread {spread}, at most {allowed}), "
               f"fabric chain {len(chains[-1].flops)}")
         print("chain lengths " + " ".join(str(len(chain.flops)) for chain in chains))
+        print("inverting chains " + (" ".join(str(chain.index) for chain in chains if chain.inverted) or "none"))
 
 
 def main():
@@ -362,6 +379,9 @@ def main():
     parser.add_argument("--routed", action="store_true", help="a routed layout after an ECO, whose utilization is not judged")
     parser.add_argument("--spare-groups", type=int, default=0, metavar="N",
                         help="spare groups in the layout, each with one flop off the chains")
+    parser.add_argument("--used", metavar="CSV",
+                        help="an ECO's table of the spare cells it uses (cell,type,spare,distance_a_um,distance_b_um), "
+                             "whose flops are chain flops")
     args = parser.parse_args()
 
     report = Report()
@@ -381,7 +401,7 @@ def main():
         check_macros(layout, lef, settings, core, macros, cells, report)
         check_pins(layout, settings, report)
         check_layers(layout, lef, settings, limits, report)
-        check_chains(layout, lef, settings, args.spare_groups, report)
+        check_chains(layout, lef, settings, args.spare_groups, args.used, report)
         if args.kept_from:
             check_kept(layout, Def(args.kept_from), lef, report)
     except (InputError, OSError, KeyError, tomllib.TOMLDecodeError) as error:

@@ -1,16 +1,16 @@
 #!/usr/bin/env python3
 """Spare cell groups of a routed stereo_occ layout: whole groups, their count, and their reach
-from every standard-cell site."""
+from every standard-cell site; after an ECO, also the spare cells that its table uses."""
 
 import argparse
 import sys
 
 import numpy as np
 
-from design_files import Def, InputError, Netlist, flow_settings, read_lefs, spare_cells, spare_group, \
-    SPARE_PREFIX, SPARE_TIE_PIN
+from design_files import Def, InputError, Netlist, assignment_faults, flow_settings, read_assignment, read_lefs, \
+    spare_cells, spare_group, SPARE_PREFIX, SPARE_TIE_PIN
 
-SETTINGS = ["TECH_LEF", "SC_LEF", "MACRO_LEFS", "SPARE_CELLS", "SPARE_DISTANCE"]
+SETTINGS = ["TECH_LEF", "SC_LEF", "MACRO_LEFS", "SPARE_CELLS", "SPARE_DISTANCE", "SCAN_FLOP"]
 # Sites of one row are measured in pieces of this many, each against the groups that may be nearest
 CHUNK_SITES = 512
 # Distances agree within a picometre, far below the DEF unit
@@ -24,6 +24,7 @@ class Group:
         self.tie_net = None
         self.faults = []
         self.box = None
+        self.used = {}
 
 
 def collect_groups(layout, failures):
@@ -40,8 +41,9 @@ def collect_groups(layout, failures):
     return groups
 
 
-def check_group(group, cells, layout, netlist, lef):
-    """Cells and masters of a group, every input on its tie net and every other output open."""
+def check_group(group, cells, layout, netlist, lef, scan_flop):
+    """Cells and masters of a group, every input of its unused cells on its tie net and every other
+    output open. A used gate may keep an input tied, but a used flop none."""
     present = {}
     for suffix, master in cells.items():
         component = group.cells.get(suffix)
@@ -66,27 +68,42 @@ def check_group(group, cells, layout, netlist, lef):
     inputs = set()
     for suffix, component in present.items():
         pins = netlist.pins.get(component.name, {})
+        used_by = group.used.get(suffix)
+        own_inputs, tied, open_pins = 0, [], []
         for pin_name, pin in lef.macros[component.master].pins.items():
             if pin.use in ("POWER", "GROUND"):
                 continue
             net = pins.get(pin_name)
             if pin.direction == "INPUT":
                 inputs.add((component.name, pin_name))
-                if net != group.tie_net:
+                own_inputs += 1
+                if used_by is not None:
+                    if net is None:
+                        open_pins.append(pin_name)
+                    elif net == group.tie_net:
+                        tied.append(pin_name)
+                elif net != group.tie_net:
                     group.faults.append(f"{component.name} {pin_name} is on {net or 'no net'}, "
                                         f"not on the tie net {group.tie_net}")
-            elif suffix != "tie" and net is not None:
+            elif used_by is None and suffix != "tie" and net is not None:
                 others = [connection for connection in netlist.nets.get(net, [])
                           if connection != (component.name, pin_name)]
                 if others:
                     group.faults.append(f"{component.name} {pin_name} drives {net}, "
                                         f"which reaches {' '.join(others[0])}")
+        if used_by is None:
+            continue
+        if open_pins:
+            group.faults.append(f"{component.name}, used by {used_by}, has {' '.join(open_pins)} open")
+        if tied and (component.master == scan_flop or len(tied) == own_inputs):
+            which = "every input" if len(tied) == own_inputs else " ".join(tied)
+            group.faults.append(f"{component.name}, used by {used_by}, has {which} on the tie net {group.tie_net}")
     strangers = [connection for connection in netlist.nets[group.tie_net]
                  if connection not in inputs and connection != (tie, SPARE_TIE_PIN)]
     if strangers:
         group.faults.append(f"tie net {group.tie_net} also reaches {len(strangers)} pins outside the group, "
                             f"such as {' '.join(strangers[0])}")
-    if not group.faults:
+    if not group.faults and not group.used:
         boxes = np.array([layout.box(component, lef) for component in present.values()])
         group.box = (boxes[:, 0].min(), boxes[:, 1].min(), boxes[:, 2].max(), boxes[:, 3].max())
 
@@ -145,6 +162,8 @@ def main():
     parser.add_argument("--groups", type=int, required=True, help="spare groups that the layout must hold")
     parser.add_argument("--bound", type=float, help="farthest a site may lie from a whole group, um "
                                                     "(SPARE_DISTANCE by default)")
+    parser.add_argument("--used", metavar="CSV", help="an ECO's table of the spare cells it uses "
+                                                      "(cell,type,spare,distance_a_um,distance_b_um)")
     args = parser.parse_args()
 
     failures = []
@@ -166,18 +185,32 @@ def main():
             raise InputError(f"{args.def_file} has no rows")
         netlist = Netlist.from_def(layout)
 
-        # Groups
+        # Groups, less the cells that the ECO's table uses
         groups = collect_groups(layout, failures)
+        entries = read_assignment(args.used) if args.used else []
+        masters = {name: component.master for name, component in layout.components.items()}
+        failures += [f"table: {fault}" for fault in assignment_faults(entries, masters)]
+        for entry in entries:
+            parts = spare_group(entry.spare)
+            if parts and parts[0] in groups:
+                groups[parts[0]].used[parts[1]] = entry.cell
         for group in groups.values():
-            check_group(group, cells, layout, netlist, lef)
+            check_group(group, cells, layout, netlist, lef, settings["SCAN_FLOP"])
             failures += [f"{group.name}: {fault}" for fault in group.faults]
-        whole = [group for name, group in sorted(groups.items()) if not group.faults]
+        whole = [group for name, group in sorted(groups.items()) if not group.faults and not group.used]
         spares = [component for group in groups.values() for component in group.cells.values()]
         area = sum(lef.macros[component.master].area() for component in spares if component.master in lef.macros)
         print(f"{args.def_file}: {len(groups)} spare groups ({len(whole)} whole), {len(spares)} spare cells, "
               f"{area:.3f} um2")
         if len(groups) != args.groups:
             failures.append(f"{len(groups)} spare groups, {args.groups} expected")
+        if args.used:
+            touched = sorted(name for name, group in groups.items() if group.used)
+            flops = sum(layout.components[entry.spare].master == settings["SCAN_FLOP"] for entry in entries
+                        if entry.spare in layout.components)
+            print(f"{args.used}: {len(entries)} cells used ({flops} flops) in {len(touched)} groups "
+                  f"({' '.join(touched)}), the farthest {max(entry.distance_a for entry in entries):.3f} um from its "
+                  f"patch cell in revision A and {max(entry.distance_b for entry in entries):.3f} um in B")
 
         # Reach from every site
         rows = site_rows(layout, lef)

@@ -1,5 +1,6 @@
 """Readers for the flow's settings, LEF, DEF and flat Verilog netlists, used by the checks."""
 
+import csv
 import re
 import subprocess
 from pathlib import Path
@@ -641,10 +642,11 @@ def spare_group(name):
     return (found.group(1), found.group(2)) if found else None
 
 
-def spare_flops(netlist, scan_flop):
-    """The spare flops of a netlist, and each of their inputs that is not on its group's tie net."""
+def spare_flops(netlist, scan_flop, used=()):
+    """The spare flops of a netlist that no ECO uses, and each of their inputs that is not on its
+    group's tie net."""
     flops = sorted(name for name, master in netlist.masters.items()
-                   if master == scan_flop and name.startswith(SPARE_PREFIX))
+                   if master == scan_flop and name.startswith(SPARE_PREFIX) and name not in used)
     faults = []
     for flop in flops:
         parts = spare_group(flop)
@@ -663,4 +665,94 @@ def spare_flops(netlist, scan_flop):
                 faults.append(f"{flop} {pin} is open, not on {group}'s tie net {tie_net}")
             elif net != tie_net:
                 faults.append(f"{flop} {pin} is on {net}, not on {group}'s tie net {tie_net}")
+    return flops, faults
+
+
+def tie_nets(netlist):
+    """The nets that the spare groups' tie cells drive."""
+    nets = set()
+    for name, pins in netlist.pins.items():
+        parts = spare_group(name)
+        if parts and parts[1] == "tie" and SPARE_TIE_PIN in pins:
+            nets.add(pins[SPARE_TIE_PIN])
+    return nets
+
+
+# ECO assignment of spare cells
+
+ASSIGNMENT_COLUMNS = ["cell", "type", "spare", "distance_a_um", "distance_b_um"]
+
+
+class Assignment:
+    __slots__ = ("cell", "master", "spare", "distance_a", "distance_b")
+
+    def __init__(self, cell, master, spare, distance_a, distance_b):
+        self.cell, self.master, self.spare = cell, master, spare
+        self.distance_a, self.distance_b = distance_a, distance_b
+
+
+def read_assignment(path):
+    """The rows of an ECO's table of patch cells and the spare cells they use, after its comment lines."""
+    with open_input(path) as handle:
+        reader = csv.reader(handle)
+        rows = [(reader.line_num, row) for row in reader if row and not row[0].startswith("#")]
+    if not rows or [word.strip() for word in rows[0][1]] != ASSIGNMENT_COLUMNS:
+        raise InputError(f"{path}: the header is not {','.join(ASSIGNMENT_COLUMNS)}")
+    entries = []
+    for number, row in rows[1:]:
+        words = [word.strip() for word in row]
+        if len(words) != len(ASSIGNMENT_COLUMNS) or not all(words[:3]):
+            raise InputError(f"{path}:{number}: can't read '{','.join(row)[:100]}'")
+        try:
+            distances = [float(word) for word in words[3:]]
+        except ValueError:
+            raise InputError(f"{path}:{number}: distance '{words[3]}' or '{words[4]}' is no number")
+        if not all(0.0 <= distance < float("inf") for distance in distances):
+            raise InputError(f"{path}:{number}: distance '{words[3]}' or '{words[4]}' is out of range")
+        entries.append(Assignment(*words[:3], *distances))
+    if not entries:
+        raise InputError(f"{path} assigns no spare cell")
+    return entries
+
+
+def assignment_faults(entries, masters):
+    """Spares that the table assigns more than once, and those that the layout lacks or holds as
+    another master."""
+    faults = []
+    by_cell, by_spare = {}, {}
+    for entry in entries:
+        by_cell.setdefault(entry.cell, []).append(entry)
+        by_spare.setdefault(entry.spare, []).append(entry)
+    for spare, rows in by_spare.items():
+        if len(rows) > 1:
+            times = "twice" if len(rows) == 2 else f"{len(rows)} times"
+            faults.append(f"{spare} assigned {times}, to {', '.join(row.cell for row in rows)}")
+    faults += [f"patch cell {cell} has {len(rows)} rows" for cell, rows in by_cell.items() if len(rows) > 1]
+    for spare, rows in by_spare.items():
+        parts = spare_group(spare)
+        if parts is None:
+            faults.append(f"{spare} fits no spare group name")
+        elif parts[1] == "tie":
+            faults.append(f"{spare} is its group's tie cell")
+        elif spare not in masters:
+            faults.append(f"{spare} is not in the layout")
+        elif masters[spare] != rows[0].master:
+            faults.append(f"{spare} is a {masters[spare]}, the table gives {rows[0].master}")
+    return faults
+
+
+def used_spare_flops(netlist, scan_flop, entries):
+    """The spare flops that an ECO's table uses, with the table's faults and every input of theirs
+    that is open or still on a tie net."""
+    faults = assignment_faults(entries, netlist.masters)
+    flops = sorted({entry.spare for entry in entries if netlist.masters.get(entry.spare) == scan_flop})
+    ties = tie_nets(netlist)
+    for flop in flops:
+        pins = netlist.pins.get(flop, {})
+        for pin in SPARE_FLOP_INPUTS:
+            net = pins.get(pin)
+            if net is None:
+                faults.append(f"used spare flop {flop} {pin} is open")
+            elif net in ties:
+                faults.append(f"used spare flop {flop} {pin} is on the tie net {net}")
     return flops, faults

@@ -8,7 +8,8 @@ import re
 import sys
 from pathlib import Path
 
-from design_files import InputError, Netlist, flow_settings, spare_flops, trace_chains
+from design_files import InputError, Netlist, flow_settings, read_assignment, spare_flops, trace_chains, \
+    used_spare_flops
 
 SHIFT_PERIOD_NS = 5.0
 CLOCKS = ("core_clk", "hclk")
@@ -95,6 +96,10 @@ def testbench(netlist, chains, cycles, source):
     return "\n".join(lines) + "\n"
 
 
+def polarity(inverted):
+    return "inverting" if inverted else "non-inverting"
+
+
 def generate(args):
     settings = flow_settings(["SCAN_FLOP", "SCAN_CORE_CHAINS"])
     netlist = Netlist.from_verilog(args.netlist)
@@ -109,20 +114,37 @@ def generate(args):
     if broken:
         raise InputError("; ".join(broken))
 
-    # Spare flops stay off the chains, every input on their group's tie net
-    spares, faults = spare_flops(netlist, settings["SCAN_FLOP"])
+    # Spare flops stay off the chains with every input tied; those that an ECO uses are chain flops
+    used, faults = used_spare_flops(netlist, settings["SCAN_FLOP"], read_assignment(args.used) if args.used else [])
+    spares, spare_faults = spare_flops(netlist, settings["SCAN_FLOP"], used)
+    faults += spare_faults
     chained = {flop for chain in chains for flop in chain.flops}
     faults += [f"spare flop {flop} is on a chain" for flop in spares if flop in chained]
-    if len(spares) != args.spare_groups:
-        faults.append(f"{len(spares)} spare flops, {args.spare_groups} expected (one for each group)")
+    faults += [f"used spare flop {flop} is on no chain" for flop in used if flop not in chained]
+    expected = args.spare_groups - len(used)
+    if len(spares) != expected:
+        if args.used:
+            faults.append(f"{len(spares)} unused spare flops, {expected} expected "
+                          f"(one for each of {args.spare_groups} groups, less {len(used)} used)")
+        else:
+            faults.append(f"{len(spares)} spare flops, {args.spare_groups} expected (one for each group)")
 
     released = {name for name, master in netlist.masters.items() if master == settings["SCAN_FLOP"]} - set(spares)
-    loose = sorted(released - chained)
+    loose = sorted(released - chained - set(used))
     if loose:
         faults.append(f"{len(loose)} of {len(released)} scan flops are on no chain, such as {', '.join(loose[:3])}")
     if faults:
         raise InputError("; ".join(faults[:6]) + (f"; and {len(faults) - 6} more" if len(faults) > 6 else ""))
-    print(f"{args.netlist}: {len(spares)} spare flops ({args.spare_groups} expected), off the chains and tied")
+    if args.used:
+        print(f"{args.netlist}: {len(spares)} unused spare flops ({expected} expected), off the chains and tied; "
+              f"{len(used)} used")
+        for chain in chains:
+            positions = [f"{flop} at {position}" for position, flop in enumerate(chain.flops, 1) if flop in used]
+            if positions:
+                print(f"chain {chain.index}: {len(chain.flops)} flops, {polarity(chain.inverted)}, "
+                      f"used spare flops {', '.join(positions)}")
+    else:
+        print(f"{args.netlist}: {len(spares)} spare flops ({args.spare_groups} expected), off the chains and tied")
 
     cycles = max(len(chain.flops) for chain in chains) + COMPARED_BITS - 1
     output = Path(args.output)
@@ -150,7 +172,8 @@ def check(args):
             failures.append(f"chain {entry['chain']}: no result in the log")
             continue
         flops, compared, mismatches, unknown = result
-        print(f"chain {entry['chain']}: {flops} flops, {compared} bits compared, {mismatches} mismatches, {unknown} unknown")
+        print(f"chain {entry['chain']}: {flops} flops, {polarity(entry['inverted'])}, {compared} bits compared, "
+              f"{mismatches} mismatches, {unknown} unknown")
         if flops != entry["flops"] or compared != entry["compared"] or mismatches or unknown:
             failures.append(f"chain {entry['chain']}: {mismatches} mismatches and {unknown} unknown in {compared} bits")
     lines = text.splitlines()
@@ -171,6 +194,9 @@ def main():
     make.add_argument("output", help="folder for the testbench")
     make.add_argument("--spare-groups", type=int, default=0, metavar="N",
                       help="spare groups in the layout, each with one flop off the chains")
+    make.add_argument("--used", metavar="CSV",
+                      help="an ECO's table of the spare cells it uses (cell,type,spare,distance_a_um,distance_b_um), "
+                           "whose flops are chain flops")
     verdict = commands.add_parser("check", help="judge the simulation log")
     verdict.add_argument("output", help="folder of the testbench")
     verdict.add_argument("log")

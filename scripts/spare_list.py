@@ -5,8 +5,8 @@ import argparse
 import csv
 import sys
 
-from design_files import Def, InputError, Netlist, flow_settings, spare_cells, spare_group, \
-    SPARE_PREFIX, SPARE_TIE_PIN
+from design_files import Def, InputError, Netlist, assignment_faults, flow_settings, read_assignment, spare_cells, \
+    spare_group, SPARE_PREFIX, SPARE_TIE_PIN
 
 COLUMNS = ["group", "cell", "instance", "master", "x_um", "y_um", "orientation", "tie_net"]
 
@@ -15,6 +15,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="layout DEF")
     parser.add_argument("output", help="CSV to write")
+    parser.add_argument("--used", metavar="CSV", help="an ECO's table of the spare cells it uses "
+                                                      "(cell,type,spare,distance_a_um,distance_b_um), "
+                                                      "for a column used_by with each used cell's patch cell")
     args = parser.parse_args()
 
     try:
@@ -41,18 +44,29 @@ def main():
         if unplaced:
             raise InputError(f"{len(unplaced)} spare cells are not placed, such as {unplaced[0]}")
 
+        used_by = {}
+        if args.used:
+            assignment = read_assignment(args.used)
+            faults = assignment_faults(assignment,
+                                       {name: component.master for name, component in layout.components.items()})
+            if faults:
+                raise InputError(f"{args.used}: " + "; ".join(faults[:6]))
+            used_by = {entry.spare: entry.cell for entry in assignment}
+
         rank = {suffix: index for index, suffix in enumerate(order)}
         entries.sort(key=lambda entry: (entry[0], rank.get(entry[1], len(rank)), entry[1]))
         with open(args.output, "w", newline="") as handle:
             table = csv.writer(handle)
-            table.writerow(COLUMNS)
+            table.writerow(COLUMNS + (["used_by"] if args.used else []))
             for group, suffix, component in entries:
-                table.writerow([group, suffix, component.name, component.master, f"{component.x:.3f}",
-                                f"{component.y:.3f}", component.orient, tie_nets[group]])
+                row = [group, suffix, component.name, component.master, f"{component.x:.3f}",
+                       f"{component.y:.3f}", component.orient, tie_nets[group]]
+                table.writerow(row + ([used_by.get(component.name, "")] if args.used else []))
     except (InputError, OSError) as error:
         print(f"error: {error}")
         return 1
-    print(f"wrote {args.output}: {len(entries)} spare cells in {len(groups)} groups")
+    print(f"wrote {args.output}: {len(entries)} spare cells in {len(groups)} groups"
+          + (f", {len(used_by)} used" if args.used else ""))
     return 0
 
 

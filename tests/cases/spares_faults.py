@@ -32,8 +32,8 @@ def read(path):
 
 # Edits of the text
 
-def edit_def(text, removed_pins, added_pins, removed_instances=(), removed_nets=()):
-    """Moves pins between nets, and drops whole instances and nets, in the text of a DEF."""
+def edit_def(text, removed_pins, added_pins, removed_instances=(), removed_nets=(), new_nets=None):
+    """Moves pins between nets, adds nets, and drops whole instances and nets, in the text of a DEF."""
     lines = text.splitlines(keepends=True)
     output = []
     section = None
@@ -43,14 +43,22 @@ def edit_def(text, removed_pins, added_pins, removed_instances=(), removed_nets=
     net_names = {def_token(name) for name in removed_nets}
     removed_pins = {def_token(net): pins for net, pins in removed_pins.items()}
     added_pins = {def_token(net): pins for net, pins in added_pins.items()}
+    new_nets = new_nets or {}
     for line in lines:
         words = line.split()
         if not statement and words[:1] in (["COMPONENTS"], ["NETS"]):
             section = words[0]
             count = int(words[1]) - len(instance_names if section == "COMPONENTS" else net_names)
+            if section == "NETS":
+                count += len(new_nets)
             output.append(f"{section} {count} ;\n")
             continue
         if not statement and words[:1] == ["END"]:
+            if section == "NETS":
+                for net, pins in new_nets.items():
+                    connections = " ".join(f"( {def_token(instance)} {pin} )" for instance, pin in pins)
+                    output.append(f"    - {def_token(net)} {connections} + USE SIGNAL ;\n")
+                    done.add(("new", net))
             section = None
         if section is None or not words:
             output.append(line)
@@ -79,13 +87,15 @@ def edit_def(text, removed_pins, added_pins, removed_instances=(), removed_nets=
     wanted = {("instance", name) for name in instance_names} | {("net", name) for name in net_names}
     wanted |= {("removed", pin) for pins in removed_pins.values() for pin in pins}
     wanted |= {("added", pin) for pins in added_pins.values() for pin in pins}
+    wanted |= {("new", net) for net in new_nets}
     if wanted - done:
         raise InputError(f"the DEF holds no {sorted(wanted - done)[0]}")
     return "".join(output)
 
 
-def edit_verilog(text, instance, pin, net):
-    """Puts one pin of one instance on another net (or none) in the text of a netlist."""
+def edit_verilog(text, instance, pin, net, add=False):
+    """Puts one pin of one instance on another net (or none) in the text of a netlist, and with add,
+    connects a pin that the instance leaves out."""
     start = re.compile(rf"(?m)^\s*\S+\s+{re.escape(verilog_token(instance).strip())}\s*\(")
     found = start.search(text)
     if not found:
@@ -94,7 +104,10 @@ def edit_verilog(text, instance, pin, net):
     body = text[found.end():end]
     new_net = verilog_token(net) if net else ""
     body, count = re.subn(rf"\.{pin}\(\s*(\\\S+\s|[^)\s]*)\s*\)", lambda match: f".{pin}({new_net})", body, count=1)
-    if not count:
+    if not count and add and net:
+        close = body.rindex(")")
+        body = body[:close] + f",\n    .{pin}({new_net})" + body[close:]
+    elif not count:
         raise InputError(f"{instance} has no pin {pin} in the netlist")
     return text[:found.end()] + body + text[end:]
 
