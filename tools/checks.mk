@@ -60,6 +60,8 @@ slack-gap:
 SCAN_DIR ?= $(CHECKS_DIR)/scan
 SCAN_DB ?= $(BUILD)/place/$(DESIGN_TOP).odb
 SCAN_SPARE_GROUPS ?= 0
+# An ECO's table of the spare cells it uses, whose flops are chain flops
+SCAN_USED ?=
 SCAN_MODELS = $(CHECKS_DIR)/kit/models.f
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
 
@@ -79,7 +81,7 @@ $(SCAN_MODELS):
 
 # Testbench for netlist $(1) in folder $(2), simulation and verdict
 define scan_run
-	$(PYTHON) scripts/scan_shift.py generate $(1) $(2) --spare-groups $(SCAN_SPARE_GROUPS)
+	$(PYTHON) scripts/scan_shift.py generate $(1) $(2) --spare-groups $(SCAN_SPARE_GROUPS)$(if $(SCAN_USED), --used $(SCAN_USED))
 	{ cat $(SCAN_MODELS); echo $(1); echo $(2)/scan_shift_tb.sv; } > $(2)/files.f
 	$(call scan_sim,$(2)) > $(2)/sim.log 2>&1; echo "simulator exit $$?" >> $(2)/sim.log
 	$(PYTHON) scripts/scan_shift.py check $(2) $(2)/sim.log
@@ -246,3 +248,28 @@ eco1-check-cases:
 	$(call expect_failure,eco1-fault-unmatched,$(MAKE) --no-print-directory eco1-faults ECO1_FAULTS=tests/cases/eco1_faults_unmatched.txt \
 	  ECO1_FAULT_DIR=$(CASES_DIR)/eco1-faults,stands 0 times)
 	@echo "every ECO 1 check failed on its bad input"
+
+# Bad inputs of ECO 2's fault list: one whose change alters no logic and one whose text is not
+# in the sources. Their logs go with the faults, under ECO 2's own folder. The layout checks of
+# release 1.3 (tools/eco2_checks.mk) give eco2-check-cases its recipe and their own cases.
+.PHONY: eco2-check-cases eco2-fault-cases
+eco2-check-cases: eco2-fault-cases
+eco2-fault-cases: CASES_DIR = $(ECO2_FAULT_DIR)/cases
+eco2-fault-cases:
+	@mkdir -p $(CASES_DIR)
+	$(call expect_failure,eco2-fault-survives,$(MAKE) --no-print-directory eco2-faults ECO2_FAULTS=tests/cases/eco2_faults_harmless.txt \
+	  ECO2_FAULT_DIR=$(CASES_DIR)/eco2-faults,fault comment-only: SURVIVED)
+	$(call expect_failure,eco2-fault-unmatched,$(MAKE) --no-print-directory eco2-faults ECO2_FAULTS=tests/cases/eco2_faults_unmatched.txt \
+	  ECO2_FAULT_DIR=$(CASES_DIR)/eco2-faults,stands 0 times)
+	@echo "every ECO 2 check failed on its bad input"
+
+# Bad input of the equivalence job's renaming: a spare flop that the netlist lacks
+.PHONY: equivalence-rename-case
+eco2-check-cases: equivalence-rename-case
+equivalence-rename-case: CASES_DIR = $(BUILD)/eco2/cases
+equivalence-rename-case:
+	@mkdir -p $(CASES_DIR)/rename/in
+	echo 'spare_99_99_flop=u_regs.cfg_done$$_SDFF_PP0_' > $(CASES_DIR)/rename.txt
+	$(call expect_failure,equivalence-rename,$(PYTHON) tools/eqcheck_job.py --netlist $(SPARES_DIR)/a/final/$(DESIGN_TOP).v \
+	  --stages $(ECO2_SYNTH_DIR)/stages --folder $(CASES_DIR)/rename --lib $(firstword $(LIB_FILES)) --scan \
+	  --rename-file $(CASES_DIR)/rename.txt,spare_99_99_flop: stands 0 times as an instance)

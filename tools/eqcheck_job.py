@@ -80,6 +80,21 @@ def merge_gate_copies(text):
     return text
 
 
+def rename_instances(text, pairs):
+    """Renames instances, so that the checker pairs a spare flop with the register it stands for."""
+    for pair in pairs:
+        old, _, new = pair.partition("=")
+        if not old or not new:
+            raise SystemExit(f"--rename {pair}: give INSTANCE=REGISTER")
+        escaped = new if re.fullmatch(r"[A-Za-z_]\w*", new) else f"\\{new} "
+        text, count = re.subn(rf"^(\s*\w+\s+){re.escape(old)}(\s*\()", lambda match: match.group(1) + escaped + match.group(2),
+                              text, flags=re.M)
+        if count != 1:
+            raise SystemExit(f"{old}: stands {count} times as an instance, not once")
+        print(f"renamed {old} to {new}")
+    return text
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True, type=Path)
 parser.add_argument("--stages", required=True, type=Path)
@@ -88,6 +103,8 @@ parser.add_argument("--lib", action="append", required=True)
 parser.add_argument("--scan", action="store_true", help="the netlist has stitched chains")
 parser.add_argument("--cloned-gates", action="store_true",
                     help="join the copies of clock gates that the clock tree stage made to their originals first")
+parser.add_argument("--rename-file", type=Path, metavar="FILE",
+                    help="lines of INSTANCE=REGISTER: a spare flop that stands for a register takes its name in the copy")
 parser.add_argument("--wall", type=int, default=1800)
 parser.add_argument("--threads", type=int, default=4)
 arguments = parser.parse_args()
@@ -100,6 +117,12 @@ else:
 if arguments.cloned_gates:
     netlist = inputs / "net.v"
     netlist.write_text(merge_gate_copies(netlist.read_text()))
+if arguments.rename_file:
+    pairs = arguments.rename_file.read_text().split()
+    if not pairs:
+        raise SystemExit(f"{arguments.rename_file} names no instance")
+    netlist = inputs / "net.v"
+    netlist.write_text(rename_instances(netlist.read_text(), pairs))
 shutil.copytree(arguments.stages, inputs / "st", dirs_exist_ok=True)
 
 libraries = ", ".join(f"'{path}'" for path in arguments.lib)

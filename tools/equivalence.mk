@@ -16,6 +16,9 @@ EQ_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(EQ_
 # Synthesis stages that give the proof its hints
 EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_LIBS = $(LIB_FILES) $(MACRO_LIB_FILES)
+# A file of INSTANCE=REGISTER lines: spare flops that stand for registers are named as the
+# registers in the copy
+EQ_RENAME ?=
 
 .PHONY: equivalence
 
@@ -28,7 +31,7 @@ equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	  || { tail -5 $(EQ_DIR)/ref.log; exit 1; }
 	$(PYTHON) tools/eqcheck_job.py --netlist $(EQ_NETLIST) --stages $(EQ_STAGES) --folder $(EQ_DIR) \
 	  $(addprefix --lib ,$(abspath $(EQ_LIBS))) --threads $(EQ_THREADS) $(if $(filter 1,$(EQ_SCAN)),--scan) \
-	  $(if $(filter 1,$(EQ_CLONED_GATES)),--cloned-gates)
+	  $(if $(filter 1,$(EQ_CLONED_GATES)),--cloned-gates) $(if $(EQ_RENAME),--rename-file $(EQ_RENAME))
 	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -m1 'Verdict' $(EQ_DIR)/run.log || tail -5 $(EQ_DIR)/run.log; exit $$status
 

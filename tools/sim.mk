@@ -86,29 +86,51 @@ ECO1_BENCH_ARGS = RTL_FILES="$(ECO1_RTL)" BENCH_FILES="$(addprefix $(ECO1_SRC)/,
 eco1-bench: eco1-src
 	$(MAKE) --no-print-directory bench SIM_DIR=$(ECO1_DIR)/sim $(ECO1_BENCH_ARGS) BENCH_DESIGN=$(ECO1_DESIGN)
 
-# Faults in ECO 1's logic, one at a time on a copy of the patched RTL, from the list in
-# tests/cases/eco1_faults.txt. Each must make a run of ECO1_FAULT_RUNS end in BENCH FAIL;
-# a fault that every run passes survives, and one whose copy does not build is an error.
-ECO1_FAULTS = tests/cases/eco1_faults.txt
-ECO1_FAULT_RUNS ?= test=err_irq test=regs
-ECO1_FAULT_DIR = $(ECO1_DIR)/faults
-eco1-faults: eco1-src
-	@rm -rf $(ECO1_FAULT_DIR)
+# Faults in an ECO's logic, one at a time on a copy of the RTL in its patched sources $(2), from
+# the list in $(3) (name@file@text that stands once@its replacement). Each must make one of the
+# runs in $(4) end in BENCH FAIL; a fault that every run passes survives, and one whose copy does
+# not build is an error. The faults' folders go under $(5), and $(1) names the ECO in the summary.
+define eco_faults
+	@rm -rf $(5)
 	@total=0; survived=0; errors=0; \
 	while IFS='@' read -r name file before after; do \
 	  case "$$name" in ''|'#'*) continue;; esac; \
-	  total=$$((total + 1)); dir=$(ECO1_FAULT_DIR)/$$name; mkdir -p $$dir; \
-	  cp -r $(ECO1_SRC)/rtl $$dir/; \
+	  total=$$((total + 1)); dir=$(5)/$$name; mkdir -p $$dir; \
+	  cp -r $(2)/rtl $$dir/; \
 	  if ! $(PYTHON) scripts/apply_fault.py $$dir/$$file "$$before" "$$after"; then errors=$$((errors + 1)); continue; fi; \
 	  $(MAKE) --no-print-directory bench SIM_DIR=$$dir/sim RTL_FILES="$(addprefix $$dir/,$(RTL_FILES))" \
-	    BENCH_FILES="$(addprefix $(ECO1_SRC)/,$(BENCH_FILES))" BENCH_RUNS="$(ECO1_FAULT_RUNS)" > $$dir/bench.log 2>&1; \
+	    BENCH_FILES="$(addprefix $(2)/,$(BENCH_FILES))" BENCH_RUNS="$(4)" > $$dir/bench.log 2>&1; \
 	  if [ $$? -eq 0 ]; then echo "fault $$name: SURVIVED"; survived=$$((survived + 1)); \
 	  elif grep -q 'BENCH FAIL' $$dir/sim/logs/*.log 2>/dev/null; then \
 	    echo "fault $$name: caught by $$(grep -l 'BENCH FAIL' $$dir/sim/logs/*.log | sed 's|.*/poppy-||; s|\.log$$||' | tr '\n' ' ')"; \
 	  else echo "fault $$name: ERROR, no run ended in BENCH FAIL (see $$dir/bench.log)"; errors=$$((errors + 1)); fi; \
-	done < $(ECO1_FAULTS); \
-	echo "eco1 faults: $$total tried, $$survived survived, $$errors could not be judged"; \
+	done < $(3); \
+	echo "$(1) faults: $$total tried, $$survived survived, $$errors could not be judged"; \
 	[ $$total -gt 0 ] && [ $$survived -eq 0 ] && [ $$errors -eq 0 ]
+endef
+
+# ECO 1's faults, from tests/cases/eco1_faults.txt
+ECO1_FAULTS = tests/cases/eco1_faults.txt
+ECO1_FAULT_RUNS ?= test=err_irq test=regs
+ECO1_FAULT_DIR = $(ECO1_DIR)/faults
+eco1-faults: eco1-src
+	$(call eco_faults,eco1,$(ECO1_SRC),$(ECO1_FAULTS),$(ECO1_FAULT_RUNS),$(ECO1_FAULT_DIR))
+
+# Every run of ECO 2's patched design description, the four-state run and the faults of
+# tests/cases/eco2_faults.txt, on its patched copy of the sources (flow/eco2.mk)
+.PHONY: eco2-bench eco2-xcheck eco2-faults
+ECO2_BENCH_ARGS = RTL_FILES="$(ECO2_RTL)" BENCH_FILES="$(addprefix $(ECO2_SRC)/,$(BENCH_FILES))"
+eco2-bench: eco2-src
+	$(MAKE) --no-print-directory bench SIM_DIR=$(ECO2_DIR)/sim $(ECO2_BENCH_ARGS) BENCH_DESIGN=$(ECO2_DESIGN)
+
+eco2-xcheck: eco2-src
+	$(MAKE) --no-print-directory xcheck SIM_DIR=$(ECO2_DIR)/sim $(ECO2_BENCH_ARGS)
+
+ECO2_FAULTS = tests/cases/eco2_faults.txt
+ECO2_FAULT_RUNS ?= test=cfg_done test=regs
+ECO2_FAULT_DIR = $(ECO2_DIR)/faults
+eco2-faults: eco2-src
+	$(call eco_faults,eco2,$(ECO2_SRC),$(ECO2_FAULTS),$(ECO2_FAULT_RUNS),$(ECO2_FAULT_DIR))
 
 $(SIM_DIR)/verilator/$(BENCH_TOP): $(SIM_DIR)/bench.f
 	rm -rf $(@D)
