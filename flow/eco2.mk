@@ -139,3 +139,80 @@ eco2-readme-images: $(foreach revision,$(ECO2_REVISIONS),$(ECO2_DIR)/$(revision)
 	    openroad -no_splash -no_init -exit flow/eco1_image.tcl > $(ECO2_DIR)/$$revision/final/eco2_image.log 2>&1 \
 	    || { tail -20 $(ECO2_DIR)/$$revision/final/eco2_image.log; exit 1; }; \
 	done
+
+# Checks of release 1.3 on each revision's layout, in $(ECO2_DIR)/checks; the spare and scan
+# checks stand with the other own checks
+ECO2_CHECK_DIR = $(ECO2_DIR)/checks
+.PHONY: $(foreach check,equivalence check-clock check-vt,$(addprefix eco2-$(check)-,$(ECO2_REVISIONS))) \
+  eco2-chains eco2-kept-pins eco2-check-config
+
+$(addprefix eco2-equivalence-,$(ECO2_REVISIONS)): eco2-equivalence-%:
+	@test -f $(ECO2_DIR)/$*/final/$(DESIGN_TOP).v || { echo "missing $(ECO2_DIR)/$*/final/$(DESIGN_TOP).v"; exit 1; }
+	@mkdir -p $(ECO2_CHECK_DIR)/$*
+	$(PYTHON) scripts/eco2_patch.py registers $(ECO2_SYNTH_NETLIST) $(ECO2_REGISTERS) --assignment $(ECO2_ASSIGNMENT) \
+	  > $(ECO2_CHECK_DIR)/$*/registers.txt
+	+$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(ECO2_DIR)/$*/final/$(DESIGN_TOP).v EQ_SCAN=1 EQ_CLONED_GATES=1 \
+	  EQ_DESIGN=$(ECO2_DESIGN) EQ_STAGES=$(ECO2_SYNTH_DIR)/stages EQ_DIR=$(abspath $(ECO2_CHECK_DIR))/$*/equivalence \
+	  EQ_RENAME=$(abspath $(ECO2_CHECK_DIR))/$*/registers.txt
+
+$(addprefix eco2-check-clock-,$(ECO2_REVISIONS)): eco2-check-clock-%:
+	+$(MAKE) --no-print-directory check-clock CLOCK_DB=$(ECO2_DIR)/$*/final/$(DESIGN_TOP).odb \
+	  CLOCK_SPEF=$(ECO2_DIR)/$*/final/$(DESIGN_TOP).spef CLOCK_DIR=$(ECO2_CHECK_DIR)/$*/clock
+
+$(addprefix eco2-check-vt-,$(ECO2_REVISIONS)): eco2-check-vt-%:
+	$(PYTHON) scripts/check_vt.py $(ECO2_DIR)/$*/final/$(DESIGN_TOP).def
+
+# Revision B keeps revision A's chains, pins and memories
+eco2-chains:
+	$(PYTHON) scripts/compare_chains.py $(ECO2_DIR)/a/final/$(DESIGN_TOP).v $(ECO2_DIR)/b/final/$(DESIGN_TOP).v
+
+eco2-kept-pins:
+	$(PYTHON) scripts/check_kept_pins.py $(ECO2_DIR)/a/final/$(DESIGN_TOP).def $(ECO2_DIR)/b/final/$(DESIGN_TOP).def
+
+eco2-check-config:
+	$(PYTHON) scripts/check_revb_config.py signoff/stereo_occ.toml signoff/stereo_occ_eco2.toml
+	$(PYTHON) scripts/check_revb_config.py signoff/stereo_occ.toml signoff/stereo_occ_revb_eco2.toml
+
+# Release 1.2 against release 1.3, one table for each revision. The sign-off folders default to
+# whole runs of both releases and can be pointed at runs that hold the figure checks alone.
+ECO2_COMPARE_DIR ?= $(CHECKS_DIR)/eco2-compare
+ECO2_COMPARE_OUT ?= $(ECO2_DIR)
+SPARES_SIGNOFF_FIGURES ?= $(BUILD)/signoff/$(DESIGN_TOP)-spares
+SPARES_SIGNOFF_FIGURES_REVB ?= $(BUILD)/signoff/$(DESIGN_TOP)-revb-spares
+ECO2_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN_TOP)-eco2
+ECO2_SIGNOFF_REVB ?= $(BUILD)/signoff/$(DESIGN_TOP)-revb-eco2
+
+# Revision $(1): release 1.2 in $(2), release 1.3 in $(3), sign-off folders $(4) and $(5)
+define eco2_compare
+eco2-compare-$(1):
+	$$(call eco1_compare_clock,$(2),$(ECO2_COMPARE_DIR)/$(1)/spares)
+	$$(call eco1_compare_clock,$(3),$(ECO2_COMPARE_DIR)/$(1)/eco2)
+	@mkdir -p $(ECO2_COMPARE_OUT)
+	$(PYTHON) scripts/release_compare.py --revision $(1) --releases 1.2 1.3 --spares $(3)/$(DESIGN_TOP).def \
+	  --used $(ECO2_ASSIGNMENT) --clock $(ECO2_COMPARE_DIR)/$(1)/spares $(ECO2_COMPARE_DIR)/$(1)/eco2 \
+	  --flow-clock $(2)/clock_tree.rpt $(3)/clock_tree.rpt \
+	  --ports $(2)/port_classes.rpt $(3)/port_classes.rpt \
+	  --summary $(2)/summary.rpt $(3)/summary.rpt \
+	  --signoff $(4)/report.json $(5)/report.json > $(ECO2_COMPARE_OUT)/compare_$(1).rst.new
+	@mv $(ECO2_COMPARE_OUT)/compare_$(1).rst.new $(ECO2_COMPARE_OUT)/compare_$(1).rst
+	@cat $(ECO2_COMPARE_OUT)/compare_$(1).rst
+endef
+
+.PHONY: eco2-compare eco2-compare-a eco2-compare-b
+eco2-compare: eco2-compare-a eco2-compare-b
+$(eval $(call eco2_compare,a,$(SPARES_DIR)/a/final,$(ECO2_DIR)/a/final,$(SPARES_SIGNOFF_FIGURES),$(ECO2_SIGNOFF)))
+$(eval $(call eco2_compare,b,$(SPARES_DIR)/b/final,$(ECO2_DIR)/b/final,$(SPARES_SIGNOFF_FIGURES_REVB),$(ECO2_SIGNOFF_REVB)))
+
+# Bad inputs of the patch's own steps: a function that no net of release 1.2 equals, and an
+# assignment that gives one spare to two patch cells
+.PHONY: eco2-patch-cases
+eco2-check-cases: eco2-patch-cases
+eco2-patch-cases: CASES_DIR = $(ECO2_DIR)/cases
+eco2-patch-cases: $(ECO2_DIR)/a/resolve/resolved.json
+	@mkdir -p $(CASES_DIR)
+	$(call expect_failure,eco2-function-unmatched,$(PYTHON) scripts/eco2_patch.py resolve $(SPARES_DIR)/a/final/$(DESIGN_TOP).def \
+	  --functions tests/cases/eco2_functions_wrong.txt --cells $(ECO2_CELLS) -o $(CASES_DIR)/resolved.json,no net equals write_ctrl)
+	awk -F, '$$1 == "set_n" { $$3 = "spare_05_07_nand2_0" } 1' OFS=, $(ECO2_ASSIGNMENT) > $(CASES_DIR)/assigned_twice.csv
+	$(call expect_failure,eco2-edits-twice,$(PYTHON) scripts/eco2_patch.py edits $< --cells $(ECO2_CELLS) \
+	  --assignment $(CASES_DIR)/assigned_twice.csv -o $(CASES_DIR)/edits.txt,a spare is assigned twice)
+	@echo "the patch's own steps failed on their bad inputs"

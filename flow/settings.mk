@@ -171,3 +171,8 @@ export SPARE_DISTANCE = 20
 # ungated leaf net of this clock
 export ECO2_CHAIN_AFTER = u_regs.err_irq_enable$$_SDFF_PP0_
 export ECO2_CLOCK = hclk
+# The five groups that the patch uses are no longer whole, so release 1.3's farthest site from a
+# whole group is judged against a wider bound than release 1.2's (um)
+export ECO2_SPARE_DISTANCE = 30
+# The registers of the patched RTL that the patch's two flops stand for
+export ECO2_REGISTERS = cfg_done:u_regs.cfg_done cfg_irq_enable:u_regs.cfg_irq_enable

@@ -126,7 +126,6 @@ else
 fi
 
 # Release 1.2: spare groups on each revision's routed release 1.1 database (flow/spares.mk)
-step "releases 1.0 and 1.1: final DEFs against their recorded sums" make --no-print-directory check-release-defs
 step "release 1.2: sign-off configurations against release 1.0's" make --no-print-directory spares-check-config
 if [ -f "$build/eco1/a/final/stereo_occ.odb" ] && [ -f "$build/eco1/b/final/stereo_occ.odb" ]; then
   step "release 1.2: spare groups on both revisions, to the GDS" \
@@ -151,44 +150,85 @@ if [ -f "$build/spares/a/final/stereo_occ.def" ] && [ -f "$build/spares/b/final/
 else
   step "release 1.2 final stage of either revision (missing, so its checks did not run)" false
 fi
+step "releases 1.0 to 1.2: final DEFs against their recorded sums" make --no-print-directory check-release-defs
 
-# Whole sign-off of release 1.2, each revision with --record, then with the release bars, which
+# Release 1.3: ECO 2 as a patch after ECO 1's, then in metal alone on each revision's routed
+# release 1.2 database (flow/eco2.mk)
+step "ECO 2: patched bench on the patched RTL" make --no-print-directory eco2-bench
+step "ECO 2: four-state run on the patched RTL" make --no-print-directory eco2-xcheck
+step "ECO 2: faults in its logic, each caught by the patched bench" make --no-print-directory eco2-faults
+step "ECO 2: sign-off configurations against release 1.0's" make --no-print-directory eco2-check-config
+eco2_both() {
+  local half=$((jobs > 1 ? jobs / 2 : 1))
+  make --no-print-directory eco2-synth > "$build/eco2_synth.log" 2>&1 || { cat "$build/eco2_synth.log"; return 1; }
+  make --no-print-directory -j 2 eco2-a eco2-b THREADS="$half"
+}
+if [ -f "$build/spares/a/final/stereo_occ.odb" ] && [ -f "$build/spares/b/final/stereo_occ.odb" ]; then
+  step "ECO 2 on both revisions' spare cells, to the GDS" eco2_both
+else
+  step "ECO 2 (release 1.2 databases missing, so it did not run)" false
+fi
+if [ -f "$build/eco2/a/final/stereo_occ.def" ] && [ -f "$build/eco2/b/final/stereo_occ.def" ]; then
+  for revision in a b; do
+    name="Release 1.3, revision ${revision^^}"
+    step "$name: floorplan, scan and spare flop targets" make --no-print-directory eco2-check-floorplan-$revision
+    step "$name: scan shift through every chain, used spare flops on chain 16" \
+      make --no-print-directory eco2-scan-shift-$revision
+    step "$name: whole spare groups and their distance from every site" make --no-print-directory eco2-check-spares-$revision
+    step "$name: equivalence with the patched RTL" make --no-print-directory eco2-equivalence-$revision
+    step "$name: clock insertion delay and skew" make --no-print-directory eco2-check-clock-$revision
+    step "$name: SLVT share" make --no-print-directory eco2-check-vt-$revision
+  done
+  step "release 1.3: revision B's chains against revision A's" make --no-print-directory eco2-chains
+  step "release 1.3: revision B's kept pins and memories against revision A's" make --no-print-directory eco2-kept-pins
+  step "release 1.3: own checks on bad inputs" make --no-print-directory eco2-check-cases
+else
+  step "release 1.3 final stage of either revision (missing, so its checks did not run)" false
+fi
+
+# Whole sign-off of release 1.3, each revision with --record, then with the release bars, which
 # compare its figures with the record just written (a run can't do both). make signoff-all also
-# signs off releases 1.1 and 1.0 again and compares them, as their own release runs did.
+# signs off releases 1.2, 1.1 and 1.0 again and compares them, as their own release runs did.
 figure_checks=slack,placement,power,ir,frozen
 if [ "$run" = signoff ] || [ "$run" = signoff-all ]; then
+  step "sign-off of release 1.3, revision A" signoff run signoff/stereo_occ_eco2.toml --record -j "$jobs"
+  step "sign-off of release 1.3, revision B" \
+    signoff run signoff/stereo_occ_revb_eco2.toml "${revb[@]}" --record -j "$jobs"
+fi
+if [ "$run" = signoff ]; then
+  # Release 1.2's figures for the comparison, from the checks that give them
+  step "release 1.2's sign-off figures, revision A" \
+    signoff run signoff/stereo_occ_spares.toml --only "$figure_checks" -j "$jobs" --out "$build/signoff/spares-figures"
+  step "release 1.2's sign-off figures, revision B" \
+    signoff run signoff/stereo_occ_revb_spares.toml "${revb[@]}" --only "$figure_checks" -j "$jobs" \
+    --out "$build/signoff/spares-figures-revb"
+  step "release 1.2 against release 1.3, both revisions" make --no-print-directory eco2-compare \
+    SPARES_SIGNOFF_FIGURES="$build/signoff/spares-figures" SPARES_SIGNOFF_FIGURES_REVB="$build/signoff/spares-figures-revb"
+fi
+if [ "$run" = signoff-all ]; then
   step "sign-off of release 1.2, revision A" signoff run signoff/stereo_occ_spares.toml --record -j "$jobs"
   step "sign-off of release 1.2, revision B" \
     signoff run signoff/stereo_occ_revb_spares.toml "${revb[@]}" --record -j "$jobs"
-fi
-if [ "$run" = signoff ]; then
-  # Release 1.1's figures for the comparison, from the checks that give them
-  step "release 1.1's sign-off figures, revision A" \
-    signoff run signoff/stereo_occ_eco1.toml --only "$figure_checks" -j "$jobs" --out "$build/signoff/eco1-figures"
-  step "release 1.1's sign-off figures, revision B" \
-    signoff run signoff/stereo_occ_revb_eco1.toml "${revb[@]}" --only "$figure_checks" -j "$jobs" \
-    --out "$build/signoff/eco1-figures-revb"
-  step "release 1.1 against release 1.2, both revisions" make --no-print-directory spares-compare \
-    ECO1_SIGNOFF_FIGURES="$build/signoff/eco1-figures" ECO1_SIGNOFF_FIGURES_REVB="$build/signoff/eco1-figures-revb"
-fi
-if [ "$run" = signoff-all ]; then
   step "sign-off of release 1.1, revision A" signoff run signoff/stereo_occ_eco1.toml --record -j "$jobs"
   step "sign-off of release 1.1, revision B" \
     signoff run signoff/stereo_occ_revb_eco1.toml "${revb[@]}" --record -j "$jobs"
   step "sign-off" signoff run signoff/stereo_occ.toml --record -j "$jobs"
   step "sign-off of revision B" signoff run signoff/stereo_occ_revb.toml "${revb[@]}" --record -j "$jobs"
   step "release 1.0 against release 1.1, both revisions" make --no-print-directory eco1-compare
-  step "release bars of release 1.1, revision A" \
-    signoff run signoff/stereo_occ_eco1.toml --release -j "$jobs" --out "$build/signoff/release-eco1"
-  step "release bars of release 1.1, revision B" \
-    signoff run signoff/stereo_occ_revb_eco1.toml "${revb[@]}" --release -j "$jobs" --out "$build/signoff/release-revb-eco1"
   step "release 1.1 against release 1.2, both revisions" make --no-print-directory spares-compare
+  step "release 1.2 against release 1.3, both revisions" make --no-print-directory eco2-compare
+  for config in eco1 spares; do
+    step "release bars of $config, revision A" \
+      signoff run signoff/stereo_occ_$config.toml --release -j "$jobs" --out "$build/signoff/release-$config"
+    step "release bars of $config, revision B" \
+      signoff run signoff/stereo_occ_revb_$config.toml "${revb[@]}" --release -j "$jobs" --out "$build/signoff/release-revb-$config"
+  done
 fi
 if [ "$run" = signoff ] || [ "$run" = signoff-all ]; then
-  step "release bars of release 1.2, revision A" \
-    signoff run signoff/stereo_occ_spares.toml --release -j "$jobs" --out "$build/signoff/release-spares"
-  step "release bars of release 1.2, revision B" \
-    signoff run signoff/stereo_occ_revb_spares.toml "${revb[@]}" --release -j "$jobs" --out "$build/signoff/release-revb-spares"
+  step "release bars of release 1.3, revision A" \
+    signoff run signoff/stereo_occ_eco2.toml --release -j "$jobs" --out "$build/signoff/release-eco2"
+  step "release bars of release 1.3, revision B" \
+    signoff run signoff/stereo_occ_revb_eco2.toml "${revb[@]}" --release -j "$jobs" --out "$build/signoff/release-revb-eco2"
 fi
 
 for name in "${failures[@]}"; do

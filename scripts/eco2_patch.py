@@ -316,6 +316,24 @@ def edits(arguments):
     Path(arguments.output).write_text("\n".join(lines) + "\n")
 
 
+# Registers: each used spare flop and the register of the reference netlist that it stands for
+
+def registers(arguments):
+    with open(arguments.assignment) as handle:
+        table = {row["cell"]: row for row in csv.DictReader(line for line in handle if not line.startswith("#"))}
+    text = Path(arguments.netlist).read_text()
+    pairs = []
+    for entry in arguments.registers:
+        cell, _, register = entry.partition(":")
+        if cell not in table or not table[cell]["type"].startswith(FLOP):
+            raise InputError(f"{arguments.assignment}: no flop {cell}")
+        found = sorted(set(re.findall(rf"\\({re.escape(register)}\$\S*)\s", text)))
+        if len(found) != 1:
+            raise InputError(f"{arguments.netlist}: register {register} matches {len(found)} flops")
+        pairs.append(f"{table[cell]['spare']}={found[0]}")
+    print("\n".join(pairs))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -334,9 +352,13 @@ def main():
     command.add_argument("--cells", default="eco/eco2_cells.txt")
     command.add_argument("--assignment", default="eco/eco2_assignment.csv")
     command.add_argument("-o", "--output", required=True)
+    command = commands.add_parser("registers")
+    command.add_argument("netlist")
+    command.add_argument("registers", nargs="+", metavar="CELL:REGISTER")
+    command.add_argument("--assignment", default="eco/eco2_assignment.csv")
     arguments = parser.parse_args()
     try:
-        {"resolve": resolve, "assign": assign, "edits": edits}[arguments.command](arguments)
+        {"resolve": resolve, "assign": assign, "edits": edits, "registers": registers}[arguments.command](arguments)
     except InputError as error:
         sys.exit(f"eco2_patch: {error}")
 

@@ -2,6 +2,7 @@
 """One release against the next, for one revision, as an RST table of clock, port, sign-off and cell figures."""
 
 import argparse
+import csv
 import json
 import re
 import sys
@@ -34,6 +35,8 @@ SIGNOFF_FIGURES = [
 FROZEN_FIGURES = ["cells_added", "cells_removed", "cells_moved", "cells_resized", "nets_rerouted"]
 # Kept items of the frozen check, each reported as its number of changes
 FROZEN_KEPT = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# Kept by some releases only
+FROZEN_KEPT_OPTIONAL = ["logic", "base_layers"]
 KEPT_TEXT = re.compile(r"(\d+) changes?")
 
 
@@ -202,7 +205,7 @@ def signoff_figures(path):
                 raise InputError(f"{path}: the frozen check has no figure {name}")
             values[name] = value
         items = {item.get("name"): item for item in frozen.get("items", [])}
-        for name in FROZEN_KEPT:
+        for name in FROZEN_KEPT + FROZEN_KEPT_OPTIONAL:
             if name not in items:
                 continue
             found = KEPT_TEXT.match(items[name].get("text", ""))
@@ -282,6 +285,7 @@ def main():
     parser.add_argument("--revision", required=True, choices=["a", "b"])
     parser.add_argument("--releases", nargs=2, default=["1.0", "1.1"], metavar=("OLD", "NEW"))
     parser.add_argument("--spares", metavar="DEF", help="the new release's DEF, whose spare cells are counted apart")
+    parser.add_argument("--used", metavar="TABLE", help="the spare assignment of the new release, whose cells count as used")
     pair = {"nargs": 2, "required": True, "metavar": ("OLD", "NEW")}
     parser.add_argument("--clock", **pair, help="folders of the clock tree check (ss.rpt, ff.rpt, verdict.txt)")
     parser.add_argument("--flow-clock", **pair, help="the flow's clock_tree.rpt")
@@ -302,6 +306,12 @@ def main():
             except (InputError, OSError, KeyError, StopIteration, ValueError) as error:
                 errors.append(f"{path}: {error}" if str(path) not in str(error) else str(error))
 
+    if args.used:
+        try:
+            with open(args.used) as handle:
+                read["used"] = [row["spare"] for row in csv.DictReader(line for line in handle if not line.startswith("#"))]
+        except (OSError, KeyError) as error:
+            errors.append(f"{args.used}: {error}")
     if args.spares:
         try:
             read["spares"] = spare_figures(args.spares)
@@ -388,6 +398,16 @@ def fill(table, args, read):
         table.figure("cell area without spares (um2)", spare_note, old["cell_area_um2"], new["cell_area_um2"] - area)
         table.figure("utilization without spares (%)", spare_note, old["utilisation_pct"],
                      new["utilisation_pct"] - 100 * area / new["core_area_um2"], digits=2)
+    if "used" in read:
+        used = len(read["used"])
+        flops = sum(1 for name in read["used"] if name.endswith("_flop"))
+        used_note = table.note(f"Spare cells that the new release uses, from {args.used}, against the spare cells "
+                               f"of {args.spares or 'the new release'}.")
+        table.text("spare cells used", used_note, "0", f"{used}", f"{used:+d}")
+        table.text("spare flops used", used_note, "0", f"{flops}", f"{flops:+d}")
+        if "spares" in read:
+            count = read["spares"][0]
+            table.text("spare cells left", used_note, f"{count}", f"{count - used}", f"{-used:+d}")
     if set(old["ir"]) != set(new["ir"]):
         raise InputError(f"the ir checks of {args.signoff[0]} and {args.signoff[1]} cover different supply nets")
     note = table.note(f"Drop items of the sign-off ir check, {runs}.")
@@ -413,7 +433,7 @@ def fill(table, args, read):
         missing = [name for name in FROZEN_KEPT if f"kept {name}" not in frozen]
         if missing:
             raise InputError(f"{args.signoff[1]}: the frozen check keeps no {', '.join(missing)}")
-        for name in FROZEN_KEPT:
+        for name in FROZEN_KEPT + [name for name in FROZEN_KEPT_OPTIONAL if f"kept {name}" in frozen]:
             changes = frozen[f"kept {name}"]
             table.text(f"kept {name.replace('_', ' ')}, changes", note, "n/a", f"{changes}", f"{changes:+d}")
 
