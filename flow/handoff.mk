@@ -1,20 +1,21 @@
-# Hand-off views of revision A (from $(BUILD)) or B (from $(BUILD)/revb), of release 1.0, 1.1 or
-# 1.2, and their readback
+# Hand-off views of revision A (from $(BUILD)) or B (from $(BUILD)/revb), of release 1.0, 1.1, 1.2
+# or 1.3, and their readback
 
 HANDOFF_REVISION ?= $(if $(filter b B,$(REVISION)),b,a)
 HANDOFF_BUILD ?= $(if $(filter b,$(HANDOFF_REVISION)),$(BUILD)/revb,$(BUILD))
 HANDOFF_ROOT ?= $(BUILD)/handoff
-# Release 1.0 (the routed layout of the flow), 1.1 (ECO 1 on it, flow/eco1.mk) or 1.2 (spare
-# cells on release 1.1, flow/spares.mk)
+# Release 1.0 (the routed layout of the flow), 1.1 (ECO 1 on it, flow/eco1.mk), 1.2 (spare
+# cells on release 1.1, flow/spares.mk) or 1.3 (ECO 2 on release 1.2's spares, flow/eco2.mk)
 HANDOFF_RELEASE ?= 1.0
-HANDOFF_LATER = $(filter 1.1 1.2,$(HANDOFF_RELEASE))
+HANDOFF_LATER = $(filter 1.1 1.2 1.3,$(HANDOFF_RELEASE))
+HANDOFF_SPARES = $(filter 1.2 1.3,$(HANDOFF_RELEASE))
 HANDOFF_TAG = $(if $(HANDOFF_LATER),$(HANDOFF_RELEASE)/,)$(HANDOFF_REVISION)
 HANDOFF_DIR = $(HANDOFF_ROOT)/$(HANDOFF_TAG)
 HANDOFF_LOGS = $(HANDOFF_ROOT)/logs/$(HANDOFF_TAG)
 # Folders of the layout's database, SPEF and DEF, and of its GDS, netlist and DEF: release 1.0
-# takes the ECO stage's database and the final stage's files, releases 1.1 and 1.2 the final stage
-# of ECO 1 and of the spare stage.
-HANDOFF_LATER_DIR = $(if $(filter 1.2,$(HANDOFF_RELEASE)),$(SPARES_DIR),$(ECO1_DIR))/$(HANDOFF_REVISION)/final
+# takes the ECO stage's database and the final stage's files, releases 1.1 to 1.3 the final stage
+# of ECO 1, of the spare stage and of ECO 2.
+HANDOFF_LATER_DIR = $(if $(filter 1.3,$(HANDOFF_RELEASE)),$(ECO2_DIR),$(if $(filter 1.2,$(HANDOFF_RELEASE)),$(SPARES_DIR),$(ECO1_DIR)))/$(HANDOFF_REVISION)/final
 HANDOFF_DB_DIR = $(if $(HANDOFF_LATER),$(HANDOFF_LATER_DIR),$(HANDOFF_BUILD)/eco)
 HANDOFF_FINAL_DIR = $(if $(HANDOFF_LATER),$(HANDOFF_LATER_DIR),$(HANDOFF_BUILD)/final)
 HANDOFF_THREADS ?= 4
@@ -35,7 +36,7 @@ endef
 
 HANDOFF_VIEWS = $(DESIGN_TOP).gds $(DESIGN_TOP).v $(DESIGN_TOP).lef integration.rst pins.rst \
   $(foreach corner,$(TIMING_CORNERS),$(DESIGN_TOP)_$(corner).spef $(DESIGN_TOP)_$(corner).lib) \
-  $(foreach mode,$(HANDOFF_MODES),$(DESIGN_TOP)_$(mode).sdc) $(if $(filter 1.2,$(HANDOFF_RELEASE)),spares.csv)
+  $(foreach mode,$(HANDOFF_MODES),$(DESIGN_TOP)_$(mode).sdc) $(if $(HANDOFF_SPARES),spares.csv)
 
 # A model may be this much more optimistic than the flat block, and this much more pessimistic
 # beyond the reference pin's early to late spread, which flat timing partly credits back (ps).
@@ -62,7 +63,8 @@ handoff:
 	cp $(HANDOFF_FINAL_DIR)/$(DESIGN_TOP).gds $(HANDOFF_FINAL_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/
 	for corner in $(TIMING_CORNERS); do cp $(HANDOFF_DB_DIR)/$(DESIGN_TOP).spef $(HANDOFF_DIR)/$(DESIGN_TOP)_$$corner.spef; done
 	cp doc/integration.rst doc/pins.rst $(HANDOFF_DIR)/
-	$(if $(filter 1.2,$(HANDOFF_RELEASE)),$(PYTHON) scripts/spare_list.py $(HANDOFF_DEF) $(HANDOFF_DIR)/spares.csv)
+	$(if $(HANDOFF_SPARES),$(PYTHON) scripts/spare_list.py $(HANDOFF_DEF) $(HANDOFF_DIR)/spares.csv \
+	  $(if $(filter 1.3,$(HANDOFF_RELEASE)),--used $(ECO2_ASSIGNMENT)))
 	$(call handoff_modes,SDC_FILE=constraints/$$mode.sdc OUTPUT_SDC=$(HANDOFF_DIR)/$(DESIGN_TOP)_$$mode.sdc \
 	  SLACK_FILE=$(HANDOFF_LOGS)/committed_$$mode.slack,flow/handoff_sdc.tcl,sdc_)
 	sed '/^set_driving_cell/d' $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc > $(HANDOFF_LOGS)/views.sdc
@@ -83,6 +85,8 @@ handoff-all:
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=b HANDOFF_RELEASE=1.1
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=a HANDOFF_RELEASE=1.2
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=b HANDOFF_RELEASE=1.2
+	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=a HANDOFF_RELEASE=1.3
+	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=b HANDOFF_RELEASE=1.3
 
 # Readback: the abstract's pins against the routed DEF, the delivered SDC against the committed
 # one in a plain session, and the block from its abstract and models against its flat timing
@@ -145,3 +149,5 @@ handoff-check-all:
 	$(MAKE) --no-print-directory handoff-check HANDOFF_REVISION=b HANDOFF_RELEASE=1.1
 	$(MAKE) --no-print-directory handoff-check HANDOFF_REVISION=a HANDOFF_RELEASE=1.2
 	$(MAKE) --no-print-directory handoff-check HANDOFF_REVISION=b HANDOFF_RELEASE=1.2
+	$(MAKE) --no-print-directory handoff-check HANDOFF_REVISION=a HANDOFF_RELEASE=1.3
+	$(MAKE) --no-print-directory handoff-check HANDOFF_REVISION=b HANDOFF_RELEASE=1.3

@@ -283,15 +283,15 @@ kept placement, changes [A9]_          n/a          0            +0
 kept clock tree, changes [A9]_         n/a          0            +0
 =====================================  ===========  ===========  ==========
 
-.. [A1] The clock tree check (check-clock, scripts/clock_tree.tcl on the database with its extracted SPEF), ss.rpt, ff.rpt and verdict.txt of release 1.1 in /var/cache/stereo_occ/f1/checks/spares-compare/a/eco1 and release 1.2 in /var/cache/stereo_occ/f1/checks/spares-compare/a/spares.
-.. [A2] The clock tree check measures core_clk alone, so hclk comes from the flow's clock report (extracted), release 1.1 from /var/cache/stereo_occ/f1/eco1/a/final/clock_tree.rpt and release 1.2 from /var/cache/stereo_occ/f1/spares/a/final/clock_tree.rpt.
-.. [A3] Port class table of the flow's extraction on each release's final database, release 1.1 from /var/cache/stereo_occ/f1/eco1/a/final/port_classes.rpt and release 1.2 from /var/cache/stereo_occ/f1/spares/a/final/port_classes.rpt.
-.. [A4] Worst of the setup and output setup items, and of the hold and output hold items, of the sign-off slack check, release 1.1 from /var/cache/stereo_occ/f1/signoff/eco1-figures/report.json (run stereo_occ-eco1) and release 1.2 from /var/cache/stereo_occ/f1/signoff/stereo_occ-spares/report.json (run stereo_occ-spares).
-.. [A5] Sign-off figures and verdict, release 1.1 from /var/cache/stereo_occ/f1/signoff/eco1-figures/report.json (run stereo_occ-eco1) and release 1.2 from /var/cache/stereo_occ/f1/signoff/stereo_occ-spares/report.json (run stereo_occ-spares).
-.. [A6] The spare cells of /var/cache/stereo_occ/f1/spares/a/final/stereo_occ.def (1488 cells of 175.4 um2 by their LEF sizes) taken out of the new release's figures.
-.. [A7] Drop items of the sign-off ir check, release 1.1 from /var/cache/stereo_occ/f1/signoff/eco1-figures/report.json (run stereo_occ-eco1) and release 1.2 from /var/cache/stereo_occ/f1/signoff/stereo_occ-spares/report.json (run stereo_occ-spares).
-.. [A8] The flow's final summary, release 1.1 from /var/cache/stereo_occ/f1/eco1/a/final/summary.rpt and release 1.2 from /var/cache/stereo_occ/f1/spares/a/final/summary.rpt.
-.. [A9] Frozen check of /var/cache/stereo_occ/f1/signoff/stereo_occ-spares/report.json (run stereo_occ-spares), against the database that the run starts from.
+.. [A1] The clock tree check (check-clock, scripts/clock_tree.tcl on the database with its extracted SPEF), ss.rpt, ff.rpt and verdict.txt of release 1.1 in build/checks/spares-compare/a/eco1 and release 1.2 in build/checks/spares-compare/a/spares.
+.. [A2] The clock tree check measures core_clk alone, so hclk comes from the flow's clock report (extracted), release 1.1 from build/eco1/a/final/clock_tree.rpt and release 1.2 from build/spares/a/final/clock_tree.rpt.
+.. [A3] Port class table of the flow's extraction on each release's final database, release 1.1 from build/eco1/a/final/port_classes.rpt and release 1.2 from build/spares/a/final/port_classes.rpt.
+.. [A4] Worst of the setup and output setup items, and of the hold and output hold items, of the sign-off slack check, release 1.1 from build/signoff/eco1-figures/report.json (run stereo_occ-eco1) and release 1.2 from build/signoff/stereo_occ-spares/report.json (run stereo_occ-spares).
+.. [A5] Sign-off figures and verdict, release 1.1 from build/signoff/eco1-figures/report.json (run stereo_occ-eco1) and release 1.2 from build/signoff/stereo_occ-spares/report.json (run stereo_occ-spares).
+.. [A6] The spare cells of build/spares/a/final/stereo_occ.def (1488 cells of 175.4 um2 by their LEF sizes) taken out of the new release's figures.
+.. [A7] Drop items of the sign-off ir check, release 1.1 from build/signoff/eco1-figures/report.json (run stereo_occ-eco1) and release 1.2 from build/signoff/stereo_occ-spares/report.json (run stereo_occ-spares).
+.. [A8] The flow's final summary, release 1.1 from build/eco1/a/final/summary.rpt and release 1.2 from build/spares/a/final/summary.rpt.
+.. [A9] Frozen check of build/signoff/stereo_occ-spares/report.json (run stereo_occ-spares), against the database that the run starts from.
 
 No figure in ps moved by more than 3 ps.
 
@@ -373,15 +373,15 @@ kept placement, changes [B9]_          n/a          0            +0
 kept clock tree, changes [B9]_         n/a          0            +0
 =====================================  ===========  ===========  ==========
 
-.. [B1] The clock tree check (check-clock, scripts/clock_tree.tcl on the database with its extracted SPEF), ss.rpt, ff.rpt and verdict.txt of release 1.1 in /var/cache/stereo_occ/f1/checks/spares-compare/b/eco1 and release 1.2 in /var/cache/stereo_occ/f1/checks/spares-compare/b/spares.
-.. [B2] The clock tree check measures core_clk alone, so hclk comes from the flow's clock report (extracted), release 1.1 from /var/cache/stereo_occ/f1/eco1/b/final/clock_tree.rpt and release 1.2 from /var/cache/stereo_occ/f1/spares/b/final/clock_tree.rpt.
-.. [B3] Port class table of the flow's extraction on each release's final database, release 1.1 from /var/cache/stereo_occ/f1/eco1/b/final/port_classes.rpt and release 1.2 from /var/cache/stereo_occ/f1/spares/b/final/port_classes.rpt.
-.. [B4] Worst of the setup and output setup items, and of the hold and output hold items, of the sign-off slack check, release 1.1 from /var/cache/stereo_occ/f1/signoff/eco1-figures-revb/report.json (run stereo_occ-revb-eco1) and release 1.2 from /var/cache/stereo_occ/f1/signoff/stereo_occ-revb-spares/report.json (run stereo_occ-revb-spares).
-.. [B5] Sign-off figures and verdict, release 1.1 from /var/cache/stereo_occ/f1/signoff/eco1-figures-revb/report.json (run stereo_occ-revb-eco1) and release 1.2 from /var/cache/stereo_occ/f1/signoff/stereo_occ-revb-spares/report.json (run stereo_occ-revb-spares).
-.. [B6] The spare cells of /var/cache/stereo_occ/f1/spares/b/final/stereo_occ.def (1320 cells of 155.6 um2 by their LEF sizes) taken out of the new release's figures.
-.. [B7] Drop items of the sign-off ir check, release 1.1 from /var/cache/stereo_occ/f1/signoff/eco1-figures-revb/report.json (run stereo_occ-revb-eco1) and release 1.2 from /var/cache/stereo_occ/f1/signoff/stereo_occ-revb-spares/report.json (run stereo_occ-revb-spares).
-.. [B8] The flow's final summary, release 1.1 from /var/cache/stereo_occ/f1/eco1/b/final/summary.rpt and release 1.2 from /var/cache/stereo_occ/f1/spares/b/final/summary.rpt.
-.. [B9] Frozen check of /var/cache/stereo_occ/f1/signoff/stereo_occ-revb-spares/report.json (run stereo_occ-revb-spares), against the database that the run starts from.
+.. [B1] The clock tree check (check-clock, scripts/clock_tree.tcl on the database with its extracted SPEF), ss.rpt, ff.rpt and verdict.txt of release 1.1 in build/checks/spares-compare/b/eco1 and release 1.2 in build/checks/spares-compare/b/spares.
+.. [B2] The clock tree check measures core_clk alone, so hclk comes from the flow's clock report (extracted), release 1.1 from build/eco1/b/final/clock_tree.rpt and release 1.2 from build/spares/b/final/clock_tree.rpt.
+.. [B3] Port class table of the flow's extraction on each release's final database, release 1.1 from build/eco1/b/final/port_classes.rpt and release 1.2 from build/spares/b/final/port_classes.rpt.
+.. [B4] Worst of the setup and output setup items, and of the hold and output hold items, of the sign-off slack check, release 1.1 from build/signoff/eco1-figures-revb/report.json (run stereo_occ-revb-eco1) and release 1.2 from build/signoff/stereo_occ-revb-spares/report.json (run stereo_occ-revb-spares).
+.. [B5] Sign-off figures and verdict, release 1.1 from build/signoff/eco1-figures-revb/report.json (run stereo_occ-revb-eco1) and release 1.2 from build/signoff/stereo_occ-revb-spares/report.json (run stereo_occ-revb-spares).
+.. [B6] The spare cells of build/spares/b/final/stereo_occ.def (1320 cells of 155.6 um2 by their LEF sizes) taken out of the new release's figures.
+.. [B7] Drop items of the sign-off ir check, release 1.1 from build/signoff/eco1-figures-revb/report.json (run stereo_occ-revb-eco1) and release 1.2 from build/signoff/stereo_occ-revb-spares/report.json (run stereo_occ-revb-spares).
+.. [B8] The flow's final summary, release 1.1 from build/eco1/b/final/summary.rpt and release 1.2 from build/spares/b/final/summary.rpt.
+.. [B9] Frozen check of build/signoff/stereo_occ-revb-spares/report.json (run stereo_occ-revb-spares), against the database that the run starts from.
 
 No figure in ps moved by more than 3 ps.
 

@@ -277,7 +277,9 @@ class Table:
             output.append(f"Moved by more than {self.threshold:g} ps: " + ", ".join(self.moved) + ".")
         else:
             output.append(f"No figure in ps moved by more than {self.threshold:g} ps.")
-        return "\n".join(output) + "\n"
+        # Paths name the build folder as build/, not the folder that it links to
+        build = str((ROOT / "build").resolve()) + "/"
+        return "\n".join(output).replace(build, "build/") + "\n"
 
 
 def main():
