@@ -141,13 +141,12 @@
      .pend_enable       (pend_enable),
 --- a/design.json
 +++ b/design.json
-@@ -70,7 +70,8 @@
+@@ -70,7 +70,7 @@
        "+test=fabric_reset",
        "+test=regs",
        "+test=slow_commit +slow_core=6.3",
 -      "+test=err_irq"
-+      "+test=err_irq",
-+      "+test=cfg_done"
++      "+test=interrupts"
      ],
      "timescale": "1ns/1ps"
    },
@@ -184,7 +183,7 @@
        check_counts(frame[1]);
  
        // ERROR from an early frame, kept by writes to the other bits
-@@ -1940,6 +1942,350 @@
+@@ -1940,6 +1942,371 @@
        irq_watch = 1'b0;
      endtask
  
@@ -399,6 +398,27 @@
 +    endtask
 +
 +    // CFG_DONE and CFG_IRQ_EN
++    // Both resets again, as at the start of a run, so that one run can hold two tests: sign-off
++    // takes at most 12 runs of a bench.
++    task restart();
++      @(negedge hclk);
++      hresetn = 1'b0;
++      core_rst_n = 1'b0;
++      irq_enabled = 1'b0;
++      err_irq_enabled = 1'b0;
++      irq_watch = 1'b0;
++      repeat (12) @(negedge core_clk);
++      @(negedge hclk);
++      hresetn = 1'b1;
++      repeat (3) @(negedge core_clk);
++      #(core_period * 0.27);
++      core_rst_n = 1'b1;
++      discard_watch = 1'b1;
++      discard_seen = 1'b0;
++      repeat (10) @(negedge core_clk);
++      $display("%s: both resets again", now());
++    endtask
++
 +    task run_cfg_done();
 +      frame_vectors row;
 +      frame_expect frame[4];
@@ -535,11 +555,26 @@
      // Short run for the four-state simulation: bus accesses of every kind and one
      // small frame with gaps and stalls
      task run_xcheck();
-@@ -2034,6 +2380,7 @@
+@@ -2000,6 +2367,7 @@
+       "rows": watchdog_ns = 100000.0;
+       "xcheck": watchdog_ns = 20000.0;
+       "err_irq": watchdog_ns = 120000.0;
++      "interrupts": watchdog_ns = 200000.0;
+       default: watchdog_ns = 80000.0;
+     endcase
+     watchdog_ns = watchdog_ns * slow_core;
+@@ -2034,6 +2402,14 @@
        "regs": runs.run_regs();
        "slow_commit": runs.run_slow_commit();
        "err_irq": runs.run_err_irq();
 +      "cfg_done": runs.run_cfg_done();
++      "interrupts": begin
++        runs.run_err_irq();
++        runs.wait_source_empty();
++        runs.wait_scoreboard_empty();
++        runs.restart();
++        runs.run_cfg_done();
++      end
        "xcheck": runs.run_xcheck();
        default: fail($sformatf("unknown test %s", test_name));
      endcase

@@ -393,12 +393,17 @@ def fill(table, args, read):
     table.figure("utilization (%)", note, old["utilisation_pct"], new["utilisation_pct"], digits=2)
     if "spares" in read:
         count, area = read["spares"]
+        # A release that uses spares keeps the older release's spare cells, so both lose them
+        both = "used" in read
         spare_note = table.note(f"The spare cells of {args.spares} ({count} cells of {area:.1f} um2 by their LEF "
-                                "sizes) taken out of the new release's figures.")
-        table.figure("placed cells without spares", spare_note, old["placed_cells"], new["placed_cells"] - count,
-                     digits=0)
-        table.figure("cell area without spares (um2)", spare_note, old["cell_area_um2"], new["cell_area_um2"] - area)
-        table.figure("utilization without spares (%)", spare_note, old["utilisation_pct"],
+                                f"sizes) taken out of {'both releases' if both else 'the new release'}' figures.")
+        old_count, old_area = (count, area) if both else (0, 0.0)
+        table.figure("placed cells without spares", spare_note, old["placed_cells"] - old_count,
+                     new["placed_cells"] - count, digits=0)
+        table.figure("cell area without spares (um2)", spare_note, old["cell_area_um2"] - old_area,
+                     new["cell_area_um2"] - area)
+        table.figure("utilization without spares (%)", spare_note,
+                     old["utilisation_pct"] - 100 * old_area / old["core_area_um2"],
                      new["utilisation_pct"] - 100 * area / new["core_area_um2"], digits=2)
     if "used" in read:
         used = len(read["used"])
