@@ -6,7 +6,7 @@ requirements and working concrete cases through it by hand. A second set
 of cases came later from another reading of the plan. Nothing was run for
 either; every fix went into the specification or the interface document,
 and each serious case has a bench run or a flow check that covers it.
-The plans of release 1.1 and 1.2 were reviewed the same way after the
+The plans of releases 1.1 to 1.3 were reviewed the same way after the
 release before each.
 Bench runs are named by their ``+test`` argument.
 
@@ -311,9 +311,9 @@ the run record "Spare cells: release 1.2".
        as the registers that it joins, and the group is chosen by distance
        to such a leaf. The leaf's skew and the flop's hold at FF are
        measured.
-     - the specification's procedure for a metal-only change; the next
-       metal-only change's crossings, clock and hold figures (none made
-       yet)
+     - the specification's procedure for a metal-only change; release
+       1.3's crossings check and its leaf skew and hold figures (run record
+       "ECO 2 on spare cells: release 1.3")
    * - 21
      - The flop was said to be off the dont-use list, but the list holds
        ``SDF*``. A script that enforced the sentence would reject the
@@ -341,3 +341,80 @@ the run record "Spare cells: release 1.2".
        except.
      - the trial (constrained and clocks passed with the clock pin tied);
        the clock figures of release 1.2 against 1.1
+
+Review of ECO 2 (release 1.3)
+-----------------------------
+
+The plan of ECO 2, a change in metal alone on release 1.2's spare cells,
+was read against the requirements, the released bench and the
+handshake of ``u_cfg_sync``, with cases worked through by hand before any
+run. The fixes went into the plan, the interface document and the
+specification's section "ECO 2 (release 1.3)". The runs named below are
+in the run record "ECO 2 on spare cells: release 1.3".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 24
+     - CFG_DONE rises while CTRL.COMMIT still reads 1. With a second commit
+       remembered, ``done & held_synced`` ends the first transfer while
+       ``start`` sends the remembered one in the same cycle, and several
+       commits folded into one transfer would give a count of interrupts
+       that matches nothing.
+     - serious
+     - CFG_DONE is set on ``done & held_synced & ~start``, so it rises when
+       COMMIT falls to 0. The interface states the case of a core reset
+       after the acknowledge (CFG_DONE set, CORE_CFG 0).
+     - the bench's test ``cfg_done``, run after ``err_irq`` in the run
+       ``interrupts`` (a commit while a transfer is outstanding, a commit
+       as a transfer ends, a resend after a core reset), and the faults of
+       ``tests/cases/eco2_faults.txt`` on the set term
+   * - 25
+     - "Software that enables only the frame interrupt sees no change" is
+       false, and the released register test fails. CFG_DONE is set after
+       every commit whatever its enable, so a full-mask IRQ_STATUS read
+       after ``configure`` reads 0x3, and ECO 1's CTRL read-back of 0xb
+       reads 0x1b.
+     - serious
+     - ``irq`` is unchanged with CFG_IRQ_EN at 0, and IRQ_STATUS reads bit 1
+       after every finished commit. The patch changes both expectations of
+       the bench, as ECO 1 changed CTRL's.
+     - the patched bench on the patched RTL (bench run ``regs``), and the
+       equivalence of both release 1.3 netlists with that RTL
+   * - 26
+     - The revisions would take different spare flops into chain 16.
+       Control groups are named from each revision's own placement of
+       ``u_regs``, so a nearest-spare choice per revision gives different
+       names or places, and the chain comparison of revision B with A
+       fails or, left out, B silently stops sharing A's scan netlist.
+     - serious
+     - One assignment by instance name for both revisions, from groups
+       whose names exist in both, chosen by the worse distance and kept in
+       ``eco/eco2_assignment.csv``. Both flops go in after
+       ``u_regs.err_irq_enable`` in both revisions.
+     - ``make eco2-chains`` (all 17 chains equal), ``eco2-kept-pins`` and
+       the scan shift test of both release 1.3 netlists
+   * - 27
+     - Release 1.2 has no recorded DEF sums. The sums file holds only
+       releases 1.0 and 1.1, so the metal-only stage and its base-layer
+       check could start from a rebuild that differs from what was
+       released.
+     - serious
+     - Both full 1.2 sums are recorded in ``runs/release_defs.sha256``, and
+       each revision's ECO 2 stage checks its DEF against its sum before it
+       reads the database.
+     - ``make check-release-defs`` in CI and ``make signoff``, its case
+       ``release-defs-case`` on a changed sum, and the sum check at the
+       start of each ECO 2 stage
+
+The cases that came out clean were hold at FF with a spare flop's leaf
+skew (no spare buffer was needed, see the specification), the AHB-Lite
+output budget, the frozen table's kept items and goals, spares within
+reach of ``u_regs``, a fabric reset during a transfer, and a core reset
+that forces a resend.

@@ -33,13 +33,16 @@ writes ``$(BUILD)/handoff/1.1/a`` or ``b``. With ``HANDOFF_RELEASE=1.2`` it
 takes release 1.2, the spare stage's layout in ``$(BUILD)/spares/a/final``
 or ``b/final``, writes ``$(BUILD)/handoff/1.2/a`` or ``b``, and adds
 ``spares.csv``, the list of spare cells (group, cell, instance, master,
-location, orientation and tie net). ``make handoff-all`` writes all six.
-The target only reads a finished layout and starts no stage of the flow.
-It stops if an input is missing (run ``make final``, ``make eco1`` or
-``make spares`` first) or if a view comes out empty. The table names
-release 1.0's sources; releases 1.1 and 1.2 take every view from the final
-stage of ECO 1 or of the spare stage, which writes the database, DEF,
-netlist, SPEF and GDS of one layout.
+location, orientation and tie net). With ``HANDOFF_RELEASE=1.3`` it takes
+release 1.3, ECO 2's layout in ``$(BUILD)/eco2/a/final`` or ``b/final``,
+writes ``$(BUILD)/handoff/1.3/a`` or ``b``, and marks the spare cells that
+ECO 2 uses in the column ``used_by`` of ``spares.csv``. ``make handoff-all``
+writes all eight. The target only reads a finished layout and starts no
+stage of the flow. It stops if an input is missing (run ``make final``,
+``make eco1``, ``make spares`` or ``make eco2`` first) or if a view comes
+out empty. The table names release 1.0's sources; releases 1.1 to 1.3
+take every view from the final stage of ECO 1, of the spare stage or of
+ECO 2, which writes the database, DEF, netlist, SPEF and GDS of one layout.
 
 .. list-table::
    :header-rows: 1
@@ -570,6 +573,42 @@ cells and delays unchanged. Sign-off counts these budgets from the register
 nearest the mean clock arrival, and a neighbouring register became that
 reference, as it did in release 1.1. A top that balances its registers to
 the block's mean arrival sees no change.
+
+Release 1.3 (ECO 2)
+-------------------
+
+Release 1.3 adds an interrupt for a finished configuration commit,
+IRQ_STATUS bit 1 (CFG_DONE) with its enable in CTRL bit 4 (CFG_IRQ_EN). The
+change is made in the metal layers alone on release 1.2 of each revision,
+with 24 of its spare cells. For software:
+
+* CFG_DONE is set when a commit has reached the core and no further
+  transfer is outstanding, that is when CTRL.COMMIT falls to 0. It is set
+  whatever its enable, so IRQ_STATUS reads bit 1 after every finished
+  commit, and it is cleared by writing 1.
+* With CFG_IRQ_EN at 0, ``irq`` is as in release 1.1. A driver that sets it
+  commits, waits for ``irq``, and clears CFG_DONE, instead of polling COMMIT.
+* A core reset after the acknowledge can leave CFG_DONE set while
+  STATUS.CORE_CFG reads 0, so the driver reads CORE_CFG before it trusts
+  the configuration. The interface document gives the rules.
+
+For an integrator:
+
+* Ports, pins, pin order, the outline, the memories, the power straps, the
+  clock tree buffers and every placed cell, fill included, are those of
+  release 1.2 (sign-off's frozen check with the base layers kept), and the
+  abstract's pins equal release 1.0's (``make handoff-check`` with
+  ``HANDOFF_RELEASE=1.3``).
+* Scan chain 16 holds 220 flops (218 before) and still delivers its input
+  not inverted, in both revisions. The two used spare flops,
+  ``spare_05_07c_flop`` and ``spare_05_07_flop``, sit after
+  ``u_regs.err_irq_enable`` in it. The other 16 chains are unchanged.
+* ``hclk`` drives 220 registers. The two new ones hang on existing leaf
+  nets, and each arrives within 0.4 ps of its leaf's other registers.
+* ``spares.csv`` of the hand-off marks the 24 used cells in its column
+  ``used_by``. Five groups beside ``u_regs`` are no longer whole, so a site
+  there can now lie up to 29.3 um (revision A) from a whole group.
+* The views of release 1.3 replace all of release 1.2's but the abstract.
 
 Figures of the latest runs
 --------------------------

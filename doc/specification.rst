@@ -678,3 +678,274 @@ hold at FF, where the released margin is 5 to 7 ps and the only delay
 available without new base layers is the group's BUFx4. The sign-off
 configuration of that change starts its frozen check from release 1.2
 and keeps the base layers.
+
+ECO 2 (release 1.3)
+-------------------
+
+Release 1.3 is the first change that uses the spare cells. It adds
+IRQ_STATUS bit 1 (CFG_DONE) and CTRL bit 4 (CFG_IRQ_EN), so that the driver
+can wait for an interrupt instead of polling CTRL.COMMIT until the core
+holds a committed configuration. The bits and their rules are given in the
+interface document. CFG_DONE is set in each ``hclk`` cycle in which
+``u_cfg_sync`` ends a transfer with the core holding the configuration and
+starts no further one (``done & held_synced & ~start``), so it rises when
+COMMIT falls to 0. A COMMIT write whose data phase falls in that very
+cycle is the one exception, because the commit is registered a cycle later:
+CFG_DONE is then set while COMMIT reads 1 for the next transfer.
+
+As for ECO 1, the change to the RTL, the bench and the model is a patch,
+``eco/eco2.patch``, applied after ``eco/eco1.patch`` to a copy of the
+released sources (``make eco2-src``), and ``make eco2-synth`` synthesizes
+that copy as the reference. The bench's new test ``cfg_done`` covers the
+new bits, and two released read-back expectations change with them
+(IRQ_STATUS reads bit 1 after every finished commit, and CTRL reads bit 4).
+Sign-off takes at most 12 runs of a bench, so ``cfg_done`` runs after
+ECO 1's ``err_irq`` in one run, ``interrupts``, with both resets applied
+again between them. Each of the 26 faults of ``tests/cases/eco2_faults.txt``
+in the patch's lines makes the test ``cfg_done`` or ``regs`` fail. Nothing is synthesized, placed or clocked again
+in the layout, and no cell is added, removed, moved or resized. Each
+revision's routed release 1.2 database takes the change on its spare cells,
+and only the nets whose connections change are routed again.
+
+Mapping to spare cells
+~~~~~~~~~~~~~~~~~~~~~~
+
+The patch is mapped by hand onto the spare cell types (NAND2x1, NOR2x1,
+INVx1, OAI22x1 and SDFHx1) in ``eco/eco2_cells.txt``: 22 gates and two flops.
+Both new bits are fabric registers with a synchronous reset on
+``hresetn``, and SDFHx1 has no reset pin, so the reset is a NAND2 and an INV
+in front of D. The flops hold the RTL's polarity, so QN carries the
+complement of each bit. The ``irq`` flop's D and the inputs of the port
+buffers of ``hrdata[1]`` and ``hrdata[4]`` are moved onto the patch, which
+ORs the new term into the released logic through an inverter and one gate.
+Every gate that the change needs beyond that reads a net of release 1.2.
+
+Each such net is found by an exhaustive truth table over the registers and
+ports that it depends on (``scripts/eco2_nets.py``), for example the write
+strobe of CTRL or the decode of the IRQ_STATUS offset, on each revision.
+Among the nets that equal a function, the stage takes the one with the
+fewest loads and never a port itself, a hold delay cell or a spare. The
+synthesized names are shared by the revisions, but repair has given some
+of them other functions in one revision, so the choice is made and proved
+for each revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - net in revision A
+     - net in revision B
+   * - CTRL write strobe
+     - ``eco1_net_080815``
+     - ``eco1_net_080815``
+   * - offset decodes of CTRL and IRQ_STATUS
+     - ``_026271_``, ``_026273_``
+     - ``_026270_``, ``eco1_net_026055``
+   * - ``start`` of ``u_cfg_sync``
+     - ``net2997``
+     - ``_065593_``
+   * - ``hresetn``, ``hwdata[1]``, ``hwdata[4]`` after their port buffers
+     - ``net16``, ``net29``, ``net32``
+     - ``net16``, ``net29``, ``net32``
+   * - QN of ``release_wait``, ``u_held_sync.q``, ``data_write``,
+       ``data_read``, and the complement of ``u_acknowledge_sync.q``
+     - the flops' own nets
+     - the flops' own nets
+
+Spare assignment
+~~~~~~~~~~~~~~~~
+
+One assignment by instance name serves both revisions, so that their
+netlists still differ only by sizing and buffering and revision B keeps
+revision A's chains. It is taken from groups whose names exist in both
+revisions. The two flops are chosen first, by the sum of their distance to
+the driver of the nearest ungated ``hclk`` leaf and to the centre of the
+released logic that the patch touches, in the worse revision. Each gate
+then takes the free spare of its type whose distance to the centre of the
+pins that it connects is least in the worse revision. The table is
+``eco/eco2_assignment.csv``, written by ``make eco2-assignment`` and read
+by the stage. Distances are in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch cell
+     - type
+     - spare
+     - revision A
+     - revision B
+   * - ``done_term``
+     - NOR2x1
+     - ``spare_05_07c_nor2_0``
+     - 6.81
+     - 7.53
+   * - ``held_term``
+     - NOR2x1
+     - ``spare_05_07_nor2_1``
+     - 4.52
+     - 4.89
+   * - ``set_n``
+     - NAND2x1
+     - ``spare_05_07_nand2_1``
+     - 3.18
+     - 3.42
+   * - ``clear_data``
+     - NAND2x1
+     - ``spare_05_07c_nand2_0``
+     - 4.88
+     - 4.21
+   * - ``clear``
+     - NOR2x1
+     - ``spare_05_07_nor2_0``
+     - 5.49
+     - 5.66
+   * - ``done_next``
+     - OAI22x1
+     - ``spare_05_07_oai22``
+     - 2.98
+     - 2.83
+   * - ``done_reset_n``
+     - NAND2x1
+     - ``spare_05_07_nand2_0``
+     - 4.12
+     - 2.98
+   * - ``done_reset``
+     - INVx1
+     - ``spare_05_07c_inv_1``
+     - 2.82
+     - 5.32
+   * - ``cfg_done``
+     - SDFHx1
+     - ``spare_05_07c_flop``
+     - 3.49
+     - 2.13
+   * - ``enable_write_n``
+     - NAND2x1
+     - ``spare_05_07c_nand2_1``
+     - 3.01
+     - 1.32
+   * - ``enable_next``
+     - OAI22x1
+     - ``spare_05_07c_oai22``
+     - 1.78
+     - 6.90
+   * - ``enable_reset_n``
+     - NAND2x1
+     - ``spare_05_07c1_nand2_0``
+     - 11.09
+     - 15.35
+   * - ``enable_reset``
+     - INVx1
+     - ``spare_05_07_inv_0``
+     - 4.45
+     - 5.86
+   * - ``cfg_irq_enable``
+     - SDFHx1
+     - ``spare_05_07_flop``
+     - 8.60
+     - 9.10
+   * - ``irq_old_n``
+     - INVx1
+     - ``spare_05_07c_inv_0``
+     - 10.19
+     - 10.67
+   * - ``irq_next``
+     - OAI22x1
+     - ``spare_05_07c1_oai22``
+     - 3.39
+     - 13.34
+   * - ``status_read``
+     - NOR2x1
+     - ``spare_05_07c_nor2_1``
+     - 5.89
+     - 6.84
+   * - ``status_read_n``
+     - NAND2x1
+     - ``spare_06_07c1_nand2_0``
+     - 6.47
+     - 9.17
+   * - ``hrdata1_old_n``
+     - INVx1
+     - ``spare_06_07c1_inv_0``
+     - 10.88
+     - 9.86
+   * - ``hrdata1``
+     - NAND2x1
+     - ``spare_06_07c1_nand2_1``
+     - 8.13
+     - 7.50
+   * - ``ctrl_read``
+     - NOR2x1
+     - ``spare_05_07c1_nor2_1``
+     - 2.37
+     - 15.58
+   * - ``ctrl_read_n``
+     - NAND2x1
+     - ``spare_06_07_nand2_0``
+     - 11.91
+     - 8.76
+   * - ``hrdata4_old_n``
+     - INVx1
+     - ``spare_06_07c1_inv_1``
+     - 8.01
+     - 4.24
+   * - ``hrdata4``
+     - NAND2x1
+     - ``spare_06_07_nand2_1``
+     - 9.36
+     - 8.26
+
+The patch uses 24 of the 1,488 spare cells of revision A and of the 1,320
+of revision B, in five groups (``spare_05_07``, ``spare_05_07c``,
+``spare_05_07c1``, ``spare_06_07`` and ``spare_06_07c1``). Nine NAND2 gates
+need five groups at two a group, so no assignment can leave more groups
+whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - spare cells used and left
+     - 24 and 1,464
+     - 24 and 1,296
+   * - whole groups
+     - 119 of 124
+     - 105 of 110
+   * - farthest site from a whole group, release 1.2 (bound 20 um)
+     - 19.37 um
+     - 19.71 um
+   * - farthest site from a whole group, release 1.3 (bound 30 um)
+     - 29.27 um
+     - 20.31 um
+
+The five used groups lie together beside ``u_regs``, so the sites around
+them are the ones that now lie farther from a whole group than release
+1.2's bound of 20 um. The next change there can still take the unused
+cells of those groups. ``ECO2_SPARE_DISTANCE`` holds the release 1.3 bound.
+
+Clock, scan and hold
+~~~~~~~~~~~~~~~~~~~~
+
+Each spare flop is clocked from the ungated ``hclk`` leaf whose driver is
+nearest: ``spare_05_07c_flop`` (CFG_DONE) from ``clknet_leaf_1_hclk`` and
+``spare_05_07_flop`` (CFG_IRQ_EN) from ``clknet_leaf_0_hclk`` in both
+revisions, 3 to 6 um from the leaf buffer. Both flops join chain 16 after
+``u_regs.err_irq_enable``, on its scan enable net, and before
+``u_regs.irq_frame``. Chain 16 grows from 218 to 220 flops, and with two
+more inversions its polarity stays non-inverting.
+
+At FF the new flops' worst hold, on D and on the scan input alike, is
+15.6 ps in revision A and 18.8 ps in revision B, the same in both modes.
+Each flop's clock arrives within 0.4 ps of the mean of its leaf's other
+sinks, whose skew is 1 to 4 ps. The stage reports these figures (``eco2_timing.rpt``) and
+fails where a slack of the new paths is under the ECO margins (4 ps setup,
+7 ps hold), in which case hold would be repaired with spare BUFx4 or INV
+pairs. No repair was needed, so that step has not been tried.
+
+Each revision's release 1.3 is signed off with its own configuration
+(``signoff/stereo_occ_eco2.toml`` and ``signoff/stereo_occ_revb_eco2.toml``),
+whose frozen check starts from that revision's release 1.2 DEF and keeps
+ports, pins, pin order, outline, placement, base layers and clock tree,
+with the two used spare flops, the only new clock sinks, under except.

@@ -1,0 +1,129 @@
+# Release history of stereo_occ
+
+The README gives the latest release. This document keeps what each earlier release added and its
+targets table as that release was signed off, newest first. The run records in
+[runs/](../runs/README.rst) hold every figure's run.
+
+## What release 1.2 added
+
+Spare cells, so that a later fix can be made in the metal layers alone. Each group holds a
+TIELOx1, two NAND2x1, two NOR2x1, two INVx1, an AOI22x1, an OAI22x1, an XOR2x1, a BUFx4 and the
+design's scan flop, named `spare_<column>_<row>_<cell>`, every input (the flop's clock included)
+on the group's tie net, outputs open, dont_touch, and the flop on no chain. Groups come from a
+24 um grid from the core's south-west corner, with points under a memory moved into the memory
+channels and close ones merged, and eight more sit among the control units: 124 groups (1,488
+cells, 175 um2) in revision A and 110 (1,320 cells) in B, every standard-cell site within 20 um
+of a whole group ([doc/specification.rst](specification.rst), "Spare cells and metal-only
+changes (release 1.2)"). A script places them on each revision's routed release 1.1 database on
+fill-only sites whose pins can be reached without moving a held wire, takes out only the fill
+under them, fills again and routes only the tie nets ([flow/spares.mk](../flow/spares.mk)). Apart
+from fill, no released cell, wire, pin or clock tree cell moves.
+
+![Spare groups and tie wires of revision A](images/spares_a.png)
+
+Spare cells (green) and their tie wires, drawn wider than they are, among the memories (grey) of
+revision A, drawn by `make spares-readme-images` on a build whose release 1.2 DEFs equal those of
+the `make signoff` run at d05d624 (SHA-256 5ffc8540... for A, c9b26827... for B); revision B's is
+[doc/images/spares_b.png](images/spares_b.png).
+
+## What ECO 1 changed
+
+CTRL bit 3, ERR_IRQ_EN, lets STATUS.ERROR and STATUS.OVERRUN raise `irq` beside
+IRQ_STATUS.FRAME ([doc/interface.rst](interface.rst), "Counts and interrupt"). The change is a
+patch, [eco/eco1.patch](../eco/eco1.patch), on a copy of the released RTL, bench and design
+description, since `rtl/` and `tb/` stay as released. Its synthesized netlist is the reference;
+a script copies the changed cones into each revision's routed release 1.0 database, sweeps the
+gates left without loads, places the new cells with every released cell locked, repairs only
+them, and routes only the nets whose pins changed with every other net held
+([flow/eco1.mk](../flow/eco1.mk)). No port, pin, memory, outline, strap or clock tree cell moves.
+The new flop joins scan chain 16 after `u_regs.irq_enable` in both revisions, so chain 16 holds
+218 flops and no longer inverts ([doc/integration.rst](integration.rst), "Release 1.1 (ECO 1)").
+
+![ECO 1 in revision A](images/eco1_a.png)
+
+ECO 1 in revision A, about 45 um wide at the north edge, drawn by `make eco1-readme-images` from
+the ECO DEF of the `make signoff` run on commit e956ac1: only its 41 added cells and the wires of
+the 89 nets that it routed again are drawn, near the AHB-Lite registers under the north pins; the
+olive bars are M9 supply straps. Revision B's picture is
+[doc/images/eco1_b.png](images/eco1_b.png).
+
+## Targets and results of release 1.2
+
+One `make signoff`, run as one command on a fresh clone of commit d05d624 with an empty `build/`
+and an empty HOME, rebuilt releases 1.0 and 1.1 of both revisions with their recorded DEF sums,
+ran the spare stage on both, passed every own check of release 1.2, and gave SIGNOFF PASS for
+both release 1.2 configurations, then again with the release bars (run record
+[Spare cells: release 1.2](../runs/014_spares.rst)). Every figure below comes from that run:
+sign-off's from signoff-spares-1 (A) and signoff-revb-spares-1 (B), the flow's and the own
+checks' from the same build. Release 1.1's figure in brackets is from the same run's checks of
+release 1.1 (slack, placement, power, ir). SRAM timing, power and IR drop rest on typical-only
+views and fixed powers, so figures through the memories are estimates.
+
+| target | limit | revision A, release 1.2 | revision B, release 1.2 | from |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | signoff-spares-1, signoff-revb-spares-1 |
+| setup, every mode and corner | not negative | +27.4 ps (1.1: +27.4) | +3.9 ps (1.1: +3.9) | sign-off slack |
+| hold, every mode and corner | not negative | +7.9 ps (1.1: +6.4) | +5.2 ps (1.1: +5.2) | sign-off slack |
+| throughput | 1.0 pair per cycle | 1.000 | same netlist | sign-off bench, run `workload` |
+| cells | about 80,000 | 80,933 synthesized, 109,630 routed | 106,689 routed | sign-off size, spare stage's final summary |
+| die area | at most 75,800 um2 A, 68,920 um2 B | 75,464 um2 | 68,920 um2 | sign-off goals |
+| cells moved, resized, removed | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | sign-off frozen and goals |
+| cells added | exactly the spare count | 1,488 (124 groups) | 1,320 (110 groups) | sign-off goals |
+| nets routed again | at most one a group | 124 | 110 | sign-off goals |
+| kept: ports, pins, pin order, outline, placement, clock tree, logic | unchanged from 1.1 | 0 changes | 0 changes | sign-off frozen |
+| farthest site from a whole group | at most 20 um | 19.37 um | 19.71 um | `make spares-check-a`, `-b` |
+| spare flops off the chains, tied | the group count | 124 | 110 | `make spares-scan-shift-a`, `-b`; `make spares-check-floorplan-a`, `-b` |
+| scan shift, 17 chains | every chain flushes | pass, 23,404 flops | pass | `make spares-scan-shift-a`, `-b` |
+| core insertion delay, SS | at most 380 ps | 365.9 ps | 367.5 ps | `make spares-check-clock-a`, `-b` |
+| core clock skew, SS | at most 60 ps | 45.6 ps | 51.6 ps | `make spares-check-clock-a`, `-b` |
+| clock gate stage, SS | at most 50 ps | 32.8 ps | 33.7 ps | `make spares-check-clock-a`, `-b` |
+| SLVT share | at most 32% | 0% | 0% | `make spares-check-vt-a`, `-b` |
+| static IR drop | at most 3% per rail | VDD 1.56%, VSS 1.43% | VDD 1.56%, VSS 1.42% | sign-off ir |
+| power at the workload, leakage | (estimate) | 225.6 mW, 2.694 mW (1.1: 2.692) | 225.0 mW, 2.692 mW | sign-off power |
+| utilization with, without spares | (placement frozen) | 54.57%, 54.33% | 59.49%, 59.25% | sign-off placement |
+| router DRC | none | 0 markers | 0 markers | spare route stage, sign-off routing |
+| equivalence with the patched RTL | proved | proved | proved | `make spares-equivalence-a`, `-b`; sign-off rtl and equiv |
+| chains and kept pins of B | equal to A's | | equal | `make spares-chains`, `make spares-kept-pins` |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 in control | 100% lines, 99.3% branches; 28 of 30, 20 of 20 | same RTL | sign-off coverage and mutants |
+
+## Targets and results of release 1.1
+
+Release 1.1's table stays as it was signed off; `make signoff-all` signs off releases 1.0 and 1.1 again.
+
+One `make signoff`, run as one command on a fresh clone of commit e956ac1 with an empty `build/`
+and an empty HOME, rebuilt release 1.0 of both revisions, ran ECO 1 on both, passed every own
+check, and gave SIGNOFF PASS for all four configurations (run record [ECO 1 on both revisions: release 1.1](../runs/012_eco1.rst)).
+Every figure below comes from that run: sign-off's from signoff-eco1-1 (A) and
+signoff-revb-eco1-1 (B), the flow's and the own checks' from the same build. SRAM timing, power
+and IR drop rest on typical-only views and fixed powers, so figures through the memories are
+estimates.
+
+| target | limit | revision A, release 1.1 | revision B, release 1.1 | from |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | signoff-eco1-1, signoff-revb-eco1-1 |
+| setup, every mode and corner | not negative | +27.4 ps (1.0: +29.4) | +3.9 ps (1.0: +3.9) | sign-off slack |
+| hold, every mode and corner | not negative | +6.4 ps (1.0: +6.8) | +5.2 ps (1.0: +5.2) | sign-off slack |
+| throughput | 1.0 pair per cycle | 1.000 | same netlist | sign-off bench, run `workload` |
+| cells | about 80,000 | 80,933 synthesized, 108,142 routed | 105,369 routed | sign-off size, ECO final stage |
+| die area | at most 75,800 um2 A, 68,920 um2 B | 75,464 um2 | 68,920 um2 | sign-off goals |
+| ECO cells moved, resized | 0, 0 | 0, 0 | 0, 0 | sign-off frozen and goals |
+| ECO cells added | at most 57 | 41 | 35 | sign-off goals |
+| ECO cells removed | at most 41 | 7 | 5 | sign-off goals |
+| ECO nets routed again | at most 159 | 96 | 88 | sign-off goals |
+| kept: ports, pins, pin order, outline, placement, clock tree | unchanged from 1.0 | 0 changes | 0 changes | sign-off frozen |
+| core insertion delay, SS | at most 380 ps | 365.9 ps | 367.4 ps | `make eco1-check-clock-a`, `-b` |
+| core clock skew, SS | at most 60 ps | 45.6 ps | 51.5 ps | `make eco1-check-clock-a`, `-b` |
+| clock gate stage, SS | at most 50 ps | 32.8 ps | 33.7 ps | `make eco1-check-clock-a`, `-b` |
+| SLVT share | at most 32% | 0% | 0% | `make eco1-check-vt-a`, `-b` |
+| static IR drop | at most 3% per rail | VDD 1.56%, VSS 1.43% | VDD 1.56%, VSS 1.42% | sign-off ir |
+| power at the workload | (estimate) | 225.6 mW | 225.0 mW | sign-off power |
+| router DRC | none | 0 markers | 0 markers | ECO route stage, sign-off routing |
+| equivalence, ECO netlist with the patched RTL | proved | proved | proved | `make eco1-equivalence-a`, `-b`; sign-off rtl and equiv |
+| scan shift, 17 chains | every chain flushes | pass, chain 16 218 flops | pass, chain 16 218 flops | `make eco1-scan-shift-a`, `-b` |
+| chains and kept pins of B | equal to A's | | equal | `make eco1-chains`, `make eco1-kept-pins` |
+| coverage | 90% lines and branches | 100% lines (738), 99.3% branches (287 of 289) | same RTL | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | same RTL | sign-off mutants |
+| faults in ECO 1's logic | every one caught | 12 of 12 | same RTL | `make eco1-faults` |
+
+Release 1.0's table is in the run record [Sign-off of both revisions from one make signoff](../runs/011_signoff_both_revisions.rst); its figures are those
+of signoff-5 and signoff-revb-1, and the same `make signoff` run reproduced them (run record [ECO 1 on both revisions: release 1.1](../runs/012_eco1.rst)).
