@@ -440,11 +440,78 @@ views are estimates. Commits name the RTL and flow that the run used.
      -
      -
      - `spare cells <014_spares.rst>`_ (58 passed in 1,531 s; at 89b1152, 58 passed in 1,525 s)
+   * - eco2-1 .. 3
+     - db862bf (eco2-3; eco2-1 and 2 were not committed)
+     - ECO 2 on both revisions' release 1.2 spare cells, to the GDS
+     - as release 1.2
+     -
+     - as release 1.2
+     -
+     - 0
+     - A 109,630, B 106,689
+     - A 15,604.6, B 15,408.0
+     - `ECO 2 <015_eco2.rst>`_ (eco2-1 stopped on dont_touch spares, eco2-2 left old wires on the changed nets)
+   * - eco2-trial
+     - eccdfae's stage
+     - revision A, sign-off ``--only logic,timing``
+     - +27.4
+     -
+     - +6.9
+     -
+     -
+     - A 109,630
+     -
+     - `ECO 2 <015_eco2.rst>`_ (14 checks passed; equiv pairs the spare flops unaided, frozen sees only the two flops)
+   * - eco2-equivalence
+     - eccdfae's stage
+     - own equivalence of revision A with spare names, then both with register names
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ECO 2 <015_eco2.rst>`_ (inconclusive after 12 min; equivalent in 51 s and 46 s)
+   * - signoff-eccdfae
+     - eccdfae, make signoff
+     - releases 1.0 to 1.2 rebuilt and checked against their sums, ECO 2, own checks, sign-off of both release 1.3 configurations
+     - A +27.4, B +3.9
+     -
+     - A +6.9, B +5.2
+     -
+     - 0
+     - A 109,630, B 106,689
+     - A 15,604.6, B 15,408.0
+     - `ECO 2 <015_eco2.rst>`_ (80 steps passed; both sign-offs failed the design check, 13 bench runs against 12; stopped before the release bars)
+   * - ci-7d22a08
+     - 7d22a08
+     - ``.ci/run`` on a fresh clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ECO 2 <015_eco2.rst>`_ (78 passed in 1,807 s, beside signoff-7d22a08)
+   * - signoff-7d22a08
+     - 7d22a08, make signoff
+     - releases 1.0 to 1.2 rebuilt and checked against their sums, ECO 2, own checks, sign-off of both release 1.3 configurations with ``--record`` and ``--release``
+     - A +27.4, B +3.9
+     -
+     - A +6.9, B +5.2
+     -
+     - 0
+     - A 109,630, B 106,689
+     - A 15,604.6, B 15,408.0
+     - `ECO 2 <015_eco2.rst>`_ (signoff-eco2-1 and signoff-revb-eco2-1 SIGNOFF PASS, and with the release bars; all 84 steps in 9,014 s)
 
 ``runs/signoff.csv`` is written by ``signoff run ... --record`` for each revision
-(``make signoff``); it holds the figures of signoff-spares-1 and signoff-revb-spares-1 (names
-``stereo_occ-spares`` and ``stereo_occ-revb-spares``) and of signoff-eco1-1 and
+(``make signoff``); it holds the figures of signoff-eco2-1 and signoff-revb-eco2-1 (names
+``stereo_occ-eco2`` and ``stereo_occ-revb-eco2``), of signoff-spares-1 and signoff-revb-spares-1
+(``stereo_occ-spares`` and ``stereo_occ-revb-spares``) and of signoff-eco1-1 and
 signoff-revb-eco1-1 (``stereo_occ-eco1`` and ``stereo_occ-revb-eco1``) beside those of release 1.0.
-``runs/release_defs.sha256`` holds the SHA-256 of the final DEFs of releases 1.0 and 1.1 of both
+``runs/release_defs.sha256`` holds the SHA-256 of the final DEFs of releases 1.0 to 1.2 of both
 revisions, as ``sha256sum`` wrote them inside the build folder; ``make check-release-defs`` compares
-a rebuild with it.
+a rebuild with it, and each ECO 2 stage compares its release 1.2 DEF before it reads the database.

@@ -33,6 +33,23 @@ stereo_occ-eco1,setup_slack_ns,0.027402
 stereo_occ-eco1,synth_cells,80933
 stereo_occ-eco1,timed_endpoints,98570
 stereo_occ-eco1,wire_length_um,477767
+stereo_occ-eco2,bench_cycles,54234
+stereo_occ-eco2,bench_pairs_per_cycle,1
+stereo_occ-eco2,bench_workload_end_ns,36487.7
+stereo_occ-eco2,bench_workload_start_ns,53.96
+stereo_occ-eco2,cell_area_um2,15604.6
+stereo_occ-eco2,core_area_um2,72970.7
+stereo_occ-eco2,die_area_um2,75464.3
+stereo_occ-eco2,excepted_endpoints,606
+stereo_occ-eco2,exceptions,30
+stereo_occ-eco2,hold_slack_ns,0.006906
+stereo_occ-eco2,max_delays_ns,6.0101
+stereo_occ-eco2,period_ns,0.6734
+stereo_occ-eco2,power_mw,225.619
+stereo_occ-eco2,setup_slack_ns,0.02743
+stereo_occ-eco2,synth_cells,80876
+stereo_occ-eco2,timed_endpoints,98578
+stereo_occ-eco2,wire_length_um,479246
 stereo_occ-revb,bench_cycles,54234
 stereo_occ-revb,bench_pairs_per_cycle,1
 stereo_occ-revb,bench_workload_end_ns,36487.7
@@ -67,6 +84,23 @@ stereo_occ-revb-eco1,setup_slack_ns,0.003903
 stereo_occ-revb-eco1,synth_cells,80933
 stereo_occ-revb-eco1,timed_endpoints,98552
 stereo_occ-revb-eco1,wire_length_um,456002
+stereo_occ-revb-eco2,bench_cycles,54234
+stereo_occ-revb-eco2,bench_pairs_per_cycle,1
+stereo_occ-revb-eco2,bench_workload_end_ns,36487.7
+stereo_occ-revb-eco2,bench_workload_start_ns,53.96
+stereo_occ-revb-eco2,cell_area_um2,15408
+stereo_occ-revb-eco2,core_area_um2,66570.7
+stereo_occ-revb-eco2,die_area_um2,68919.6
+stereo_occ-revb-eco2,excepted_endpoints,606
+stereo_occ-revb-eco2,exceptions,30
+stereo_occ-revb-eco2,hold_slack_ns,0.005177
+stereo_occ-revb-eco2,max_delays_ns,6.0101
+stereo_occ-revb-eco2,period_ns,0.6734
+stereo_occ-revb-eco2,power_mw,225.044
+stereo_occ-revb-eco2,setup_slack_ns,0.00391
+stereo_occ-revb-eco2,synth_cells,80876
+stereo_occ-revb-eco2,timed_endpoints,98560
+stereo_occ-revb-eco2,wire_length_um,457497
 stereo_occ-revb-spares,bench_cycles,54234
 stereo_occ-revb-spares,bench_pairs_per_cycle,1
 stereo_occ-revb-spares,bench_workload_end_ns,36487.7
