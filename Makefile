@@ -166,7 +166,7 @@ $(ECO_DIR)/$(DESIGN_TOP).def $(ECO_DIR)/$(DESIGN_TOP).spef: $(ECO_DIR)/$(DESIGN_
 # Final views: DEF, GDS, netlist, summary and picture
 PHYSICAL_CELLS = TAPCELL* FILLER* DECAP*
 FINAL_SCRIPTS = tools/tools.mk flow/load.tcl flow/final.tcl flow/timing_report.tcl flow/gds.py
-CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+CELL_GDS ?= $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 LAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 final: $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP).png
 
@@ -191,6 +191,7 @@ include flow/handoff.mk
 include flow/eco1.mk
 include flow/spares.mk
 include flow/eco2.mk
+include flow/fast.mk
 
 # Pictures, drawn by OpenROAD from a stage's DEF (make image draws the routed layout)
 image: $(FINAL_DIR)/$(DESIGN_TOP).png

@@ -1,7 +1,9 @@
 # ECO 1 final views from the spliced DEF: database, DEF, netlist, parasitics and timing
 set ::clock_tree_built 1
 read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
+foreach lef $::env(SC_LEF) {
+  read_lef $lef
+}
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }

@@ -3,7 +3,9 @@
 # margin (IMAGE_MARGIN um). Highlights are not drawn without a window, so this session removes
 # every other standard cell and wire before drawing; the memories stay for orientation.
 read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
+foreach lef $::env(SC_LEF) {
+  read_lef $lef
+}
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }

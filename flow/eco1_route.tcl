@@ -3,7 +3,9 @@
 # neighbours and clock trunks as well. The held nets' wires are taken back from the patched
 # DEF afterwards (scripts/def_splice.py), so this session reads the DEF and not the database.
 read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
+foreach lef $::env(SC_LEF) {
+  read_lef $lef
+}
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }

@@ -1,7 +1,9 @@
 # Routed stereo_occ from its DEF and SPEF at every corner, for sessions of plain OpenROAD
 
 read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
+foreach lef $::env(SC_LEF) {
+  read_lef $lef
+}
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }

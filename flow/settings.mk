@@ -176,3 +176,10 @@ export ECO2_CLOCK = hclk
 export ECO2_SPARE_DISTANCE = 30
 # The registers of the patched RTL that the patch's two flops stand for
 export ECO2_REGISTERS = cfg_done:u_regs.cfg_done cfg_irq_enable:u_regs.cfg_irq_enable
+
+# Release 2.0, the 1.65 GHz grade, has a settings layer of its own (flow/fast_settings.mk), which
+# only the make that builds it reads (GRADE=fast, from flow/fast.mk). The settings above stay as
+# releases 1.0 to 1.3 read them.
+ifeq ($(GRADE),fast)
+include flow/fast_settings.mk
+endif

@@ -390,7 +390,7 @@ def main():
         limits_path = ROOT / "signoff" / f"{settings['DESIGN_TOP']}.limits.toml"
         with open(limits_path, "rb") as handle:
             limits = tomllib.load(handle)
-        lef = read_lefs([settings["TECH_LEF"], settings["SC_LEF"], *settings["MACRO_LEFS"].split()])
+        lef = read_lefs([settings["TECH_LEF"], *settings["SC_LEF"].split(), *settings["MACRO_LEFS"].split()])
         layout = Def(args.def_file)
         if layout.die is None or not layout.rows:
             raise InputError(f"{args.def_file} has no die area or no rows")

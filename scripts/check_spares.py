@@ -173,7 +173,7 @@ def main():
         if "tie" not in cells:
             raise InputError("SPARE_CELLS has no tie cell")
         bound = args.bound if args.bound is not None else float(settings["SPARE_DISTANCE"])
-        lef = read_lefs([settings["TECH_LEF"], settings["SC_LEF"], *settings["MACRO_LEFS"].split()])
+        lef = read_lefs([settings["TECH_LEF"], *settings["SC_LEF"].split(), *settings["MACRO_LEFS"].split()])
         unknown = sorted({master for master in cells.values() if master not in lef.macros})
         if unknown:
             raise InputError(f"no LEF for {', '.join(unknown)}")

@@ -122,7 +122,7 @@ def clock_leaves(layout, clock):
 def resolve(arguments):
     settings = flow_settings(SETTINGS)
     functions, sequential = read_liberty(settings["LIB_FILES"].split())
-    lef = read_lefs([settings["TECH_LEF"], settings["SC_LEF"]])
+    lef = read_lefs([settings["TECH_LEF"], *settings["SC_LEF"].split()])
     layout = Layout(arguments.layout, lef, functions, sequential)
     cells, rewires = read_cells(arguments.cells)
     targets = dict(read_targets(arguments.functions))
@@ -193,7 +193,7 @@ def anchors(layout, resolved, cell, placed, cells):
 def assign(arguments):
     settings = flow_settings(SETTINGS)
     functions, sequential = read_liberty(settings["LIB_FILES"].split())
-    lef = read_lefs([settings["TECH_LEF"], settings["SC_LEF"]])
+    lef = read_lefs([settings["TECH_LEF"], *settings["SC_LEF"].split()])
     cells, rewires = read_cells(arguments.cells)
     revisions = []
     for layout_path, resolved_path in zip(arguments.layouts, arguments.resolved):

@@ -231,7 +231,7 @@ def leakage_mw(check):
 def spare_figures(path):
     """Count and LEF area of the spare cells in a DEF."""
     settings = flow_settings(["TECH_LEF", "SC_LEF", "MACRO_LEFS"])
-    lef = read_lefs([settings["TECH_LEF"], settings["SC_LEF"], *settings["MACRO_LEFS"].split()])
+    lef = read_lefs([settings["TECH_LEF"], *settings["SC_LEF"].split(), *settings["MACRO_LEFS"].split()])
     layout = Def(path)
     spares = [component for name, component in layout.components.items() if name.startswith(SPARE_PREFIX)]
     if not spares:

@@ -1,7 +1,9 @@
 # Bad input of the flow checks: a copy of a stage's database with a memory turned, a memory
 # unplaced, and a cell taken off its supply.
 read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
+foreach lef $::env(SC_LEF) {
+  read_lef $lef
+}
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
