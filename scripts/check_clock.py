@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
-"""Insertion delay, skew and clock gate stages of core_clk at every corner, from the clock tree reports."""
+"""Insertion delay, skew and clock gate stages of core_clk and hclk at every corner, from the clock tree reports."""
 
 import argparse
-import json
 import re
 import sys
 from pathlib import Path
@@ -12,6 +11,8 @@ from design_files import ROOT, InputError, flow_settings
 INSERTION_LIMIT_PS = 380.0
 SKEW_LIMIT_PS = 60.0
 GATE_STAGE_LIMIT_PS = 50.0
+CLOCKS = ("core_clk", "hclk")
+PERIOD_LINES = {"core_clk": re.compile(r"set core_period ([\d.]+)"), "hclk": re.compile(r"set fabric_period ([\d.]+)")}
 
 LINES = {
     "corner": re.compile(r"corner (\w+)"),
@@ -52,6 +53,18 @@ def read_report(path):
     return report
 
 
+def sdc_periods(path):
+    """Periods in ps of both clocks, as the function-mode SDC sets them."""
+    text = Path(path).read_text()
+    periods = {}
+    for clock, line in PERIOD_LINES.items():
+        found = line.findall(text)
+        if len(found) != 1:
+            raise InputError(f"{path}: the period of {clock} is not set exactly once")
+        periods[clock] = float(found[0])
+    return periods
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+", help="one report of the clock tree script per corner")
@@ -61,9 +74,8 @@ def main():
     try:
         corners = flow_settings(["TIMING_CORNERS"])["TIMING_CORNERS"].split()
         variables = {corner: f"{corner.upper()}_LIB_FILES" for corner in corners}
-        settings = flow_settings([], optional=list(variables.values()))
-        design = json.loads((ROOT / "design.json").read_text())
-        period_ns = next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "core_clk")
+        settings = flow_settings(["FUNC_SDC"], optional=list(variables.values()))
+        periods_ps = sdc_periods(ROOT / settings["FUNC_SDC"])
         reports = {}
         for path in args.reports:
             try:
@@ -71,53 +83,57 @@ def main():
             except InputError as error:
                 failures.append(f"error: {error}")
                 continue
-            reports[report["corner"][0]] = report
+            reports[(report["clock"][0], report["corner"][0])] = report
         if not {"ss", "ff"} <= set(corners):
             failures.append(f"the flow's TIMING_CORNERS ({' '.join(corners)}) lack the SS or the FF corner")
-        for corner, variable in variables.items():
+        for clock, corner in [(clock, corner) for clock in CLOCKS for corner in corners]:
+            variable = variables[corner]
             tag = f"_{corner.upper()}_"
             libraries = settings.get(variable, "").split()
+            label = corner if clock == "core_clk" else f"{corner} {clock}"
             if not libraries:
-                failures.append(f"{corner}: the flow's settings give no {variable}")
+                failures.append(f"{label}: the flow's settings give no {variable}")
                 continue
-            report = reports.get(corner)
+            report = reports.get((clock, corner))
             if report is None:
-                failures.append(f"{corner}: no report")
+                failures.append(f"{label}: no report")
                 continue
             read = set(report["libraries"][0].split())
             wanted = {Path(library).name for library in libraries}
             if not wanted <= read:
-                failures.append(f"{corner}: the report read other libraries than {variable}")
+                failures.append(f"{label}: the report read other libraries than {variable}")
             if any(tag not in name for name in wanted):
-                failures.append(f"{corner}: {variable} holds libraries without {tag}")
+                failures.append(f"{label}: {variable} holds libraries without {tag}")
 
             # The clock period tells the time unit of the report.
             period = float(report["clock"][1])
-            scale = 1000.0 if abs(period - period_ns) < 1e-3 else 1.0
-            if abs(period * scale - period_ns * 1000.0) > 0.1:
-                failures.append(f"{corner}: core_clk period {period} matches neither {period_ns} ns nor its ps")
+            period_ps = periods_ps[clock]
+            scale = 1000.0 if abs(period * 1000.0 - period_ps) < 1.0 else 1.0
+            if abs(period * scale - period_ps) > 0.1:
+                failures.append(f"{label}: {clock} period {period} matches neither {period_ps / 1000.0:g} ns nor its ps")
             mean, low, high = [value * scale for value in report["arrival"]["all"]]
             skew = high - low
             registers, memories, unreached = (int(value) for value in report["sinks"])
             buffers, gates = (int(value) for value in report["tree"])
             estimate = " (placement estimate)" if report["parasitics"][0] == "placement" else ""
-            print(f"{corner}: {registers} registers and {memories} memories, {buffers} tree buffers, "
+            print(f"{label}: {registers} registers and {memories} memories, {buffers} tree buffers, "
                   f"{gates} clock gates{estimate}")
-            print(f"{corner}: insertion delay mean {mean:.1f} ps, max {high:.1f} ps (at most {INSERTION_LIMIT_PS:.0f}), "
+            print(f"{label}: insertion delay mean {mean:.1f} ps, max {high:.1f} ps (at most {INSERTION_LIMIT_PS:.0f}), "
                   f"skew {skew:.1f} ps (at most {SKEW_LIMIT_PS:.0f}), latest {report['latest'][0]}")
-            gate_stage = float(report["gate"][0]) * scale
-            print(f"{corner}: clock gate stage at most {gate_stage:.1f} ps (at most {GATE_STAGE_LIMIT_PS:.0f}), "
-                  f"at {report['gate'][1]}")
-            if gate_stage > GATE_STAGE_LIMIT_PS:
-                failures.append(f"{corner}: clock gate stage {gate_stage:.1f} ps is above {GATE_STAGE_LIMIT_PS:.0f} ps")
+            if gates:
+                gate_stage = float(report["gate"][0]) * scale
+                print(f"{label}: clock gate stage at most {gate_stage:.1f} ps (at most {GATE_STAGE_LIMIT_PS:.0f}), "
+                      f"at {report['gate'][1]}")
+                if gate_stage > GATE_STAGE_LIMIT_PS:
+                    failures.append(f"{label}: clock gate stage {gate_stage:.1f} ps is above {GATE_STAGE_LIMIT_PS:.0f} ps")
             if buffers == 0:
-                failures.append(f"{corner}: no clock tree, core_clk reaches its sinks unbuffered")
-            if unreached or registers == 0 or memories == 0:
-                failures.append(f"{corner}: {unreached} sinks unreached, {registers} registers, {memories} memories")
+                failures.append(f"{label}: no clock tree, {clock} reaches its sinks unbuffered")
+            if unreached or registers == 0 or (clock == "core_clk" and memories == 0):
+                failures.append(f"{label}: {unreached} sinks unreached, {registers} registers, {memories} memories")
             if max(mean, high) > INSERTION_LIMIT_PS:
-                failures.append(f"{corner}: insertion delay {high:.1f} ps is above {INSERTION_LIMIT_PS:.0f} ps")
+                failures.append(f"{label}: insertion delay {high:.1f} ps is above {INSERTION_LIMIT_PS:.0f} ps")
             if skew > SKEW_LIMIT_PS:
-                failures.append(f"{corner}: skew {skew:.1f} ps is above {SKEW_LIMIT_PS:.0f} ps")
+                failures.append(f"{label}: skew {skew:.1f} ps is above {SKEW_LIMIT_PS:.0f} ps")
     except (InputError, OSError, ValueError, KeyError, StopIteration) as error:
         failures.append(f"error: {error}")
 

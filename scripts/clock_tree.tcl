@@ -1,4 +1,5 @@
-# Clock arrival at every register and memory clock pin of core_clk, at one corner
+# Clock arrival at every register and memory clock pin of one clock (CLOCK_NAME, core_clk by
+# default), at one corner
 source flow/load.tcl
 set_propagated_clock [all_clocks]
 
@@ -20,7 +21,7 @@ if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
 
 # Cells of the clock network, through buffers, inverters and clock gates
 set block [ord::get_db_block]
-set clock_name core_clk
+set clock_name [expr {[info exists ::env(CLOCK_NAME)] ? $::env(CLOCK_NAME) : "core_clk"}]
 set tree_cells 0
 set gates 0
 set nets [list [[$block findBTerm $clock_name] getNet]]
