@@ -15,8 +15,8 @@ check-floorplan:
 check-vt:
 	$(PYTHON) scripts/check_vt.py $(VT_INPUTS)
 
-# Clock tree, one timing run for each corner, on extracted parasitics where the stage wrote them.
-# The stage defaults to the clock tree's. The placed database, with no tree yet, can be measured
+# Clock trees of core_clk and hclk, one timing run for each clock and corner, on extracted
+# parasitics where the stage wrote them. The stage defaults to the clock tree's. The placed database, with no tree yet, can be measured
 # with CLOCK_STAGE=place, and the routed one with CLOCK_STAGE=route.
 CLOCK_STAGE ?= cts
 CLOCK_DB ?= $(BUILD)/$(CLOCK_STAGE)/$(DESIGN_TOP).odb
@@ -30,10 +30,13 @@ check-clock:
 	@for corner in $(TIMING_CORNERS); do \
 	  eval libs=\"\$$$$(echo $$corner | tr a-z A-Z)_LIB_FILES\"; \
 	  if [ -z "$$libs" ]; then echo "corner $$corner: no libraries in the flow's settings"; continue; fi; \
-	  env -u TIMING_CORNERS INPUT_DB=$(CLOCK_DB) SPEF_FILE=$(CLOCK_SPEF) LIB_FILES="$$libs" CLOCK_CORNER=$$corner \
-	    CLOCK_REPORT=$(CLOCK_DIR)/$$corner.rpt $(LAYOUT_TOOL) -exit -threads $(CHECK_THREADS) scripts/clock_tree.tcl \
-	    > $(CLOCK_DIR)/$$corner.log 2>&1 \
-	    || { echo "corner $$corner: the timing run failed, see $(CLOCK_DIR)/$$corner.log"; tail -3 $(CLOCK_DIR)/$$corner.log; }; \
+	  for clock in core_clk hclk; do \
+	    name=$$corner$$([ $$clock = core_clk ] || echo _$$clock); \
+	    env -u TIMING_CORNERS INPUT_DB=$(CLOCK_DB) SPEF_FILE=$(CLOCK_SPEF) LIB_FILES="$$libs" CLOCK_CORNER=$$corner \
+	      CLOCK_NAME=$$clock CLOCK_REPORT=$(CLOCK_DIR)/$$name.rpt $(LAYOUT_TOOL) -exit -threads $(CHECK_THREADS) \
+	      scripts/clock_tree.tcl > $(CLOCK_DIR)/$$name.log 2>&1 \
+	      || { echo "$$name: the timing run failed, see $(CLOCK_DIR)/$$name.log"; tail -3 $(CLOCK_DIR)/$$name.log; }; \
+	  done; \
 	done
 	$(PYTHON) scripts/check_clock.py $(CLOCK_DIR)/*.rpt
 
@@ -158,6 +161,7 @@ check-cases: $(SCAN_MODELS)
 	@grep -q 'ss: insertion delay 395.2 ps is above 380 ps' $(CASES_DIR)/clock-late.log
 	@grep -q 'ss: clock gate stage 52.5 ps is above 50 ps' $(CASES_DIR)/clock-late.log
 	@grep -q 'ff: no clock tree' $(CASES_DIR)/clock-late.log
+	@grep -q 'ss hclk: no report' $(CASES_DIR)/clock-late.log
 	sed 's/^tree buffers/tree cells/' tests/cases/clock_ss_late.rpt > $(CASES_DIR)/clock_unread.rpt
 	$(call expect_failure,clock-unread,$(PYTHON) scripts/check_clock.py $(CASES_DIR)/clock_unread.rpt tests/cases/clock_ff_unbuffered.rpt,can.t read .tree cells)
 	INPUT_DB=$(SCAN_DB) NETLIST_FILE=$(CASES_DIR)/scan/placed.v $(LAYOUT_TOOL) -exit scripts/write_netlist.tcl \
