@@ -150,7 +150,6 @@ if [ -f "$build/spares/a/final/stereo_occ.def" ] && [ -f "$build/spares/b/final/
 else
   step "release 1.2 final stage of either revision (missing, so its checks did not run)" false
 fi
-step "releases 1.0 to 1.2: final DEFs against their recorded sums" make --no-print-directory check-release-defs
 
 # Release 1.3: ECO 2 as a patch after ECO 1's, then in metal alone on each revision's routed
 # release 1.2 database (flow/eco2.mk)
@@ -185,6 +184,7 @@ if [ -f "$build/eco2/a/final/stereo_occ.def" ] && [ -f "$build/eco2/b/final/ster
 else
   step "release 1.3 final stage of either revision (missing, so its checks did not run)" false
 fi
+step "releases 1.0 to 1.3: final DEFs against their recorded sums" make --no-print-directory check-release-defs
 
 # Whole sign-off of release 1.3, each revision with --record, then with the release bars, which
 # compare its figures with the record just written (a run can't do both). make signoff-all also
