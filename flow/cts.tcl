@@ -285,66 +285,73 @@ foreach iterm $memory_pins {
 # once, and stays where its pin comes nearest the registers' mean arrival.
 set_propagated_clock [all_clocks]
 source flow/clock_report.tcl
-proc level_memory_clocks {memory_buffers memory_of memory_leaves} {
-  set registers {}
-  foreach pin [all_registers -clock_pins -clock core_clk] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(SCAN_FLOP)} {
-      lappend registers $pin
+set registers {}
+foreach pin [all_registers -clock_pins -clock core_clk] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(SCAN_FLOP)} {
+    lappend registers $pin
+  }
+}
+set first_corner [lindex $::env(TIMING_CORNERS) 0]
+set chains {}
+foreach buffer $memory_buffers {
+  set chain [list [[$buffer findITerm A] getNet]]
+  while {[set parent [driver_input [lindex $chain end]]] ne ""} {
+    lappend chain $parent
+  }
+  dict set chains $buffer $chain
+}
+set best {}
+set levels [tcl::mathfunc::max {*}[lmap chain [dict values $chains] {llength $chain}]]
+for {set level 0} {$level < $levels} {incr level} {
+  dict for {buffer chain} $chains {
+    if {$level < [llength $chain]} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [lindex $chain $level]
     }
   }
-  set first_corner [lindex $::env(TIMING_CORNERS) 0]
-  set chains {}
-  foreach buffer $memory_buffers {
-    set chain [list [dict get $memory_leaves $buffer]]
-    while {[set parent [driver_input [lindex $chain end]]] ne ""} {
-      lappend chain $parent
-    }
-    dict set chains $buffer $chain
-  }
-  set best {}
-  set levels [tcl::mathfunc::max {*}[lmap chain [dict values $chains] {llength $chain}]]
-  for {set level 0} {$level < $levels} {incr level} {
-    dict for {buffer chain} $chains {
-      if {$level < [llength $chain]} {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [lindex $chain $level]
-      }
-    }
-    estimate_parasitics -placement
-    if {$level == 0} {
-      set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers {lindex [clock_arrival $pin core_clk $first_corner] 1}]] / [llength $registers]}]
-    }
-    dict for {buffer chain} $chains {
-      if {$level < [llength $chain]} {
-        set pin [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"]
-        set off [expr {abs([lindex [clock_arrival $pin core_clk $first_corner] 1] - $mean)}]
-        if {$level == 0 || $off < [dict get $best $buffer off]} {
-          dict set best $buffer [dict create level $level off $off]
-        }
-      }
-    }
+  estimate_parasitics -placement
+  if {$level == 0} {
+    set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers {lindex [clock_arrival $pin core_clk $first_corner] 1}]] / [llength $registers]}]
   }
   dict for {buffer chain} $chains {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [lindex $chain [dict get $best $buffer level]]
-    puts [format "cts: %s clock %d levels above its leaf, %.1f ps off the mean of %.1f ps" [dict get $memory_of $buffer] \
-      [dict get $best $buffer level] [dict get $best $buffer off] $mean]
+    if {$level < [llength $chain]} {
+      set pin [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"]
+      set off [expr {abs([lindex [clock_arrival $pin core_clk $first_corner] 1] - $mean)}]
+      if {$level == 0 || $off < [dict get $best $buffer off]} {
+        dict set best $buffer [dict create level $level off $off]
+      }
+    }
   }
 }
-set memory_leaves {}
-foreach buffer $memory_buffers {
-  dict set memory_leaves $buffer [[$buffer findITerm A] getNet]
+dict for {buffer chain} $chains {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [lindex $chain [dict get $best $buffer level]]
+  puts [format "cts: %s clock %d levels above its leaf, %.1f ps off the mean of %.1f ps" [dict get $memory_of $buffer] \
+    [dict get $best $buffer level] [dict get $best $buffer off] $mean]
 }
-level_memory_clocks $memory_buffers $memory_of $memory_leaves
+
+# Early memories
+# Where a memory's clock stays early at its best level, a second buffer in series delays it.
+if {[info exists ::env(CLOCK_MEMORY_EARLY)]} {
+  estimate_parasitics -placement
+  set delayed 0
+  foreach buffer $memory_buffers {
+    set output [[$buffer findITerm Y] getNet]
+    set pin [get_pins -of_objects [get_nets [$output getName]] -filter "direction == input"]
+    set off [expr {[lindex [clock_arrival $pin core_clk $first_corner] 1] - $mean}]
+    if {$off < -$::env(CLOCK_MEMORY_EARLY)} {
+      lassign [$buffer getLocation] x y
+      insert_buffer -buffer_cell [[$buffer getMaster] getName] -net [$output getName] \
+        -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
+        -buffer_name [$buffer getName]_delay -net_name [$output getName]_delay
+      puts [format "cts: %s clock %.1f ps early, a second buffer added" [dict get $memory_of $buffer] [expr {-$off}]]
+      incr delayed
+    }
+  }
+  puts "cts: $delayed memory clocks delayed"
+}
 global_connect
 source flow/port_clock.tcl
-
-# The port registers' own leaves change the loads of the leaves that they leave, which moved two
-# line buffer memories 15 ps earlier at 606.1 ps, so the grade levels the memory clocks again.
-if {[info exists ::env(CLOCK_MEMORY_RELEVEL)] && $::env(CLOCK_MEMORY_RELEVEL)} {
-  level_memory_clocks $memory_buffers $memory_of $memory_leaves
-  global_connect
-}
 
 # Port budgets against the built tree
 # The SDC takes the register nearest the mean clock arrival as the reference of the port delays,

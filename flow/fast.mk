@@ -67,5 +67,5 @@ release: $(FAST_RELEASE_DIR)/final/$(DESIGN_TOP).gds
 endif
 
 ifeq ($(GRADE),fast)
-CTS_SETTINGS += CLOCK_MEMORY_RELEVEL
+CTS_SETTINGS += CLOCK_MEMORY_EARLY
 endif

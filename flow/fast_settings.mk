@@ -30,5 +30,7 @@ export DONT_USE_CELLS := $(DONT_USE_CELLS) $(foreach family,$(SEQUENTIAL_FAMILIE
 export FILL_CELLS := $(FILL_CELLS) $(patsubst %_L,%_SL,$(FILL_CELLS))
 
 # Clock tree
-# The memory clocks are levelled again once the port registers have leaves of their own.
-export CLOCK_MEMORY_RELEVEL = 1
+# A memory whose clock stays this early (ps, estimated) at its best level gets a second buffer.
+# The nets above the leaves route faster than they are estimated, so two line buffer memories
+# that the estimate put 18 ps early came 36 ps early at SS after routing, and the skew 61 ps.
+export CLOCK_MEMORY_EARLY = 15
