@@ -10,7 +10,7 @@ import tomllib
 import numpy as np
 
 from design_files import ROOT, Def, InputError, Netlist, read_lefs, flow_settings, trace_chains, \
-    clock_port, read_assignment, spare_flops, used_spare_flops, DEF_TO_LEF_NAME
+    clock_port, read_assignment, spare_flops, used_spare_flops, sequential_cells, CLOCK_GATE_CELL, DEF_TO_LEF_NAME
 
 UTILIZATION_TARGET = {"a": 52, "b": 57}
 # The outline is sized on the scan netlist (flops swapped, chains stitched, ports buffered), and
@@ -27,6 +27,7 @@ FABRIC_CLOCK = "hclk"
 PHYSICAL_ONLY = ("CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL", "ENDCAP")
 # Coordinates agree within a nanometre and a half, the DEF unit plus rounding
 SNAP = 0.0015
+FLAVOUR_NAMES = {"SL": "SLVT", "L": "LVT", "R": "RVT", "SRAM": "SRAM"}
 
 # First match wins
 PIN_SIDES = [
@@ -356,6 +357,10 @@ def check_chains(layout, lef, settings, spare_groups, used_table, report):
     report.fail("scan", [f"{len(loose)} scan flops on no chain, such as {', '.join(loose[:3])}"] if loose else [])
     plain = sorted(name for name, master in netlist.masters.items() if master == settings["SCAN_SOURCE_FLOP"])
     report.fail("scan", [f"{len(plain)} flops were not swapped to {scan_flop}, such as {plain[0]}"] if plain else [])
+    others = sequential_cells(netlist, (scan_flop, settings["SCAN_SOURCE_FLOP"]))
+    report.fail("sequential cells", [f"{name} ({master}) is on no chain" for name, master in others])
+    print(f"sequential cells: {len(flops) + len(spares)} {scan_flop}, {len(plain)} {settings['SCAN_SOURCE_FLOP']}, "
+          f"{len(others)} of other masters")
 
     core_lengths = [len(chain.flops) for chain in chains[:core_chains] if not chain.error]
     if core_lengths:
@@ -369,6 +374,22 @@ def check_chains(layout, lef, settings, spare_groups, used_table, report):
               f"fabric chain {len(chains[-1].flops)}")
         print("chain lengths " + " ".join(str(len(chain.flops)) for chain in chains))
         print("inverting chains " + (" ".join(str(chain.index) for chain in chains if chain.inverted) or "none"))
+
+
+def check_clock_gates(layout, report):
+    counts = {}
+    wrong = []
+    for name, component in layout.components.items():
+        found = CLOCK_GATE_CELL.match(component.master)
+        if not found:
+            continue
+        counts[component.master] = counts.get(component.master, 0) + 1
+        if found.group(1) != "L":
+            flavour = FLAVOUR_NAMES.get(found.group(1), found.group(1))
+            wrong.append(f"{name} is an {flavour} clock gate ({component.master})")
+    report.fail("clock gates", wrong)
+    kinds = ", ".join(f"{master} {count}" for master, count in sorted(counts.items())) or "none"
+    print(f"clock gates {sum(counts.values())} ({kinds}), LVT allowed only")
 
 
 def main():
@@ -402,6 +423,7 @@ def main():
         check_pins(layout, settings, report)
         check_layers(layout, lef, settings, limits, report)
         check_chains(layout, lef, settings, args.spare_groups, args.used, report)
+        check_clock_gates(layout, report)
         if args.kept_from:
             check_kept(layout, Def(args.kept_from), lef, report)
     except (InputError, OSError, KeyError, tomllib.TOMLDecodeError) as error:

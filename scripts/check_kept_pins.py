@@ -75,7 +75,14 @@ class Layout:
         if words[0] != "-":
             raise InputError(f"{self.path}:{number}: can't read pin statement '{' '.join(words[:4])}'")
         name = words[1]
-        pin = {"use": "SIGNAL", "shapes": [], "place": None}
+        pin = {"use": "SIGNAL", "direction": "", "shapes": [], "place": None, "ports": []}
+
+        # Each PORT keeps its own shapes and place, and a pin without PORT has one
+        def port():
+            if not pin["ports"]:
+                pin["ports"].append({"shapes": [], "status": None, "place": None})
+            return pin["ports"][-1]
+
         index = 2
         while index < len(words) - 1:
             if words[index] != "+" or words[index + 1] not in PIN_KEYWORDS:
@@ -83,15 +90,22 @@ class Layout:
             keyword = words[index + 1]
             if keyword == "USE":
                 pin["use"] = words[index + 2]
+            if keyword == "DIRECTION":
+                pin["direction"] = words[index + 2]
+            if keyword == "PORT":
+                pin["ports"].append({"shapes": [], "status": None, "place": None})
             if keyword == "LAYER":
                 layer = words[index + 2]
                 close = words.index(")", words.index(")", index) + 1)
                 corners = [int(word) for word in words[index + 3:close] if word not in "()"]
                 pin["shapes"].append((layer, *corners))
+                port()["shapes"].append((layer, *corners))
                 index = close + 1
                 continue
             if keyword in ("PLACED", "FIXED", "COVER"):
                 pin["place"] = (int(words[index + 3]), int(words[index + 4]), words[index + 6])
+                port()["status"] = keyword
+                port()["place"] = pin["place"]
                 index += 7
                 continue
             index += 2 if keyword in ("PORT", "SPECIAL") else 3

@@ -33,7 +33,14 @@ def main():
             counts = {name: 0 for name in FLAVOUR_NAMES.values()}
             unknown = set()
             macros = physical = 0
-            for master in masters(path):
+            # A missing or unreadable file fails, and the files after it are still counted
+            try:
+                found_masters = masters(path)
+            except (InputError, OSError) as error:
+                print(f"{path}: error: {error}")
+                failed = True
+                continue
+            for master in found_masters:
                 found = FLAVOUR.search(master)
                 if master in memories:
                     macros += 1

@@ -516,6 +516,15 @@ def pin_connections(text, path, instance):
 # Scan chains
 
 CHAIN_CELL = re.compile(r"^(BUF|HB\d|INV|CKINV)")
+# Flops and latches of the kit, of every flavour, and its clock gates
+SEQUENTIAL_CELL = re.compile(r"^(ASYNC_DFF|DFF|DFH|SDF|DHL|DLL)\w*_ASAP7_75t_[A-Z]+$")
+CLOCK_GATE_CELL = re.compile(r"^ICG\w*_ASAP7_75t_([A-Z]+)$")
+
+
+def sequential_cells(netlist, skipped=()):
+    """Instances of a sequential master other than those skipped, with their masters."""
+    return sorted((name, master) for name, master in netlist.masters.items()
+                  if master not in skipped and SEQUENTIAL_CELL.match(master))
 
 
 def driver_of(netlist, lef, net):

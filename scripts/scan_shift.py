@@ -8,8 +8,8 @@ import re
 import sys
 from pathlib import Path
 
-from design_files import InputError, Netlist, flow_settings, read_assignment, spare_flops, trace_chains, \
-    used_spare_flops
+from design_files import InputError, Netlist, flow_settings, read_assignment, sequential_cells, spare_flops, \
+    trace_chains, used_spare_flops
 
 SHIFT_PERIOD_NS = 5.0
 CLOCKS = ("core_clk", "hclk")
@@ -111,6 +111,12 @@ def generate(args):
     broken = [f"chain {chain.index} {chain.error}" for chain in chains if chain.error]
     broken += [f"chain {chain.index} ends on {chain.end}" for chain in chains
                if not chain.error and chain.end != f"scan_out[{chain.index}]"]
+
+    # Only the scan flop can be on a chain, so a flop or latch of any other master or flavour is off them
+    others = sequential_cells(netlist, (settings["SCAN_FLOP"],))
+    broken += [f"sequential cell {name} ({master}) is on no chain" for name, master in others[:6]]
+    if len(others) > 6:
+        broken.append(f"and {len(others) - 6} more sequential cells on no chain")
     if broken:
         raise InputError("; ".join(broken))
 
