@@ -15,6 +15,7 @@ include tools/tools.mk
 -include tools/equivalence.mk
 -include tools/spares_checks.mk
 -include tools/eco2_checks.mk
+-include tools/fast_checks.mk
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 DISP_RANGES ?= 64 80 96 112 128 144

@@ -70,12 +70,23 @@ KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
 
 scan-models: $(SCAN_MODELS)
 
+# Release 2.0 (GRADE=fast) has SLVT cells beside the LVT ones, simulated with the same RVT models
+# renamed to _SL. The other releases keep their models as they are.
+ifeq ($(GRADE),fast)
+define scan_models_slvt
+	for file in $(KIT_VERILOG)/stdcell/asap7sc7p5t_*_RVT_*.v $(KIT_VERILOG)/stdcell/empty.v; do \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$file > $(1)/$$(basename $$file .v | sed 's/_RVT_/_SLVT_/; s/^empty$$/empty_SLVT/').v; \
+	done
+endef
+endif
+
 $(SCAN_MODELS):
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	for file in $(KIT_VERILOG)/stdcell/asap7sc7p5t_*_RVT_*.v $(KIT_VERILOG)/stdcell/empty.v; do \
 	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$file > $(@D)/$$(basename $$file | sed 's/_RVT_/_LVT_/'); \
 	done
+	$(call scan_models_slvt,$(@D))
 	for name in fakeram_256x128 fakeram7_256x32; do \
 	  sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $(KIT_VERILOG)/$$name.v > $(@D)/$$name.v; \
 	  grep -q 'mem\[addr_in\] <= wd_in;' $(@D)/$$name.v || { echo "$$name: write not replaced"; exit 1; }; \
