@@ -10,8 +10,9 @@ KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
 
 # The runs of design.json, one word each with commas between the plusargs (test=gaps,seed=1)
 BENCH_DESIGN ?= design.json
-BENCH_RUNS ?= $(shell $(PYTHON) -c "import json; print(' '.join(','.join(word.lstrip('+') for word in run.split()) \
-  for run in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))")
+design_bench_runs = $(shell $(PYTHON) -c "import json; print(' '.join(','.join(word.lstrip('+') for word in run.split()) \
+  for run in json.load(open('$(1)'))['bench']['plusargs']))")
+BENCH_RUNS ?= $(call design_bench_runs,$(BENCH_DESIGN))
 
 .PHONY: bench bench-verilator bench-netlist bench-models xcheck
 
@@ -131,6 +132,60 @@ ECO2_FAULT_RUNS ?= test=cfg_done test=regs
 ECO2_FAULT_DIR = $(ECO2_DIR)/faults
 eco2-faults: eco2-src
 	$(call eco_faults,eco2,$(ECO2_SRC),$(ECO2_FAULTS),$(ECO2_FAULT_RUNS),$(ECO2_FAULT_DIR))
+
+# Release 1.3's runs at the 1.65 GHz grade's clock ratio, on its patched sources. The bench keeps
+# hclk at 2.5 times period_ns and stretches core_clk alone by slow_core, so 0.9 gives core_clk
+# 606.1 ps beside hclk 1683.5 ps. Logs go under $(FAST_SIM_DIR), apart from release 1.3's.
+.PHONY: fast-bench fast-bench-verilator fast-bench-cases
+FAST_SIM_DIR = $(BUILD)/fast/sim
+FAST_SLOW_CORE = 0.9
+comma := ,
+bench_test = $(patsubst test=%,%,$(filter test=%,$(subst $(comma), ,$(1))))
+
+# Tests left out, because cfg_done rejects any slow_core and slow_commit's own value comes first
+FAST_BENCH_REFUSED = slow_commit interrupts
+FAST_REFUSAL_slow_commit = it sets slow_core=6.3 itself, and the bench reads only the first slow_core given
+FAST_REFUSAL_interrupts = it ends with run cfg_done, which fails on any slow_core other than 1
+
+FAST_DESIGN_RUNS = $(call design_bench_runs,$(ECO2_DESIGN))
+FAST_LEFT_OUT = $(foreach run,$(FAST_DESIGN_RUNS),$(if $(filter $(FAST_BENCH_REFUSED),$(call bench_test,$(run))),$(run)))
+FAST_BENCH_RUNS ?= $(addsuffix $(comma)slow_core=$(FAST_SLOW_CORE),$(filter-out $(FAST_LEFT_OUT),$(FAST_DESIGN_RUNS)))
+
+# A run that drops slow_core still ends in BENCH PASS, so every log must also show both periods.
+# $(1) is the log prefix of bench_loop and $(2) the runs.
+define fast_periods
+	@periods="core_clk period $$(awk 'BEGIN { printf "%.4f", $(BENCH_PERIOD_NS) * $(FAST_SLOW_CORE) }') ns, hclk period \
+	$$(awk 'BEGIN { printf "%.4f", $(BENCH_PERIOD_NS) * 2.5 }') ns"; wrong=0; \
+	for run in $(2); do \
+	  grep -q "$$periods" $(FAST_SIM_DIR)/logs/$(1)-$$run.log || { echo "$$run: no run with $$periods"; wrong=$$((wrong + 1)); }; \
+	done; \
+	[ $$wrong -eq 0 ] && echo "every run with $$periods"
+endef
+
+fast-bench: eco2-src
+	@$(foreach run,$(FAST_LEFT_OUT),echo "left out: $(run), as $(or $(FAST_REFUSAL_$(call bench_test,$(run))),no reason is given)";)
+	@test -n "$(strip $(FAST_BENCH_RUNS))" || { echo "fast-bench: no runs of $(ECO2_DESIGN) left to take slow_core"; exit 1; }
+	$(MAKE) --no-print-directory bench SIM_DIR=$(FAST_SIM_DIR) $(ECO2_BENCH_ARGS) BENCH_RUNS="$(FAST_BENCH_RUNS)"
+	$(call fast_periods,poppy,$(FAST_BENCH_RUNS))
+
+# The workload run alone in Verilator, which sign-off runs the bench in
+FAST_VERILATOR_RUNS = test=workload$(comma)slow_core=$(FAST_SLOW_CORE)
+fast-bench-verilator: eco2-src
+	$(MAKE) --no-print-directory bench-verilator SIM_DIR=$(FAST_SIM_DIR) $(ECO2_BENCH_ARGS) BENCH_RUNS="$(FAST_VERILATOR_RUNS)"
+	$(call fast_periods,verilator,$(FAST_VERILATOR_RUNS))
+
+# Bad inputs of fast-bench: every test refused, a run of cfg_done, and slow_commit given 0.9 after
+# its own 6.3. Their runs build the bench in a folder of their own.
+fast-bench-cases: CASES_DIR = $(FAST_SIM_DIR)/cases
+fast-bench-cases: eco2-src
+	@mkdir -p $(CASES_DIR)
+	$(call expect_failure,fast-bench-none,$(MAKE) --no-print-directory fast-bench FAST_SIM_DIR=$(CASES_DIR)/sim \
+	  FAST_BENCH_REFUSED="$(sort $(foreach run,$(FAST_DESIGN_RUNS),$(call bench_test,$(run))))",no runs of .* left to take slow_core)
+	$(call expect_failure,fast-bench-cfg-done,$(MAKE) --no-print-directory fast-bench FAST_SIM_DIR=$(CASES_DIR)/sim \
+	  FAST_BENCH_RUNS=test=cfg_done$(comma)slow_core=$(FAST_SLOW_CORE),FAIL run cfg_done .* takes no \+slow_core)
+	$(call expect_failure,fast-bench-dropped,$(MAKE) --no-print-directory fast-bench FAST_SIM_DIR=$(CASES_DIR)/sim \
+	  FAST_BENCH_RUNS=test=slow_commit$(comma)slow_core=6.3$(comma)slow_core=$(FAST_SLOW_CORE),slow_commit.*: no run with core_clk period 0.6061)
+	@echo "fast-bench failed on each of its bad inputs"
 
 $(SIM_DIR)/verilator/$(BENCH_TOP): $(SIM_DIR)/bench.f
 	rm -rf $(@D)
