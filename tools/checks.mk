@@ -9,8 +9,10 @@ CHECK_THREADS ?= 4
 
 .PHONY: check-floorplan check-vt check-clock slack-gap scan-shift scan-models check-cases scan-case
 
+CHECK_ROUTED ?= 0
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py $(CHECK_DEF) --revision $(CHECK_REVISION) --spare-groups $(CHECK_SPARE_GROUPS)
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_DEF) --revision $(CHECK_REVISION) --spare-groups $(CHECK_SPARE_GROUPS) \
+	  $(if $(filter 1,$(CHECK_ROUTED)),--routed)
 
 check-vt:
 	$(PYTHON) scripts/check_vt.py $(VT_INPUTS)

@@ -21,8 +21,8 @@ def strip_scan_outputs(source, target):
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^)\s]+)\s*\)")
-BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_[LRS]$")
-INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_[LRS]$")
+BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(L|R|SL)$")
+INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(L|R|SL)$")
 
 
 def merge_gate_copies(text):

@@ -2,7 +2,8 @@
 # Each wrapper runs the grade's own make (FAST_MAKE, flow/fast.mk), so the checks read the grade's
 # settings and folders. No stage is started from here.
 
-.PHONY: fast-check-floorplan fast-check-vt fast-scan-shift fast-pins fast-check-cases
+.PHONY: fast-check-floorplan fast-check-vt fast-scan-shift fast-pins fast-check-cases fast-release-floorplan \
+  fast-release-spares fast-release-scan-shift fast-release-list fast-equivalence
 
 # Floorplan, utilization, chains, sequential cells and clock gates of the placed design
 fast-check-floorplan:
@@ -21,6 +22,27 @@ FAST_PINS_DEF ?= $(FAST_BUILD)/release/final/$(DESIGN_TOP).def
 PINS_REFERENCE ?= $(FINAL_DIR)/$(DESIGN_TOP).def
 fast-pins:
 	$(PYTHON) scripts/check_pins.py $(PINS_REFERENCE) $(FAST_PINS_DEF)
+
+# The final layout with its spare groups: floorplan and chains with the spare flops apart, whole
+# groups and their reach, scan shift, the spare list and equivalence with release 1.3's RTL
+FAST_RELEASE_LAYOUT = $(FAST_BUILD)/release/final/$(DESIGN_TOP)
+fast-release-floorplan:
+	+$(FAST_MAKE) check-floorplan CHECK_DEF=$(FAST_RELEASE_LAYOUT).def CHECK_SPARE_GROUPS=$(SPARE_GROUPS_A) CHECK_ROUTED=1
+
+fast-release-spares:
+	$(PYTHON) scripts/check_spares.py $(FAST_RELEASE_LAYOUT).def --groups $(SPARE_GROUPS_A)
+
+fast-release-scan-shift:
+	+$(FAST_MAKE) scan-shift SCAN_DB=$(FAST_RELEASE_LAYOUT).odb SCAN_SPARE_GROUPS=$(SPARE_GROUPS_A) \
+	  SCAN_DIR=$(FAST_BUILD)/checks/release/scan
+
+fast-release-list:
+	$(PYTHON) scripts/spare_list.py $(FAST_RELEASE_LAYOUT).def $(FAST_BUILD)/release/final/spares.csv
+
+fast-equivalence:
+	@test -f $(FAST_RELEASE_LAYOUT).v || { echo "missing $(FAST_RELEASE_LAYOUT).v"; exit 1; }
+	+$(FAST_MAKE) equivalence EQ_NETLIST=$(FAST_RELEASE_LAYOUT).v EQ_SCAN=1 EQ_CLONED_GATES=1 EQ_DESIGN=$(ECO2_DESIGN) \
+	  EQ_DIR=$(abspath $(FAST_BUILD))/checks/release/equivalence
 
 # The grade's make has a FINAL_DIR of its own, so it is given release 1.0's DEF
 fast-check-cases:
