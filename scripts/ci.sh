@@ -92,120 +92,166 @@ else
   step "revision B: final stage of either revision (missing, so the checks did not run)" false
 fi
 
-# Release 1.1: ECO 1 as a patch on a copy of the sources, then on each revision's routed
-# release 1.0 database (flow/eco1.mk)
-step "ECO 1: patched bench on the patched RTL" make --no-print-directory eco1-bench
-step "ECO 1: four-state run on the patched RTL" make --no-print-directory eco1-xcheck
-step "ECO 1: faults in its logic, each caught by the patched bench" make --no-print-directory eco1-faults
-step "ECO 1: sign-off configurations against release 1.0's" make --no-print-directory eco1-check-config
-eco_both() {
-  local half=$((jobs > 1 ? jobs / 2 : 1))
-  make --no-print-directory eco1-synth > "$build/eco1_synth.log" 2>&1 || { cat "$build/eco1_synth.log"; return 1; }
-  # One make for both, so that the release stages that both depend on are checked only once
-  make --no-print-directory -j 2 eco1-a eco1-b THREADS="$half"
-}
-if [ -f "$build/eco/stereo_occ.odb" ] && [ -f "$build/revb/eco/stereo_occ.odb" ]; then
-  step "ECO 1 on both revisions' routed databases, to the GDS" eco_both
-else
-  step "ECO 1 (release 1.0 databases missing, so it did not run)" false
+# Releases 1.1 to 1.3 are left to make signoff, which rebuilds them and checks their DEF sums;
+# CI builds release 1.0 of both revisions and release 2.0.
+if [ "$run" != ci ]; then
+  # Release 1.1: ECO 1 as a patch on a copy of the sources, then on each revision's routed
+  # release 1.0 database (flow/eco1.mk)
+  step "ECO 1: patched bench on the patched RTL" make --no-print-directory eco1-bench
+  step "ECO 1: four-state run on the patched RTL" make --no-print-directory eco1-xcheck
+  step "ECO 1: faults in its logic, each caught by the patched bench" make --no-print-directory eco1-faults
+  step "ECO 1: sign-off configurations against release 1.0's" make --no-print-directory eco1-check-config
+  eco_both() {
+    local half=$((jobs > 1 ? jobs / 2 : 1))
+    make --no-print-directory eco1-synth > "$build/eco1_synth.log" 2>&1 || { cat "$build/eco1_synth.log"; return 1; }
+    # One make for both, so that the release stages that both depend on are checked only once
+    make --no-print-directory -j 2 eco1-a eco1-b THREADS="$half"
+  }
+  if [ -f "$build/eco/stereo_occ.odb" ] && [ -f "$build/revb/eco/stereo_occ.odb" ]; then
+    step "ECO 1 on both revisions' routed databases, to the GDS" eco_both
+  else
+    step "ECO 1 (release 1.0 databases missing, so it did not run)" false
+  fi
+  if [ -f "$build/eco1/a/final/stereo_occ.def" ] && [ -f "$build/eco1/b/final/stereo_occ.def" ]; then
+    for revision in a b; do
+      name="ECO 1, revision ${revision^^}"
+      step "$name: floorplan and scan targets" make --no-print-directory eco1-check-floorplan-$revision
+      step "$name: scan shift through every chain" make --no-print-directory eco1-scan-shift-$revision
+      step "$name: equivalence with the patched RTL" make --no-print-directory eco1-equivalence-$revision
+      step "$name: clock insertion delay and skew" make --no-print-directory eco1-check-clock-$revision
+      step "$name: SLVT share" make --no-print-directory eco1-check-vt-$revision
+    done
+    step "ECO 1: revision B's chains against revision A's" make --no-print-directory eco1-chains
+    step "ECO 1: revision B's kept pins and memories against revision A's" make --no-print-directory eco1-kept-pins
+    step "ECO 1: own checks on bad inputs" make --no-print-directory eco1-check-cases
+  else
+    step "ECO 1 final stage of either revision (missing, so its checks did not run)" false
+  fi
+
+  # Release 1.2: spare groups on each revision's routed release 1.1 database (flow/spares.mk)
+  step "release 1.2: sign-off configurations against release 1.0's" make --no-print-directory spares-check-config
+  if [ -f "$build/eco1/a/final/stereo_occ.odb" ] && [ -f "$build/eco1/b/final/stereo_occ.odb" ]; then
+    step "release 1.2: spare groups on both revisions, to the GDS" \
+      make --no-print-directory -j 2 spares-a spares-b THREADS="$(( jobs > 1 ? jobs / 2 : 1 ))"
+  else
+    step "release 1.2 (release 1.1 databases missing, so it did not run)" false
+  fi
+  if [ -f "$build/spares/a/final/stereo_occ.def" ] && [ -f "$build/spares/b/final/stereo_occ.def" ]; then
+    for revision in a b; do
+      name="Release 1.2, revision ${revision^^}"
+      step "$name: floorplan, scan and spare flop targets" make --no-print-directory spares-check-floorplan-$revision
+      step "$name: scan shift through every chain, spare flops apart" make --no-print-directory spares-scan-shift-$revision
+      step "$name: spare groups and their distance from every site" make --no-print-directory spares-check-$revision
+      step "$name: equivalence with the patched RTL" make --no-print-directory spares-equivalence-$revision
+      step "$name: clock insertion delay and skew" make --no-print-directory spares-check-clock-$revision
+      step "$name: SLVT share" make --no-print-directory spares-check-vt-$revision
+    done
+    step "release 1.2: revision B's chains against revision A's" make --no-print-directory spares-chains
+    step "release 1.2: revision B's kept pins and memories against revision A's" make --no-print-directory spares-kept-pins
+    step "release 1.2: own checks on bad inputs" \
+      sh -c 'make --no-print-directory spares-check-cases && make --no-print-directory release-defs-case'
+  else
+    step "release 1.2 final stage of either revision (missing, so its checks did not run)" false
+  fi
+
+  # Release 1.3: ECO 2 as a patch after ECO 1's, then in metal alone on each revision's routed
+  # release 1.2 database (flow/eco2.mk)
+  step "ECO 2: patched bench on the patched RTL" make --no-print-directory eco2-bench
+  step "ECO 2: four-state run on the patched RTL" make --no-print-directory eco2-xcheck
+  step "ECO 2: faults in its logic, each caught by the patched bench" make --no-print-directory eco2-faults
+  step "ECO 2: sign-off configurations against release 1.0's" make --no-print-directory eco2-check-config
+  eco2_both() {
+    local half=$((jobs > 1 ? jobs / 2 : 1))
+    make --no-print-directory eco2-synth > "$build/eco2_synth.log" 2>&1 || { cat "$build/eco2_synth.log"; return 1; }
+    make --no-print-directory -j 2 eco2-a eco2-b THREADS="$half"
+  }
+  if [ -f "$build/spares/a/final/stereo_occ.odb" ] && [ -f "$build/spares/b/final/stereo_occ.odb" ]; then
+    step "ECO 2 on both revisions' spare cells, to the GDS" eco2_both
+  else
+    step "ECO 2 (release 1.2 databases missing, so it did not run)" false
+  fi
+  if [ -f "$build/eco2/a/final/stereo_occ.def" ] && [ -f "$build/eco2/b/final/stereo_occ.def" ]; then
+    for revision in a b; do
+      name="Release 1.3, revision ${revision^^}"
+      step "$name: floorplan, scan and spare flop targets" make --no-print-directory eco2-check-floorplan-$revision
+      step "$name: scan shift through every chain, used spare flops on chain 16" \
+        make --no-print-directory eco2-scan-shift-$revision
+      step "$name: whole spare groups and their distance from every site" make --no-print-directory eco2-check-spares-$revision
+      step "$name: equivalence with the patched RTL" make --no-print-directory eco2-equivalence-$revision
+      step "$name: clock insertion delay and skew" make --no-print-directory eco2-check-clock-$revision
+      step "$name: SLVT share" make --no-print-directory eco2-check-vt-$revision
+    done
+    step "release 1.3: revision B's chains against revision A's" make --no-print-directory eco2-chains
+    step "release 1.3: revision B's kept pins and memories against revision A's" make --no-print-directory eco2-kept-pins
+    step "release 1.3: own checks on bad inputs" make --no-print-directory eco2-check-cases
+  else
+    step "release 1.3 final stage of either revision (missing, so its checks did not run)" false
+  fi
 fi
-if [ -f "$build/eco1/a/final/stereo_occ.def" ] && [ -f "$build/eco1/b/final/stereo_occ.def" ]; then
-  for revision in a b; do
-    name="ECO 1, revision ${revision^^}"
-    step "$name: floorplan and scan targets" make --no-print-directory eco1-check-floorplan-$revision
-    step "$name: scan shift through every chain" make --no-print-directory eco1-scan-shift-$revision
-    step "$name: equivalence with the patched RTL" make --no-print-directory eco1-equivalence-$revision
-    step "$name: clock insertion delay and skew" make --no-print-directory eco1-check-clock-$revision
-    step "$name: SLVT share" make --no-print-directory eco1-check-vt-$revision
-  done
-  step "ECO 1: revision B's chains against revision A's" make --no-print-directory eco1-chains
-  step "ECO 1: revision B's kept pins and memories against revision A's" make --no-print-directory eco1-kept-pins
-  step "ECO 1: own checks on bad inputs" make --no-print-directory eco1-check-cases
+if [ "$run" = ci ]; then
+  grep -E '  (revb/)?final/' runs/release_defs.sha256 > "$build/release_1.0_defs.sha256"
+  step "release 1.0: final DEFs against their recorded sums" \
+    make --no-print-directory check-release-defs RELEASE_SUMS="$(realpath "$build/release_1.0_defs.sha256")"
 else
-  step "ECO 1 final stage of either revision (missing, so its checks did not run)" false
+  step "releases 1.0 to 1.3: final DEFs against their recorded sums" make --no-print-directory check-release-defs
 fi
 
-# Release 1.2: spare groups on each revision's routed release 1.1 database (flow/spares.mk)
-step "release 1.2: sign-off configurations against release 1.0's" make --no-print-directory spares-check-config
-if [ -f "$build/eco1/a/final/stereo_occ.odb" ] && [ -f "$build/eco1/b/final/stereo_occ.odb" ]; then
-  step "release 1.2: spare groups on both revisions, to the GDS" \
-    make --no-print-directory -j 2 spares-a spares-b THREADS="$(( jobs > 1 ? jobs / 2 : 1 ))"
-else
-  step "release 1.2 (release 1.1 databases missing, so it did not run)" false
+# Release 2.0: the 1.65 GHz grade, release 1.3's function built anew in revision A's outline
+# (flow/fast.mk), whose make reads the settings layer flow/fast_settings.mk
+fast=(-D build="$build")
+step "release 2.0: function-mode SDC as generated from release 1.3's" make --no-print-directory check-fast-sdc
+step "release 2.0: bench runs at the grade's clock ratio" make --no-print-directory fast-bench
+step "release 2.0: workload run at the grade's clock ratio in Verilator" make --no-print-directory fast-bench-verilator
+step "release 2.0: the bench check on bad inputs" make --no-print-directory fast-bench-cases
+step "release 2.0: flow to the placement" make --no-print-directory fast-place THREADS="$jobs"
+if [ -f "$build/fast/place/stereo_occ.def" ]; then
+  step "release 2.0: path classes at placement" make --no-print-directory fast-path-classes PATH_CLASS_STAGE=place
+  step "release 2.0: sign-off early, on the placed DEF" \
+    signoff run signoff/stereo_occ_fast.toml "${fast[@]}" --early "$build/fast/place/stereo_occ.def" -j "$jobs" \
+    --out "$build/signoff/ci-fast-early"
+  step "release 2.0: floorplan, utilization and scan targets" make --no-print-directory fast-check-floorplan
+  step "release 2.0: scan shift through every chain" make --no-print-directory fast-scan-shift
 fi
-if [ -f "$build/spares/a/final/stereo_occ.def" ] && [ -f "$build/spares/b/final/stereo_occ.def" ]; then
-  for revision in a b; do
-    name="Release 1.2, revision ${revision^^}"
-    step "$name: floorplan, scan and spare flop targets" make --no-print-directory spares-check-floorplan-$revision
-    step "$name: scan shift through every chain, spare flops apart" make --no-print-directory spares-scan-shift-$revision
-    step "$name: spare groups and their distance from every site" make --no-print-directory spares-check-$revision
-    step "$name: equivalence with the patched RTL" make --no-print-directory spares-equivalence-$revision
-    step "$name: clock insertion delay and skew" make --no-print-directory spares-check-clock-$revision
-    step "$name: SLVT share" make --no-print-directory spares-check-vt-$revision
+step "release 2.0: flow to the GDS, spare groups included" make --no-print-directory fast-release THREADS="$jobs"
+if [ -f "$build/fast/release/final/stereo_occ.def" ]; then
+  for stage in cts route; do
+    step "release 2.0: path classes after the $stage stage" \
+      make --no-print-directory fast-path-classes PATH_CLASS_STAGE=$stage
+    step "release 2.0: clock insertion delay and skew of both clocks after the $stage stage" \
+      make --no-print-directory fast-check-clock CLOCK_STAGE=$stage
   done
-  step "release 1.2: revision B's chains against revision A's" make --no-print-directory spares-chains
-  step "release 1.2: revision B's kept pins and memories against revision A's" make --no-print-directory spares-kept-pins
-  step "release 1.2: own checks on bad inputs" \
-    sh -c 'make --no-print-directory spares-check-cases && make --no-print-directory release-defs-case'
+  step "release 2.0: SLVT share after each stage" make --no-print-directory fast-check-vt
+  step "release 2.0: flow results against signoff/pending" make --no-print-directory fast-check-flow
+  step "release 2.0: floorplan and chains of the final layout, spare flops apart" \
+    make --no-print-directory fast-release-floorplan
+  step "release 2.0: spare groups and their distance from every site" make --no-print-directory fast-release-spares
+  step "release 2.0: scan shift through every chain of the final layout" make --no-print-directory fast-release-scan-shift
+  step "release 2.0: equivalence with release 1.3's RTL" make --no-print-directory fast-equivalence
+  step "release 2.0: pins equal to revision A's release 1.0 pins" make --no-print-directory fast-pins
+  step "release 2.0: own checks on bad inputs" make --no-print-directory fast-check-cases
 else
-  step "release 1.2 final stage of either revision (missing, so its checks did not run)" false
+  step "release 2.0 final stage (missing, so its checks did not run)" false
 fi
 
-# Release 1.3: ECO 2 as a patch after ECO 1's, then in metal alone on each revision's routed
-# release 1.2 database (flow/eco2.mk)
-step "ECO 2: patched bench on the patched RTL" make --no-print-directory eco2-bench
-step "ECO 2: four-state run on the patched RTL" make --no-print-directory eco2-xcheck
-step "ECO 2: faults in its logic, each caught by the patched bench" make --no-print-directory eco2-faults
-step "ECO 2: sign-off configurations against release 1.0's" make --no-print-directory eco2-check-config
-eco2_both() {
-  local half=$((jobs > 1 ? jobs / 2 : 1))
-  make --no-print-directory eco2-synth > "$build/eco2_synth.log" 2>&1 || { cat "$build/eco2_synth.log"; return 1; }
-  make --no-print-directory -j 2 eco2-a eco2-b THREADS="$half"
-}
-if [ -f "$build/spares/a/final/stereo_occ.odb" ] && [ -f "$build/spares/b/final/stereo_occ.odb" ]; then
-  step "ECO 2 on both revisions' spare cells, to the GDS" eco2_both
-else
-  step "ECO 2 (release 1.2 databases missing, so it did not run)" false
-fi
-if [ -f "$build/eco2/a/final/stereo_occ.def" ] && [ -f "$build/eco2/b/final/stereo_occ.def" ]; then
-  for revision in a b; do
-    name="Release 1.3, revision ${revision^^}"
-    step "$name: floorplan, scan and spare flop targets" make --no-print-directory eco2-check-floorplan-$revision
-    step "$name: scan shift through every chain, used spare flops on chain 16" \
-      make --no-print-directory eco2-scan-shift-$revision
-    step "$name: whole spare groups and their distance from every site" make --no-print-directory eco2-check-spares-$revision
-    step "$name: equivalence with the patched RTL" make --no-print-directory eco2-equivalence-$revision
-    step "$name: clock insertion delay and skew" make --no-print-directory eco2-check-clock-$revision
-    step "$name: SLVT share" make --no-print-directory eco2-check-vt-$revision
-  done
-  step "release 1.3: revision B's chains against revision A's" make --no-print-directory eco2-chains
-  step "release 1.3: revision B's kept pins and memories against revision A's" make --no-print-directory eco2-kept-pins
-  step "release 1.3: own checks on bad inputs" make --no-print-directory eco2-check-cases
-else
-  step "release 1.3 final stage of either revision (missing, so its checks did not run)" false
-fi
-step "releases 1.0 to 1.3: final DEFs against their recorded sums" make --no-print-directory check-release-defs
-
-# Whole sign-off of release 1.3, each revision with --record, then with the release bars, which
-# compare its figures with the record just written (a run can't do both). make signoff-all also
-# signs off releases 1.2, 1.1 and 1.0 again and compares them, as their own release runs did.
+# Whole sign-off of release 2.0 with --record, then with the release bars, which compare its
+# figures with the record just written (a run can't do both). Its hand-off is built first, and
+# release 1.3's revision A gives its sign-off figures for the comparison. make signoff-all also
+# signs off releases 1.3 to 1.0 again and compares them, as their own release runs did.
 figure_checks=slack,placement,power,ir,frozen
 if [ "$run" = signoff ] || [ "$run" = signoff-all ]; then
+  step "release 2.0: spare list" make --no-print-directory fast-release-list
+  step "release 2.0: hand-off views" make --no-print-directory handoff HANDOFF_RELEASE=2.0 THREADS="$jobs"
+  step "release 2.0: hand-off views read back" make --no-print-directory handoff-check HANDOFF_RELEASE=2.0
+  step "sign-off of release 2.0" signoff run signoff/stereo_occ_fast.toml "${fast[@]}" --record -j "$jobs"
+  step "release 1.3's sign-off figures, revision A" \
+    signoff run signoff/stereo_occ_eco2.toml --only "$figure_checks,clocks,routing" -j "$jobs" --out "$build/signoff/eco2-figures"
+  step "release 1.3 against release 2.0, revision A" \
+    make --no-print-directory fast-compare ECO2_FIGURES="$build/signoff/eco2-figures"
+fi
+if [ "$run" = signoff-all ]; then
   step "sign-off of release 1.3, revision A" signoff run signoff/stereo_occ_eco2.toml --record -j "$jobs"
   step "sign-off of release 1.3, revision B" \
     signoff run signoff/stereo_occ_revb_eco2.toml "${revb[@]}" --record -j "$jobs"
-fi
-if [ "$run" = signoff ]; then
-  # Release 1.2's figures for the comparison, from the checks that give them
-  step "release 1.2's sign-off figures, revision A" \
-    signoff run signoff/stereo_occ_spares.toml --only "$figure_checks" -j "$jobs" --out "$build/signoff/spares-figures"
-  step "release 1.2's sign-off figures, revision B" \
-    signoff run signoff/stereo_occ_revb_spares.toml "${revb[@]}" --only "$figure_checks" -j "$jobs" \
-    --out "$build/signoff/spares-figures-revb"
-  step "release 1.2 against release 1.3, both revisions" make --no-print-directory eco2-compare \
-    SPARES_SIGNOFF_FIGURES="$build/signoff/spares-figures" SPARES_SIGNOFF_FIGURES_REVB="$build/signoff/spares-figures-revb"
-fi
-if [ "$run" = signoff-all ]; then
   step "sign-off of release 1.2, revision A" signoff run signoff/stereo_occ_spares.toml --record -j "$jobs"
   step "sign-off of release 1.2, revision B" \
     signoff run signoff/stereo_occ_revb_spares.toml "${revb[@]}" --record -j "$jobs"
@@ -217,7 +263,7 @@ if [ "$run" = signoff-all ]; then
   step "release 1.0 against release 1.1, both revisions" make --no-print-directory eco1-compare
   step "release 1.1 against release 1.2, both revisions" make --no-print-directory spares-compare
   step "release 1.2 against release 1.3, both revisions" make --no-print-directory eco2-compare
-  for config in eco1 spares; do
+  for config in eco1 spares eco2; do
     step "release bars of $config, revision A" \
       signoff run signoff/stereo_occ_$config.toml --release -j "$jobs" --out "$build/signoff/release-$config"
     step "release bars of $config, revision B" \
@@ -225,10 +271,8 @@ if [ "$run" = signoff-all ]; then
   done
 fi
 if [ "$run" = signoff ] || [ "$run" = signoff-all ]; then
-  step "release bars of release 1.3, revision A" \
-    signoff run signoff/stereo_occ_eco2.toml --release -j "$jobs" --out "$build/signoff/release-eco2"
-  step "release bars of release 1.3, revision B" \
-    signoff run signoff/stereo_occ_revb_eco2.toml "${revb[@]}" --release -j "$jobs" --out "$build/signoff/release-revb-eco2"
+  step "release bars of release 2.0" \
+    signoff run signoff/stereo_occ_fast.toml "${fast[@]}" --release -j "$jobs" --out "$build/signoff/release-fast"
 fi
 
 for name in "${failures[@]}"; do
