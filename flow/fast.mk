@@ -42,6 +42,8 @@ $(addprefix fast-,$(FAST_CHECKS)): fast-%:
 # (make fast-path-classes PATH_CLASS_STAGE=place, cts, route or eco)
 PATH_CLASS_STAGE ?= place
 PATH_CLASS_DIR = $(BUILD)/classes/$(PATH_CLASS_STAGE)
+# Routed stages are timed on their extracted parasitics, one SPEF for both corners
+PATH_CLASS_SPEF = $(wildcard $(BUILD)/$(PATH_CLASS_STAGE)/$(DESIGN_TOP).spef)
 .PHONY: path-classes fast-path-classes
 fast-path-classes: $(ECO2_DESIGN)
 	+$(FAST_MAKE) path-classes
@@ -49,7 +51,8 @@ fast-path-classes: $(ECO2_DESIGN)
 path-classes:
 	@mkdir -p $(PATH_CLASS_DIR)
 	TIMING_CORNERS="$(TIMING_CORNERS)" STAGE_DIR=$(PATH_CLASS_DIR) INPUT_DB=$(BUILD)/$(PATH_CLASS_STAGE)/$(DESIGN_TOP).odb \
-	  PATH_STAGE=$(PATH_CLASS_STAGE) $(LAYOUT_RUN) flow/path_classes.tcl > $(PATH_CLASS_DIR)/path_classes.log 2>&1 \
+	  PATH_STAGE=$(PATH_CLASS_STAGE) $(if $(PATH_CLASS_SPEF),PATH_SPEF_SS=$(PATH_CLASS_SPEF) PATH_SPEF_FF=$(PATH_CLASS_SPEF)) \
+	  $(LAYOUT_RUN) flow/path_classes.tcl > $(PATH_CLASS_DIR)/path_classes.log 2>&1 \
 	  || { tail -20 $(PATH_CLASS_DIR)/path_classes.log; exit 1; }
 	@grep "^classes:" $(PATH_CLASS_DIR)/path_classes.log
 

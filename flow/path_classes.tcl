@@ -4,17 +4,20 @@
 # database (PATH_SPEF_SS and PATH_SPEF_FF) takes its extracted parasitics.
 source flow/load.tcl
 
+# The port budgets count from the registers' mean clock arrival, so the SDC is read again once
+# the parasitics are in.
 set stage $::env(PATH_STAGE)
-if {$stage ne "place"} {
-  set ::clock_tree_built 1
-  read_sdc $::env(FUNC_SDC)
-  set_propagated_clock [all_clocks]
-}
 if {[info exists ::env(PATH_SPEF_SS)]} {
   read_spef -corner ss $::env(PATH_SPEF_SS)
   read_spef -corner ff $::env(PATH_SPEF_FF)
 } else {
   estimate_parasitics -placement
+}
+if {$stage ne "place"} {
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  read_sdc $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
 }
 
 # Flops and memories by instance name
