@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Readback of the hand-off views: a wrapper around the block's abstract and timing model, and
-the comparison of its port slacks with the routed block's own."""
+"""Readback of the hand-off views: a wrapper around the block's abstract and timing model, the
+comparison of its port slacks with the routed block's own, and the core period of the views."""
 
 import argparse
 import re
@@ -267,6 +267,98 @@ def compare_models(args):
     print(f"READBACK PASS: every budgeted port of the model within its bound of the routed block at {', '.join(corners)}")
 
 
+NUMBER = r"[-+]?(\d+\.?\d*|\.\d+)([eE][-+]?\d+)?"
+
+
+def sdc_periods(path):
+    """{clock: period} of an SDC's create_clock commands, with the numeric variables they use."""
+    variables = {}
+    periods = {}
+    for number, line in enumerate(read_file(path).splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "set" and len(words) >= 2:
+            numeric = len(words) == 3 and re.fullmatch(NUMBER, words[2])
+            variables[words[1]] = float(words[2]) if numeric else None
+        elif words[0] == "create_clock":
+            name, period = (words[words.index(flag) + 1] if flag in words[1:-1] else None for flag in ("-name", "-period"))
+            if name is None or period is None:
+                fail(f"{path}:{number}: can't read the name and period of '{line.strip()}'")
+            if period.startswith("$"):
+                period = variables.get(period[1:])
+            elif re.fullmatch(NUMBER, period):
+                period = float(period)
+            else:
+                period = None
+            if period is None:
+                fail(f"{path}:{number}: can't read the period of {name} in '{line.strip()}'")
+            periods[name] = period
+    return periods
+
+
+def liberty_minimum_period(path, clock):
+    """The largest minimum_period constraint on the clock pin of a timing model, in ps."""
+    text = read_file(path)
+    unit = re.search(r'time_unit : "1(ps|ns)"', text)
+    if not unit:
+        fail(f"{path}: no time unit of 1ps or 1ns")
+    scale = 1000.0 if unit.group(1) == "ns" else 1.0
+    start = re.search(r'\bpin\s*\(\s*"?' + re.escape(clock) + r'"?\s*\)\s*\{', text)
+    if not start:
+        fail(f"{path}: the model has no pin {clock}")
+    depth = 0
+    for index in range(start.end() - 1, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                break
+    else:
+        fail(f"{path}: pin {clock} has no end")
+    body = text[start.end():index]
+    values = []
+    for group in re.split(r"\btiming\s*\(\s*\)", body)[1:]:
+        if re.search(r"timing_type : minimum_period\b", group):
+            found = re.findall(r'values\s*\(\s*"([^"]*)"', group)
+            values += [float(value) for entry in found for value in entry.split(",")]
+    if not values:
+        fail(f"{path}: pin {clock} has no minimum_period")
+    return max(values) * scale
+
+
+def check_period(args):
+    """The clock's period in each SDC equals the release's, and no timing model needs a longer one."""
+    faults = []
+    for path in args.sdc:
+        periods = sdc_periods(path)
+        if args.clock not in periods:
+            faults.append(f"{Path(path).name}: no create_clock of {args.clock}")
+        elif abs(periods[args.clock] - args.period) > args.tolerance:
+            faults.append(f"{Path(path).name}: {args.clock} has a period of {periods[args.clock]:g} ps, "
+                          f"not {args.period:g} ps")
+        else:
+            print(f"period {Path(path).name}: {args.clock} at {periods[args.clock]:g} ps")
+    # A model keeps no period of its own. Its minimum_period is the period less the worst setup
+    # slack of the clock's paths inside the block, which tells whether the block fits the
+    # release's period but not at which period the model was written.
+    for path in args.liberty:
+        minimum = liberty_minimum_period(path, args.clock)
+        if minimum > args.period + args.tolerance:
+            faults.append(f"{Path(path).name}: the model's minimum period of {args.clock} is {minimum:.1f} ps, "
+                          f"longer than {args.period:g} ps")
+        else:
+            print(f"period {Path(path).name}: {args.clock} may run at {minimum:.1f} ps, within {args.period:g} ps")
+    for fault in faults:
+        print(f"FAULT: {fault}")
+    if faults:
+        fail(f"the views are not at a {args.clock} period of {args.period:g} ps ({args.period / 1000:g} ns), "
+             f"{len(faults)} faults")
+    print(f"READBACK PASS: {args.clock} at {args.period:g} ps ({args.period / 1000:g} ns) in "
+          f"{len(args.sdc)} SDCs and {len(args.liberty)} models")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -291,8 +383,15 @@ def main():
     models.add_argument("--bound", type=float, required=True)
     models.add_argument("--latency", required=True)
     models.add_argument("--report", required=True)
+    period = commands.add_parser("period", help="the clock's period in the SDCs and timing models")
+    period.add_argument("--clock", required=True)
+    period.add_argument("--period", type=float, required=True, help="ps")
+    period.add_argument("--sdc", action="append", required=True)
+    period.add_argument("--liberty", action="append", required=True)
+    period.add_argument("--tolerance", type=float, default=0.001, help="ps")
     args = parser.parse_args()
-    {"wrapper": write_wrapper, "top-sdc": write_top_sdc, "sdc": compare_sdc, "models": compare_models}[args.command](args)
+    {"wrapper": write_wrapper, "top-sdc": write_top_sdc, "sdc": compare_sdc, "models": compare_models,
+     "period": check_period}[args.command](args)
 
 
 if __name__ == "__main__":
