@@ -82,3 +82,127 @@ endif
 ifeq ($(GRADE),fast)
 CTS_SETTINGS += CLOCK_MEMORY_EARLY
 endif
+
+# Path classes of a final database, whose stage writes one SPEF for both corners, into CLASS_DIR
+CLASS_DB ?= $(FINAL_DIR)/$(DESIGN_TOP).odb
+CLASS_SPEF ?= $(dir $(CLASS_DB))$(DESIGN_TOP).spef
+CLASS_DIR ?= $(BUILD)/classes/final
+.PHONY: final-path-classes
+final-path-classes:
+	@test -f $(CLASS_DB) -a -f $(CLASS_SPEF) || { echo "missing $(CLASS_DB) or $(CLASS_SPEF)"; exit 1; }
+	@mkdir -p $(CLASS_DIR)
+	TIMING_CORNERS="$(TIMING_CORNERS)" STAGE_DIR=$(CLASS_DIR) INPUT_DB=$(CLASS_DB) PATH_STAGE=final \
+	  PATH_SPEF_SS=$(CLASS_SPEF) PATH_SPEF_FF=$(CLASS_SPEF) $(LAYOUT_TOOL) -exit -threads $(CHECK_THREADS) \
+	  flow/path_classes.tcl > $(CLASS_DIR)/path_classes.log 2>&1 || { tail -20 $(CLASS_DIR)/path_classes.log; exit 1; }
+	@grep "^classes:" $(CLASS_DIR)/path_classes.log
+
+# Release 1.3's revision A against release 2.0, one set of tables in $(FAST_COMPARE_DIR)/compare.rst.
+# Each release is measured afresh on its final layout with the spare groups, the one that its
+# sign-off reads, by the same reports and checks under its own settings: release 1.3 with the
+# flow's, release 2.0 with the grade's. The sign-off folders default to whole runs of both.
+ifneq ($(GRADE),fast)
+FAST_COMPARE_DIR ?= $(FAST_BUILD)/compare
+FAST_BASE_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN_TOP)-eco2
+FAST_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN_TOP)_fast
+FAST_COMPARE_RELEASES = 1.3a 2.0
+FAST_COMPARE_NAME_1.3a = '1.3 A'
+FAST_COMPARE_NAME_2.0 = 2.0
+FAST_COMPARE_LAYOUT_1.3a = $(ECO2_DIR)/a/final
+FAST_COMPARE_LAYOUT_2.0 = $(FAST_BUILD)/release/final
+FAST_COMPARE_PLACED_1.3a = $(PLACE_DIR)/$(DESIGN_TOP).def
+FAST_COMPARE_PLACED_2.0 = $(FAST_BUILD)/place/$(DESIGN_TOP).def
+FAST_COMPARE_MAKE_1.3a = $(MAKE) --no-print-directory
+FAST_COMPARE_MAKE_2.0 = $(FAST_MAKE)
+FAST_COMPARE_GRADE_2.0 = GRADE=fast FAST_SOURCES=$(ECO2_SRC)
+# Release 1.3's two used spare flops are chain flops
+FAST_COMPARE_USED_1.3a = --used $(ECO2_ASSIGNMENT)
+
+FAST_COMPARE_STEPS = classes clock checks
+.PHONY: fast-compare fast-compare-case $(foreach step,$(FAST_COMPARE_STEPS),$(addprefix fast-compare-$(step)-,$(FAST_COMPARE_RELEASES)))
+
+$(addprefix fast-compare-classes-,$(FAST_COMPARE_RELEASES)): fast-compare-classes-%:
+	+$(FAST_COMPARE_MAKE_$*) final-path-classes CLASS_DB=$(FAST_COMPARE_LAYOUT_$*)/$(DESIGN_TOP).odb \
+	  CLASS_DIR=$(FAST_COMPARE_DIR)/$*/classes
+
+# The clock check's verdict is kept with its reports, so that a release beyond the clock limits is
+# still compared.
+$(addprefix fast-compare-clock-,$(FAST_COMPARE_RELEASES)): fast-compare-clock-%:
+	@test -f $(FAST_COMPARE_LAYOUT_$*)/$(DESIGN_TOP).odb -a -f $(FAST_COMPARE_LAYOUT_$*)/$(DESIGN_TOP).spef \
+	  || { echo "missing $(FAST_COMPARE_LAYOUT_$*)/$(DESIGN_TOP).odb or .spef"; exit 1; }
+	@mkdir -p $(FAST_COMPARE_DIR)/$*/clock
+	-+$(FAST_COMPARE_MAKE_$*) check-clock CLOCK_DB=$(FAST_COMPARE_LAYOUT_$*)/$(DESIGN_TOP).odb \
+	  CLOCK_SPEF=$(FAST_COMPARE_LAYOUT_$*)/$(DESIGN_TOP).spef CLOCK_DIR=$(FAST_COMPARE_DIR)/$*/clock \
+	  > $(FAST_COMPARE_DIR)/$*/clock/verdict.txt 2>&1
+	@tail -1 $(FAST_COMPARE_DIR)/$*/clock/verdict.txt
+
+# The floorplan check on the placed and the final DEF and the VT check on the final DEF, kept with
+# their verdicts in the same way
+$(addprefix fast-compare-checks-,$(FAST_COMPARE_RELEASES)): fast-compare-checks-%:
+	@mkdir -p $(FAST_COMPARE_DIR)/$*
+	-$(FAST_COMPARE_GRADE_$*) $(PYTHON) scripts/check_floorplan.py $(FAST_COMPARE_PLACED_$*) \
+	  > $(FAST_COMPARE_DIR)/$*/floorplan_placed.txt 2>&1
+	-$(FAST_COMPARE_GRADE_$*) $(PYTHON) scripts/check_floorplan.py $(FAST_COMPARE_LAYOUT_$*)/$(DESIGN_TOP).def --routed \
+	  --spare-groups $(SPARE_GROUPS_A) $(FAST_COMPARE_USED_$*) > $(FAST_COMPARE_DIR)/$*/floorplan_final.txt 2>&1
+	-$(FAST_COMPARE_GRADE_$*) $(PYTHON) scripts/check_vt.py $(FAST_COMPARE_LAYOUT_$*)/$(DESIGN_TOP).def \
+	  > $(FAST_COMPARE_DIR)/$*/vt.txt 2>&1
+	@tail -qn1 $(addprefix $(FAST_COMPARE_DIR)/$*/,floorplan_placed.txt floorplan_final.txt vt.txt)
+
+# Arguments of the table for the two releases in $(1). The grade's settings give the SLVT cells
+# their LEF sizes.
+fast_compare_measures = $(foreach release,$(1),$(FAST_COMPARE_DIR)/$(release)/$(2))
+fast_compare_reports = $(foreach release,$(1),$(FAST_COMPARE_LAYOUT_$(release))/$(2))
+fast_compare_table = GRADE=fast FAST_SOURCES=$(ECO2_SRC) $(PYTHON) scripts/grade_compare.py \
+  --releases $(foreach release,$(1),$(FAST_COMPARE_NAME_$(release))) --clock $(call fast_compare_measures,$(1),clock) \
+  --classes $(call fast_compare_measures,$(1),classes/path_classes.rpt) \
+  --floorplan-placed $(call fast_compare_measures,$(1),floorplan_placed.txt) \
+  --floorplan-final $(call fast_compare_measures,$(1),floorplan_final.txt) --vt $(call fast_compare_measures,$(1),vt.txt) \
+  --flow-clock $(call fast_compare_reports,$(1),clock_tree.rpt) --ports $(call fast_compare_reports,$(1),port_classes.rpt) \
+  --summary $(call fast_compare_reports,$(1),summary.rpt) --layout $(call fast_compare_reports,$(1),$(DESIGN_TOP).def)
+
+# A table with a missing figure is printed but kept apart as compare.incomplete.rst.
+fast-compare: $(foreach step,$(FAST_COMPARE_STEPS),$(addprefix fast-compare-$(step)-,$(FAST_COMPARE_RELEASES)))
+	@rm -f $(FAST_COMPARE_DIR)/compare.rst $(FAST_COMPARE_DIR)/compare.incomplete.rst
+	$(call fast_compare_table,$(FAST_COMPARE_RELEASES)) --signoff $(FAST_BASE_SIGNOFF)/report.json \
+	  $(FAST_SIGNOFF)/report.json > $(FAST_COMPARE_DIR)/compare.rst.new 2> $(FAST_COMPARE_DIR)/compare.errors; \
+	  status=$$?; cat $(FAST_COMPARE_DIR)/compare.rst.new $(FAST_COMPARE_DIR)/compare.errors; \
+	  if [ $$status -ne 0 ]; then mv $(FAST_COMPARE_DIR)/compare.rst.new $(FAST_COMPARE_DIR)/compare.incomplete.rst; \
+	  echo "fast-compare: FAIL, see the errors above; compare.rst is not written"; exit 1; fi
+	@mv $(FAST_COMPARE_DIR)/compare.rst.new $(FAST_COMPARE_DIR)/compare.rst
+
+# Bad inputs: release 1.3 on both sides, but for a path class report without the warp class, and
+# for a sign-off report without its leakage figure
+fast-compare-case: CASES_DIR = $(FAST_COMPARE_DIR)/cases
+fast-compare-case: $(foreach step,$(FAST_COMPARE_STEPS),fast-compare-$(step)-1.3a)
+	@mkdir -p $(CASES_DIR)
+	awk '$$1 != "warp" && $$1 != "warp:"' $(FAST_COMPARE_DIR)/1.3a/classes/path_classes.rpt > $(CASES_DIR)/no_warp.rpt
+	$(call expect_failure,fast-compare-class-missing,$(call fast_compare_table,1.3a 1.3a) \
+	  --classes $(FAST_COMPARE_DIR)/1.3a/classes/path_classes.rpt $(CASES_DIR)/no_warp.rpt \
+	  --signoff $(FAST_BASE_SIGNOFF)/report.json $(FAST_BASE_SIGNOFF)/report.json,no_warp.rpt: no path class warp)
+	@test $$(grep -c '^error:' $(CASES_DIR)/fast-compare-class-missing.log) -eq 1 \
+	  || { echo "case fast-compare-class-missing: more than the class failed"; exit 1; }
+	sed '/^    "leakage_power_mw": {/,/^    },/d; /^  "leakage_power_mw": /d' $(FAST_BASE_SIGNOFF)/report.json \
+	  > $(CASES_DIR)/no_leakage.json
+	$(call expect_failure,fast-compare-figure-missing,$(call fast_compare_table,1.3a 1.3a) \
+	  --signoff $(FAST_BASE_SIGNOFF)/report.json $(CASES_DIR)/no_leakage.json,missing figure: leakage power \(mW\). release 1.3 A: .*no_leakage.json: the power check has no figure leakage_power_mw)
+	@grep -q '^leakage power (mW) \[[0-9]*\]_ *[0-9.]* *missing *n/a$$' $(CASES_DIR)/fast-compare-figure-missing.log \
+	  || { echo "case fast-compare-figure-missing: the table does not mark the figure missing"; exit 1; }
+	@test $$(grep -c '^error:' $(CASES_DIR)/fast-compare-figure-missing.log) -eq 1 \
+	  || { echo "case fast-compare-figure-missing: more than the leakage figure failed"; exit 1; }
+	@echo "the comparison of release 1.3 with release 2.0 failed on its bad inputs"
+endif
+
+# README picture of the grade's final layout with its SLVT cells, drawn from the release DEF with
+# the grade's cell LEFs. The DEF is no prerequisite, so that drawing the picture never starts a
+# layout stage. A missing DEF fails in the script.
+FAST_README_IMAGE = $(dir $(README_IMAGE))$(DESIGN_TOP)_fast.png
+.PHONY: fast-readme-image
+fast-readme-image:
+	+$(FAST_MAKE) slvt-readme-image
+
+ifeq ($(GRADE),fast)
+.PHONY: slvt-readme-image
+slvt-readme-image:
+	@mkdir -p $(dir $(FAST_README_IMAGE))
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/fast_image.py $(FAST_RELEASE_DIR)/final/$(DESIGN_TOP).def \
+	  $(FAST_README_IMAGE) --lef $(SC_LEF) $(MACRO_LEFS)
+endif
