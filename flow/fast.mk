@@ -111,6 +111,7 @@ FAST_COMPARE_LAYOUT_1.3a = $(ECO2_DIR)/a/final
 FAST_COMPARE_LAYOUT_2.0 = $(FAST_BUILD)/release/final
 FAST_COMPARE_PLACED_1.3a = $(PLACE_DIR)/$(DESIGN_TOP).def
 FAST_COMPARE_PLACED_2.0 = $(FAST_BUILD)/place/$(DESIGN_TOP).def
+# Each release's make, and the settings that its Python checks read
 FAST_COMPARE_MAKE_1.3a = $(MAKE) --no-print-directory
 FAST_COMPARE_MAKE_2.0 = $(FAST_MAKE)
 FAST_COMPARE_GRADE_2.0 = GRADE=fast FAST_SOURCES=$(ECO2_SRC)
