@@ -242,11 +242,14 @@ if [ "$run" = signoff ] || [ "$run" = signoff-all ]; then
   step "release 2.0: spare list" make --no-print-directory fast-release-list
   step "release 2.0: hand-off views" make --no-print-directory handoff HANDOFF_RELEASE=2.0 THREADS="$jobs"
   step "release 2.0: hand-off views read back" make --no-print-directory handoff-check HANDOFF_RELEASE=2.0
+  step "release 1.3: hand-off views of revision A, for the readback's bad input" \
+    make --no-print-directory handoff HANDOFF_RELEASE=1.3 HANDOFF_REVISION=a THREADS="$jobs"
+  step "release 2.0: the readback's period check on a release 1.3 view" make --no-print-directory handoff-period-case
   step "sign-off of release 2.0" signoff run signoff/stereo_occ_fast.toml "${fast[@]}" --record -j "$jobs"
   step "release 1.3's sign-off figures, revision A" \
     signoff run signoff/stereo_occ_eco2.toml --only "$figure_checks,clocks,routing" -j "$jobs" --out "$build/signoff/eco2-figures"
   step "release 1.3 against release 2.0, revision A" \
-    make --no-print-directory fast-compare ECO2_FIGURES="$build/signoff/eco2-figures"
+    make --no-print-directory fast-compare FAST_BASE_SIGNOFF="$build/signoff/eco2-figures"
 fi
 if [ "$run" = signoff-all ]; then
   step "sign-off of release 1.3, revision A" signoff run signoff/stereo_occ_eco2.toml --record -j "$jobs"
