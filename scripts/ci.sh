@@ -250,6 +250,8 @@ if [ "$run" = signoff ] || [ "$run" = signoff-all ]; then
     signoff run signoff/stereo_occ_eco2.toml --only "$figure_checks,clocks,routing" -j "$jobs" --out "$build/signoff/eco2-figures"
   step "release 1.3 against release 2.0, revision A" \
     make --no-print-directory fast-compare FAST_BASE_SIGNOFF="$build/signoff/eco2-figures"
+  step "release 1.3 against release 2.0: the comparison on bad inputs" \
+    make --no-print-directory fast-compare-case FAST_BASE_SIGNOFF="$build/signoff/eco2-figures"
 fi
 if [ "$run" = signoff-all ]; then
   step "sign-off of release 1.3, revision A" signoff run signoff/stereo_occ_eco2.toml --record -j "$jobs"
