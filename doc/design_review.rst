@@ -418,3 +418,112 @@ skew (no spare buffer was needed, see the specification), the AHB-Lite
 output budget, the frozen table's kept items and goals, spares within
 reach of ``u_regs``, a fabric reset during a transfer, and a core reset
 that forces a resend.
+
+Review of the 1.65 GHz grade (release 2.0)
+------------------------------------------
+
+The plan of the grade was checked against the requirements, release 1.3's
+figures and the views that each step reads, before the first run of the
+grade. The fixes went into the plan and the specification's section "The
+1.65 GHz grade (release 2.0)". The runs named below are in the run record
+"The 1.65 GHz grade: release 2.0".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 28
+     - Sign-off's power check fails on the workload's clocks. It runs the
+       clock with the most registers within 1% of its SDC period and no
+       clock faster than its own, but the bench at the design description's
+       0.6734 ns is 11% slow, and at ``+period_ns=0.6061`` the bench derives
+       ``hclk`` as 2.5 core periods (1.515 ns), faster than the SDC's
+       1.6835 ns. IR drop would also be judged at release 1.3's power.
+     - serious
+     - The design description keeps both bench periods, and the grade's
+       configuration takes the workload run with ``+slow_core=0.9`` (core
+       606.1 ps, ``hclk`` 1683.5 ps). The runs that accept ``+slow_core``
+       also run at 0.9 as own runs.
+     - sign-off's power and ir checks of ``stereo_occ_fast``, and ``make
+       fast-bench`` (ten runs at the clock ratio of 2.78, two refusing runs
+       named) with its cases ``fast-bench-cases``
+   * - 29
+     - The project reads LVT views only. The flow's LEF and Liberty lists,
+       the equivalence libraries, the simulation models and the hand-off
+       are LVT-only, so the first SLVT cell breaks the floorplan check, scan
+       shift and equivalence. The scan swap and chain trace match the exact
+       LVT flop names, so an SLVT flop would stay unscanned with no check
+       failing, and views added to the shared settings would change releases
+       1.0 to 1.3.
+     - serious
+     - A settings layer read by release 2.0 alone adds the SLVT views to
+       every stage and check that reads it. SLVT and RVT sequential cells
+       and clock gates are don't-use, and the floorplan and scan checks fail
+       on any sequential cell of any flavour off a chain.
+     - ``make fast-check-cases`` (an SLVT flop in the placed DEF and in the
+       netlist, an SLVT clock gate), ``fast-equivalence``,
+       ``fast-release-scan-shift``, ``fast-release-floorplan``, and
+       ``check-release-defs`` on all eight DEFs in ``make signoff``
+   * - 30
+     - The outline leaves almost no area. Revision A's utilization must still
+       round to 52%, so placed cells can take at most about 14,430 um2
+       beside the memories' 23,876 um2, against 14,217 um2 in release 1.0's
+       placement, and mixed-threshold synthesis at a tighter clock with more
+       hold buffers can outgrow that.
+     - serious
+     - The specification derives the budget, speed comes from threshold
+       voltage and placement before upsizing, and the hold buffers are
+       counted in the run record.
+     - ``make fast-check-floorplan`` on the placed DEF, and the cell areas of
+       release 1.3 and release 2.0 in the run record
+   * - 31
+     - SLVT can't supply the 67 ps on the paths that the plan named. Release
+       1.3's input ports would read about -38 ps (``frame_sync``), -28 ps
+       (pixels) and -21 ps (``res_ready``) at 606.1 ps, their paths carry
+       hold cells on the port buffer's trunk, and faster cells need more
+       hold delay. ``core_rst_n`` is hold-bound, and ``u_res_out.last_taken``
+       to ``u_stream.ready`` crosses about 374 um, mostly wire.
+     - serious
+     - Budgets by path class, each port class read as a window between setup
+       at SS and hold at FF, with three named attempts before a register
+       slice. The first attempt closed every class, so the later ones were
+       not made.
+     - ``make fast-path-classes`` at placement, after the tree and after
+       routing, and sign-off's slack check of ``stereo_occ_fast``
+   * - 32
+     - The fallback relaxed the period. Going on at the best period needs an
+       SDC slower than 0.6061 ns, which sign-off's sdc check fails, and
+       describes a slower part in the hand-off.
+     - serious
+     - Every SDC keeps 606.1 ps, and a miss after three attempts would be the
+       pending row ``stereo_occ_fast:slack``.
+     - ``make check-fast-sdc`` and sign-off's sdc check; no pending row was
+       needed
+   * - 33
+     - The hand-off would state release 1.3's clock. It reads the function
+       SDC at 673.4 ps and LVT-only libraries, the integration notes bound
+       ``core_rst_n`` at 336.7 ps (303.05 ps at 1.65 GHz), and the readback
+       compares views with each other, so views at 1.485 GHz would pass.
+     - serious
+     - Release 2.0's hand-off reads its own SDC and the SLVT libraries, the
+       integration notes have a section for it, and the readback checks each
+       view's ``core_clk`` period against 0.6061 ns.
+     - ``make handoff-check HANDOFF_RELEASE=2.0`` and its case on a release
+       1.3 view
+   * - 34
+     - Clock figures at a new placement. Earlier trees on new placements
+       reached 388 to 407 ps of insertion, the port registers' arrival
+       spread that sign-off holds within 5% of the period falls to 30.3 ps
+       (release 1.3: 26.2 ps), and the clock check measured ``core_clk``
+       only.
+     - moderate
+     - The tree is built with run 007's settings and read after the tree,
+       before routing. The clock check measures ``hclk`` too, and a memory
+       whose clock stays early at its best level gets a second buffer.
+     - ``make fast-check-clock`` after the tree and after routing, its case
+       on missing ``hclk`` reports, and sign-off's clocks check

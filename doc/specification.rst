@@ -949,3 +949,76 @@ Each revision's release 1.3 is signed off with its own configuration
 whose frozen check starts from that revision's release 1.2 DEF and keeps
 ports, pins, pin order, outline, placement, base layers and clock tree,
 with the two used spare flops, the only new clock sinks, under except.
+
+The 1.65 GHz grade (release 2.0)
+--------------------------------
+
+A later display product drives 4K at 144 Hz with reduced blanking (CVT
+version 2), whose pixel clock is 3920 x 2314 x 144 = 1.306 GHz. With
+``core_clk`` at 1.65 GHz (606.1 ps) that keeps the block busy 79% of the
+time, about what 4K120 takes at 1.485 GHz, so the function needs no
+change. Release 2.0 is this faster grade. It has release 1.3's function
+(the released RTL with both ECO patches), is implemented anew in revision
+A's outline with revision A's pins, and carries the spare groups as
+release 1.2 places them. Every other target of this document stays,
+``hclk`` at 594 MHz, both clocks at 200 MHz in shift mode, the port
+budgets in picoseconds and the limits of the clock tree included.
+Releases 1.0 to 1.3 are unchanged and still rebuild to their recorded DEF
+sums.
+
+The outline keeps its 52% utilization as the floorplan check counts it on
+the placed design, with the spare cells apart. The core of 72,971 um2
+rounds to 52% up to 0.525 x 72,971 = 38,310 um2 of cells and memories,
+which leaves 38,310 - 23,876 = 14,434 um2 for standard cells, against
+14,217 um2 in release 1.0's placement. Speed therefore comes from
+threshold voltage and placement before any upsizing.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Combinational cells and clock buffers may be SLVT beside LVT, for at most
+32% of the standard cells; we aim at 20% or less, to leave room for later
+changes. Every flop stays ``SDFHx1_ASAP7_75t_L`` and every clock gate
+``ICGx1_ASAP7_75t_L``, so the scan swap, the chain trace and the spare
+flops are as before. SLVT and RVT flops, latches and clock gates are on
+the don't-use list, and the floorplan and scan checks fail on any
+sequential cell that is not on a chain. The grade's settings
+(``flow/fast_settings.mk``) add the SLVT LEF, Liberty at both corners,
+cell layouts and fillers to every stage, check and view of release 2.0,
+and are read by no other release. Simulation models of the SLVT cells are
+the kit's RVT models renamed to ``_SL``, as the LVT models are.
+
+Timing
+~~~~~~
+
+The function-mode SDC of the grade, ``constraints/func_fast.sdc``, is
+generated from ``constraints/func.sdc`` with the core period alone
+changed (``make fast-sdc``). Because its crossing bounds and the
+``core_rst_n`` bound derive from the period, the crossings are bounded at
+606.1 ps and ``core_rst_n`` at 303.05 ps. The shift-mode SDC is the same
+as for the other releases.
+
+Slack is reported by path class (``make fast-path-classes``): input
+ports, output ports, memory reads and writes, the path from
+``u_res_out.last_taken`` to ``u_stream.ready`` that crosses the die, the
+match arrays, the warp windows, the other datapath units and control.
+Setup is read at SS and hold at FF, and each class has its worst path in
+the report.
+
+The tree stage levels each memory's clock buffer on placement estimates,
+which read the nets above the leaves slower than they route. A memory
+whose clock is still more than 15 ps early at its best level gets a
+second buffer of the same cell in series.
+
+Bench and power
+~~~~~~~~~~~~~~~
+
+The design description keeps both clocks' bench periods (0.6734 ns and
+1.6835 ns), since the bench derives ``hclk`` from the core period. The
+grade's workload for power runs with ``+slow_core=0.9``, so both clocks
+run at their function-mode periods (606.1 ps and 1683.5 ps). Every run of
+release 1.3's bench that accepts ``+slow_core`` also runs at 0.9 (``make
+fast-bench``), so that the crossings see the clock ratio of 2.78.
+``slow_commit`` sets its own value, which comes first, and ``interrupts``
+ends with the test ``cfg_done``, which takes no ``+slow_core``, so these
+two runs are left out.
