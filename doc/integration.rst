@@ -37,7 +37,11 @@ location, orientation and tie net). With ``HANDOFF_RELEASE=1.3`` it takes
 release 1.3, ECO 2's layout in ``$(BUILD)/eco2/a/final`` or ``b/final``,
 writes ``$(BUILD)/handoff/1.3/a`` or ``b``, and marks the spare cells that
 ECO 2 uses in the column ``used_by`` of ``spares.csv``. ``make handoff-all``
-writes all eight. The target only reads a finished layout and starts no
+writes all eight. With ``HANDOFF_RELEASE=2.0`` it takes release 2.0, the
+1.65 GHz grade's final layout with its spare groups in
+``$(BUILD)/fast/release/final``, reads the grade's SDC at 606.1 ps and the
+LVT and SLVT libraries, and writes ``$(BUILD)/handoff/2.0/a`` with
+``spares.csv``; the grade has no revision B. The target only reads a finished layout and starts no
 stage of the flow. It stops if an input is missing (run ``make final``,
 ``make eco1``, ``make spares`` or ``make eco2`` first) or if a view comes
 out empty. The table names release 1.0's sources; releases 1.1 to 1.3
@@ -609,6 +613,83 @@ For an integrator:
   ``used_by``. Five groups beside ``u_regs`` are no longer whole, so a site
   there can now lie up to 29.3 um (revision A) from a whole group.
 * The views of release 1.3 replace all of release 1.2's but the abstract.
+
+Release 2.0 (1.65 GHz grade)
+----------------------------
+
+Release 2.0 is the same block, with release 1.3's function and register
+map, closed with ``core_clk`` at 1.65 GHz (606.1 ps) in revision A's
+outline. Its pins equal revision A's release 1.0 pins by name, layer and
+place (``make fast-pins``), and its abstract's pins equal release 1.0's
+routed pins (``make handoff-check HANDOFF_RELEASE=2.0``), so it drops into
+revision A's place in the chip. There is no revision B of the grade. For
+an integrator, what changes is:
+
+* The function-mode SDC sets ``core_clk`` at 606.1 ps. ``hclk`` stays at
+  1683.5 ps, and shift mode stays at 200 MHz on both clocks. The port
+  budgets are the same numbers of picoseconds, counted from the mean clock
+  arrival as before.
+* ``core_rst_n`` is bounded at half the core period, 303.05 ps (336.7 ps in
+  releases 1.0 to 1.3). The crossing bounds are one core period, 606.1 ps.
+* The block holds SLVT cells beside the LVT ones. The hand-off views are
+  written from the grade's own inputs (the 606.1 ps SDC and the Liberty of
+  both flavours at SS and FF), and the readback checks that each view's
+  ``core_clk`` period is 0.6061 ns. A top that times the netlist flat needs
+  the kit's SLVT Liberty too. The GDS carries both flavours' cell layouts.
+* Every flop is still ``SDFHx1_ASAP7_75t_L`` and every clock gate
+  ``ICGx1_ASAP7_75t_L``. The 17 scan chains keep their ports, the core
+  chains hold 1,449 or 1,450 flops, and chain 16 holds 220 (``u_regs``'s
+  CFG_DONE and CFG_IRQ_EN registers are ordinary flops here).
+* The block carries 124 whole spare groups, placed as release 1.2 places
+  them. No spare cell is used, and the farthest site lies 19.3 um from a
+  whole group. ``spares.csv`` of the hand-off lists them.
+
+The figures below are from the sign-off run signoff-fast-1 of release 2.0
+and release 1.3's figures run, both in one ``make signoff`` at commit
+b0bf521, and from the flow's and own checks' reports of the same layouts
+(``make fast-compare``, run record "The 1.65 GHz grade: release 2.0").
+Where a cell gives two figures, the first is at SS and the second at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 1.3, revision A
+   * - ``core_clk`` period
+     - 606.1 ps
+     - 673.4 ps
+   * - ``core_clk`` insertion delay, mean and most (registers and SRAMs)
+     - 310.2 and 337.2 ps, 191.5 and 210.2 ps
+     - 340.4 and 365.9 ps, 207.0 and 231.2 ps
+   * - ``core_clk`` skew
+     - 43.6 ps, 32.7 ps
+     - 45.6 ps, 37.8 ps
+   * - ``hclk`` insertion delay, mean
+     - 180.2 ps, 116.8 ps
+     - 178.8 ps, 119.7 ps
+   * - sign-off's mean clock arrival that the budgets count from,
+       ``core_clk`` and ``hclk``
+     - 298.6 and 166.8 ps, 194.3 and 108.9 ps
+     -
+   * - sign-off's port register skew in function mode, ``core_clk``
+     - 18.4 ps, 16.3 ps (at most 30.3 ps)
+     - 16.6 ps, 12.9 ps (at most 33.7 ps)
+   * - worst setup and hold over every mode and corner (sign-off)
+     - +10.2 ps, +7.3 ps
+     - +27.4 ps, +6.9 ps
+   * - power at the workload, each release at its own clock, and leakage
+     - 250.4 mW, 2.80 mW
+     - 225.6 mW, 2.69 mW
+   * - static IR drop, VDD and VSS
+     - 1.70%, 1.66%
+     - 1.56%, 1.43%
+   * - standard cells (final) and their area
+     - 96,036 cells, 15,564 um2
+     - 98,096 cells, 15,605 um2
+   * - SLVT share
+     - 9.5% (9,093 cells)
+     - 0%
 
 Figures of the latest runs
 --------------------------

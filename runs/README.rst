@@ -506,12 +506,78 @@ views are estimates. Commits name the RTL and flow that the run used.
      - A 109,630, B 106,689
      - A 15,604.6, B 15,408.0
      - `ECO 2 <015_eco2.rst>`_ (signoff-eco2-1 and signoff-revb-eco2-1 SIGNOFF PASS, and with the release bars; all 84 steps in 9,014 s)
+   * - fast-place-1
+     - a963b2f
+     - release 2.0 trial: synthesis and placement at 606.1 ps, ideal clocks
+     - +16.1
+     - 0
+     -
+     - none
+     -
+     - 80,473 synthesized, 83,691 placed
+     - 14,316.0 placed
+     - `release 2.0 <016_fast_grade.rst>`_ (every path class with setup to spare; 4.6% SLVT placed)
+   * - fast-route-1 .. 4
+     - a963b2f (1, 2), not committed (3), c5d97da (4)
+     - release 2.0 routed, ECO stage, final views and spare groups (route-4)
+     - +12.7 (flow)
+     - 0
+     - +8.5 (flow, FF)
+     - none
+     - 0
+     - 107,570 (route-4, final)
+     - 15,564.4 (final)
+     - `release 2.0 <016_fast_grade.rst>`_ (route-1 stopped on SLVT fill, route-2 skew 60.9 ps, route-3 84.3 ps, route-4 43.6 ps)
+   * - fast-trial, fast-whole
+     - 2b70da2
+     - release 2.0 sign-off on build e4: ``--only timing,power,ir``, then every check, each with its own ``--out``
+     - +10.2
+     -
+     - +7.3
+     -
+     - 0
+     - 107,570
+     - 15,564.4
+     - `release 2.0 <016_fast_grade.rst>`_ (10 of 10 passed; then 28 passed and only record failed, with no row yet)
+   * - ci-2b70da2
+     - 2b70da2
+     - ``.ci/run`` on a fresh clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release 2.0 <016_fast_grade.rst>`_ (45 passed in 1,661 s, beside fast-whole; release 2.0's DEFs equal build e4's)
+   * - ci-b0bf521
+     - b0bf521
+     - ``.ci/run`` on a fresh clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release 2.0 <016_fast_grade.rst>`_ (45 passed in 1,455 s, beside signoff-b0bf521)
+   * - signoff-b0bf521
+     - b0bf521, make signoff
+     - releases 1.0 to 1.3 rebuilt and checked against their eight sums, release 2.0 with own checks and hand-off, sign-off of stereo_occ_fast with ``--record`` and ``--release``
+     - +10.2
+     -
+     - +7.3
+     -
+     - 0
+     - 107,570
+     - 15,564.4
+     - `release 2.0 <016_fast_grade.rst>`_ (109 steps in 6,492 s; signoff-fast-1 SIGNOFF PASS with --record, and with the release bars, record 19 of 19)
 
 ``runs/signoff.csv`` is written by ``signoff run ... --record`` for each revision
-(``make signoff``); it holds the figures of signoff-eco2-1 and signoff-revb-eco2-1 (names
-``stereo_occ-eco2`` and ``stereo_occ-revb-eco2``), of signoff-spares-1 and signoff-revb-spares-1
+(``make signoff``); it holds the figures of signoff-fast-1 (name ``stereo_occ_fast``), of
+signoff-eco2-1 and signoff-revb-eco2-1 (names ``stereo_occ-eco2`` and ``stereo_occ-revb-eco2``), of signoff-spares-1 and signoff-revb-spares-1
 (``stereo_occ-spares`` and ``stereo_occ-revb-spares``) and of signoff-eco1-1 and
 signoff-revb-eco1-1 (``stereo_occ-eco1`` and ``stereo_occ-revb-eco1``) beside those of release 1.0.
-``runs/release_defs.sha256`` holds the SHA-256 of the final DEFs of releases 1.0 to 1.2 of both
+``runs/release_defs.sha256`` holds the SHA-256 of the final DEFs of releases 1.0 to 1.3 of both
 revisions, as ``sha256sum`` wrote them inside the build folder; ``make check-release-defs`` compares
 a rebuild with it, and each ECO 2 stage compares its release 1.2 DEF before it reads the database.

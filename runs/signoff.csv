@@ -135,3 +135,20 @@ stereo_occ-spares,setup_slack_ns,0.02743
 stereo_occ-spares,synth_cells,80933
 stereo_occ-spares,timed_endpoints,98570
 stereo_occ-spares,wire_length_um,478806
+stereo_occ_fast,bench_cycles,54234
+stereo_occ_fast,bench_pairs_per_cycle,1
+stereo_occ_fast,bench_workload_end_ns,36487.7
+stereo_occ_fast,bench_workload_start_ns,53.96
+stereo_occ_fast,cell_area_um2,15564.4
+stereo_occ_fast,core_area_um2,72970.7
+stereo_occ_fast,die_area_um2,75464.3
+stereo_occ_fast,excepted_endpoints,606
+stereo_occ_fast,exceptions,30
+stereo_occ_fast,hold_slack_ns,0.007327
+stereo_occ_fast,max_delays_ns,5.90915
+stereo_occ_fast,period_ns,0.6061
+stereo_occ_fast,power_mw,250.381
+stereo_occ_fast,setup_slack_ns,0.010202
+stereo_occ_fast,synth_cells,80473
+stereo_occ_fast,timed_endpoints,98544
+stereo_occ_fast,wire_length_um,481105

@@ -5,7 +5,8 @@ one rectified luma pair per cycle, finds a disparity for every pixel of both vie
 two match arrays over 96 disparities and winner-take-all, warps each view's disparities onto the other
 view, marks every pixel visible, occluded or disoccluded, and sends median-filtered disparities and
 classes to the renderer. Software sets it up and reads per-frame occlusion counts over AHB-Lite. The
-core runs at 1.485 GHz and the bus at 594 MHz on ASAP7, with 20 SRAMs. The plan is in
+core runs at 1.485 GHz and the bus at 594 MHz on ASAP7, with 20 SRAMs, and release 2.0 is a
+faster grade of the same block with the core at 1.65 GHz. The plan is in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review of the plan in
 [doc/design_review.rst](doc/design_review.rst), and the notes for the chip team that places the
@@ -26,48 +27,90 @@ memories. Revision B is the same scan netlist in a die 352.6 um wide.
 | 1.1 | 7b8ec04 (tag `v1.1`) | flow of e956ac1; signoff-eco1-1 (A) and signoff-revb-eco1-1 (B), [ECO 1 on both revisions: release 1.1](runs/012_eco1.rst) | ECO 1 on each revision's routed release 1.0 database |
 | 1.2 | b937e17 (tag `v1.2`) | flow of d05d624; signoff-spares-1 (A) and signoff-revb-spares-1 (B), [Spare cells: release 1.2](runs/014_spares.rst) | spare cell groups on each revision's routed release 1.1 database |
 | 1.3 | c017ee4 (tag `v1.3`) | flow of 7d22a08; signoff-eco2-1 (A) and signoff-revb-eco2-1 (B), [ECO 2 on spare cells: release 1.3](runs/015_eco2.rst) | ECO 2 in metal alone on the spare cells of each revision's routed release 1.2 database |
+| 2.0 | tag `v2.0` | flow of b0bf521; signoff-fast-1, [The 1.65 GHz grade: release 2.0](runs/016_fast_grade.rst) | release 1.3's function at 1.65 GHz with SLVT cells, laid out anew in revision A's outline and pins |
 
-Release 1.3 is c017ee4 with the flow of 7d22a08; the commits between them change
-only documents and run records. A tag (`v1.0` to `v1.3`) does not travel with every copy of the repository, so releases
-are named by their commits. Releases 1.0 to 1.2 still build from the sources as they are: `make`,
-`make revb-final`, `make eco1` and `make spares` rebuild their six final DEFs byte for byte, and
-`make check-release-defs` compares them with the sums in
-[runs/release_defs.sha256](runs/release_defs.sha256). Each ECO 2 stage also checks its release
-1.2 DEF against its sum before it reads the database. No view is committed: `make signoff`
-rebuilds the layouts, and `make handoff-all` then writes each revision's GDS, netlist, SPEF for
-SS and FF, abstract LEF, Liberty models for SS and FF, and stand-alone SDCs for function and
-shift mode, for all four releases (with a list of spare cells for releases 1.2 and 1.3), which
-`make handoff-check-all` reads back. What each earlier release added, and its targets table as it
-was signed off, are in the release history, [doc/releases.md](doc/releases.md).
+Release 2.0 is the commit tagged `v2.0`, with the flow of b0bf521; the commits between them change only
+documents and run records. A tag (`v1.0` to `v2.0`) does not travel with every copy of the
+repository, so releases are named by their commits. Releases 1.0 to 1.3 still build from the
+sources as they are: `make`, `make revb-final`, `make eco1`, `make spares` and `make eco2` rebuild
+their eight final DEFs byte for byte, and `make check-release-defs` compares them with the sums in
+[runs/release_defs.sha256](runs/release_defs.sha256). No view is committed: `make signoff`
+rebuilds the layouts, `make handoff-all` then writes each revision's GDS, netlist, SPEF for SS
+and FF, abstract LEF, Liberty models for SS and FF, and stand-alone SDCs for function and shift
+mode, for releases 1.0 to 1.3 (with a list of spare cells for 1.2 and 1.3), which `make
+handoff-check-all` reads back, and `make handoff HANDOFF_RELEASE=2.0` writes release 2.0's. What
+each earlier release added, and its targets table as it was signed off, are in the release
+history, [doc/releases.md](doc/releases.md).
 
-## What release 1.3 added
+## What release 2.0 added
 
-IRQ_STATUS bit 1, CFG_DONE, is set when a committed configuration has reached the core and no
-further transfer is outstanding (when CTRL.COMMIT falls to 0), and CTRL bit 4, CFG_IRQ_EN, lets it
-raise `irq`; with the enable at 0, `irq` is as in release 1.1 ([doc/interface.rst](doc/interface.rst)).
-The change is a patch, [eco/eco2.patch](eco/eco2.patch), applied after ECO 1's to a copy of the
-released RTL, bench and design description. In the layout it is made in metal alone: 22 spare
-gates and two spare flops of release 1.2 take the patch, mapped by hand onto the spare types
-([eco/eco2_cells.txt](eco/eco2_cells.txt)). Every signal that the patch reads comes from a net of
-release 1.2 that a truth table proves equal to it on each revision, and one assignment by
-instance name serves both revisions ([eco/eco2_assignment.csv](eco/eco2_assignment.csv)). A
-script rewires the spares on each revision's routed release 1.2 database, clocks both flops from
-the nearest ungated `hclk` leaf, stitches them into scan chain 16 after `u_regs.err_irq_enable`,
-and routes only the 48 nets whose connections changed, with every other net held
-([flow/eco2.mk](flow/eco2.mk); specification, "ECO 2 (release 1.3)"). No cell, fill included, is
-added, removed, moved or resized.
+Release 2.0 runs `core_clk` at 1.65 GHz (606.1 ps), for 4K at 144 Hz with reduced blanking, a
+pixel clock of 1.306 GHz that keeps the block 79% busy. Its function is release 1.3's, the
+released RTL with both ECO patches, and it is synthesized and laid out anew in revision A's
+outline, with revision A's pins and utilization and the spare groups placed as in release 1.2.
+Every other target is the specification's, as before. A settings layer read by this release
+alone ([flow/fast_settings.mk](flow/fast_settings.mk)) adds the SLVT views to every stage, check
+and view, keeps every flop and clock gate LVT, and takes the function-mode SDC generated at
+606.1 ps ([constraints/func_fast.sdc](constraints/func_fast.sdc)); `make fast-release` builds it
+in `build/fast` ([flow/fast.mk](flow/fast.mk); specification, "The 1.65 GHz grade (release
+2.0)"). The first of the three planned attempts closed every path class: SLVT cells from
+synthesis and placement repair, the port registers beside their pins as in release 1.0, and
+the clock tree of run 007 with one change, a second buffer for a memory whose clock stays early.
 
-![ECO 2 in revision A](doc/images/eco2_a.png)
+![Release 2.0 with its SLVT cells](doc/images/stereo_occ_fast.png)
 
-ECO 2 in revision A, drawn by `make eco2-readme-images` on build e4, whose release 1.3 DEFs equal
-those of the `make signoff` run at 7d22a08 (SHA-256 81771667... for A, 9ae54953... for B): only the
-24 used spare cells and the wires of the 48 nets routed again are drawn, beside the AHB-Lite
-registers under the north pins; the olive bars are M9 supply straps. Revision B's picture is
-[doc/images/eco2_b.png](doc/images/eco2_b.png).
+Release 2.0's final layout, drawn by `make fast-readme-image` from the final DEF of build e4,
+which equals the `make signoff` run's (SHA-256 f1a83019...): 9,093 of its 96,036 standard cells
+are SLVT (9.5%), drawn in red, with the SLVT clock buffers in blue. Most sit in the two match
+arrays, about 3,300 each; 1,212 are clock tree buffers, about 220 are in `u_stream` and every
+other unit holds under 100. Synthesis names most cells by number, so the picture's script counts
+each in the unit of its nearest named flops and memories along the nets.
+
+## Targets and results of release 2.0
+
+One `make signoff` (signoff-b0bf521, all 109 steps in 6,492 s), run as one command on a fresh
+clone of commit b0bf521 with an empty `build/` and an empty HOME, rebuilt releases 1.0 to 1.3 of both revisions with their eight recorded DEF
+sums, built release 2.0 and its hand-off, passed every own check of it, and gave SIGNOFF PASS for
+stereo_occ_fast, then again with the release bars (run record
+[The 1.65 GHz grade: release 2.0](runs/016_fast_grade.rst)). Every figure below comes from that
+run: sign-off's from signoff-fast-1, the flow's and the own checks' from the same build, and
+release 1.3's from the same run's checks of release 1.3's revision A (slack, placement, power,
+ir, frozen, clocks, routing) and `make fast-compare`. SRAM timing, power and IR drop rest on
+typical-only views and fixed powers, so figures through the memories are estimates.
+
+| target | limit | release 2.0 | release 1.3, revision A | from |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 28 checks with `--record`, 29 with `--release` (record 19 of 19) | PASS, 29 checks | signoff-fast-1, signoff-eco2-1 |
+| core clock period | 606.1 ps (1.65 GHz) | 606.1 ps | 673.4 ps | sign-off slack and sdc |
+| setup, every mode and corner | not negative | +10.2 ps | +27.4 ps | sign-off slack |
+| hold, every mode and corner | not negative | +7.3 ps | +6.9 ps | sign-off slack |
+| worst class at SS (setup) and FF (hold) | not negative | inputs +12.7 ps, memory +8.5 ps | match +28.1 ps, memory +11.8 ps | `make fast-compare` (path classes on the final layout, flow) |
+| throughput | 1.0 pair per cycle | 1.000 | 1.000 | sign-off bench, run `workload` |
+| bench at the clock ratio of 2.78 | every run that takes `+slow_core` passes | 10 of 10 (slow_commit, interrupts refuse) | | `make fast-bench` |
+| cells | about 80,000 | 80,473 synthesized, 107,570 routed | 80,876 synthesized, 109,630 routed | sign-off size, final summary |
+| die area | at most 75,800 um2 | 75,464 um2 | 75,464 um2 | sign-off goals |
+| utilization, placed, spare cells apart | rounds to 52% | 52.34% (14,316 um2 of cells) | 52.20% (release 1.0's placement, 14,217 um2) | `make fast-check-floorplan` |
+| standard cell area, final | (1.3: 15,605 um2) | 15,564 um2 | 15,605 um2 | sign-off placement |
+| hold delay cells (HB) | | 8,026, 539 um2 | 9,399, 641 um2 | `make fast-compare` |
+| SLVT share | at most 32%, aim 20% | 9.47% (9,093 cells) | 0% | `make fast-check-vt` |
+| flops and clock gates | LVT scan flop, LVT gate | 23,530 SDFHx1_L (124 spare), 125 ICGx1_L | the same types | `make fast-release-floorplan` |
+| pins | revision A's release 1.0 pins | 172 of 172 equal | equal | `make fast-pins`, hand-off readback |
+| core insertion delay, SS | at most 380 ps | 337.2 ps | 365.9 ps | `make fast-check-clock` |
+| core clock skew, SS and FF | at most 60 ps | 43.6 ps, 32.7 ps | 45.6 ps, 37.8 ps | `make fast-check-clock` |
+| `hclk` insertion delay and skew, SS | | 181.6 ps, 2.3 ps | 181.2 ps, 5.9 ps | `make fast-check-clock` |
+| port register skew, function mode, SS | at most 5% of the period | 18.4 ps (of 30.3) | 16.6 ps (of 33.7) | sign-off clocks |
+| spare groups | whole, every site within 20 um | 124 whole, 19.26 um | 124, 5 of them used, 29.27 um | `make fast-release-spares` |
+| scan shift, 17 chains | every chain flushes | pass, core chains 1,449 and 1,450 flops, chain 16 220 | pass | `make fast-release-scan-shift` |
+| equivalence with release 1.3's RTL | proved | proved | proved | `make fast-equivalence`; sign-off rtl and equiv |
+| static IR drop | at most 3% per rail | VDD 1.70%, VSS 1.66% | VDD 1.56%, VSS 1.43% | sign-off ir |
+| power at the workload (each at its own clock), leakage | (estimate) | 250.4 mW, 2.80 mW | 225.6 mW, 2.69 mW | sign-off power |
+| wire length, router DRC | none | 481,105 um, 0 markers | 479,246 um, 0 markers | sign-off routing |
+| hand-off views | read back, `core_clk` at 0.6061 ns | pass | (at 0.6734 ns) | `make handoff-check HANDOFF_RELEASE=2.0` |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 in control | 100% lines (743), 99.3% branches; 28 of 30, 20 of 20 | the same | sign-off coverage and mutants |
 
 ## Targets and results of release 1.3
 
-One `make signoff`, run as one command on a fresh clone of commit 7d22a08 with an empty `build/`
+Release 1.3's own `make signoff`, run as one command on a fresh clone of commit 7d22a08 with an empty `build/`
 and an empty HOME, rebuilt releases 1.0 to 1.2 of both revisions with their six recorded DEF sums,
 ran ECO 2 on both, passed every own check of release 1.3, and gave SIGNOFF PASS for both release
 1.3 configurations, then again with the release bars (run record
@@ -108,73 +151,67 @@ and fixed powers, so figures through the memories are estimates.
 
 Closed:
 
-- Release 1.3 of both revisions, signed off from one `make signoff` on a fresh clone of 7d22a08
-  (run record [ECO 2 on spare cells: release 1.3](runs/015_eco2.rst)): SIGNOFF PASS for
-  stereo_occ-eco2 and stereo_occ-revb-eco2, and again with `--release` (30 checks each,
-  record 19 of 19). The goals stated
-  before the first whole run held (no cell added, removed, moved or resized, 48 nets routed
-  again), with no change to release 1.2's ports, pins, pin order, outline, placement, base layers
-  or clock tree but the two used spare flops. Revision B keeps +3.9 ps setup and +5.2 ps hold.
-- The first `make signoff` of release 1.3, at eccdfae, passed every layout and own-check step and
-  gave the same DEFs and figures, but both sign-offs failed sign-off's design check: the new bench
-  run made 13, and sign-off takes 12. The patched bench now runs the new test after ECO 1's in
-  one run (7d22a08).
-- The trial on revision A before any whole run (`--only logic,timing`): sign-off's equivalence
-  paired the spare flops with their RTL registers unaided, and the frozen check saw no change to
-  placement or base layers and the two flops as the only clock tree changes.
-- The project's own checks of release 1.3, each seen to fail on a bad input: the nets that the
-  patch reads proved by truth table on each revision, the assignment table, scan shift and the
-  floorplan check with the used flops on chain 16, whole spare groups and their distance, the
-  spare list, equivalence of both netlists with the patched RTL, and the 26 faults in the
-  patch's lines. Releases 1.0 to 1.2 rebuild with their six recorded DEF sums.
-- The hand-off views of all four releases of both revisions, read back within their bounds, with
-  each later release's abstract equal to release 1.0's routed pins (`make handoff-all` and
-  `make handoff-check-all` on build e4, whose release 1.3 DEFs equal the `make signoff` run's);
-  release 1.3's `spares.csv` marks the 24 used cells.
-- CI (`.ci/run` on a fresh clone with an empty HOME): 78 steps passed in 30.1 minutes at 7d22a08,
+- Release 2.0, the 1.65 GHz grade, signed off from one `make signoff` on a fresh clone of b0bf521
+  (run record [The 1.65 GHz grade: release 2.0](runs/016_fast_grade.rst)): SIGNOFF PASS for
+  stereo_occ_fast with `--record`, and again with `--release`, with nothing pending. The same run
+  rebuilt releases 1.0 to 1.3 of both revisions and matched all eight recorded DEF sums, release
+  1.3's two among them, which were recorded before any release 2.0 change.
+- The trial at 606.1 ps (synthesis and placement with scan flops, clock gates, OCV and
+  uncertainty) had setup to spare in every path class, and the first of the three planned attempts
+  closed the grade. Its failed runs are recorded: filler placement needed SLVT fill beside SLVT
+  cells, and `core_clk`'s skew was 60.9 ps until two early line buffer memories got a second clock
+  buffer (43.6 ps). A second levelling of the memory clocks on global-route parasitics made it
+  84.3 ps and was taken out.
+- The project's own checks of release 2.0, each seen to fail on a bad input: equivalence with
+  release 1.3's RTL, scan shift through all 17 chains with SLVT models, the floorplan check with
+  its utilization and a failure on any flop or latch of any flavour off a chain and on any SLVT or
+  RVT clock gate, both clocks' insertion and skew at SS and FF after the tree and after routing,
+  the SLVT share after synthesis, placement, the tree, routing and the final stage, the spare
+  groups and their reach, every pin against revision A's release 1.0 pins, the generated SDC, the
+  bench runs at the clock ratio of 2.78, and the comparison with release 1.3.
+- Release 2.0's hand-off (GDS, netlist, SPEF at SS and FF, abstract LEF, Liberty models at SS and
+  FF, stand-alone SDCs of both modes, spare list) from its own SDC and libraries, read back with
+  each view's `core_clk` period checked against 0.6061 ns; the check fails on release 1.3's views.
+- CI (`.ci/run` on a fresh clone with an empty HOME) passed at b0bf521 (45 steps) in 24.3 minutes,
   beside the `make signoff` run on the same machine.
-- Releases 1.0, 1.1 and 1.2, each signed off from its own `make signoff` (release history in
-  [doc/releases.md](doc/releases.md) and the run records it names), and rebuilt byte for byte by
-  release 1.3's run. signoff/pending is empty.
+- Release 1.3 of both revisions, signed off from its own `make signoff` at 7d22a08 (table above,
+  run record [ECO 2 on spare cells: release 1.3](runs/015_eco2.rst)), and releases 1.0 to 1.2
+  before it (release history in [doc/releases.md](doc/releases.md)). signoff/pending is empty.
 
 Open, and what the checks left out:
 
-- Releases 1.0 to 1.2 were rebuilt but not signed off again in release 1.3's run; `make
-  signoff-all` does that, and has not been run since release 1.2 (1.2 last signed off at d05d624,
-  1.0 and 1.1 at 3a603a1).
-- Five spare groups beside `u_regs` are no longer whole, so the farthest site from a whole group
-  is 29.27 um in revision A (20.31 um in B) against release 1.2's bound of 20 um; release 1.3 is
-  judged against 30 um. Nine NAND2 gates need five groups, so no assignment leaves more whole.
-- Hold repair with spare BUFx4 or INV pairs is untried: the new paths' worst hold at FF was
-  +15.6 ps (A) and +18.8 ps (B) in the flow, over the 7 ps ECO margin, so none was needed.
-- Revision A's worst hold reads +6.9 ps against release 1.2's +7.9, and its FF setup 1.0 ps
-  lower, on the `core_rst_n` and `frame_sync` port paths whose cells and delays are unchanged:
-  sign-off counts a port's budget from the register nearest the mean clock arrival, and a
-  register 0.9 ps earlier became that reference, as in releases 1.1 and 1.2. Nothing was repaired.
-- The patch adds an inverter and a NAND2 to the `hrdata[1]` and `hrdata[4]` paths and loads the
-  read decodes, so the AHB-Lite ports' worst setup slack in the flow fell by 76 ps (A) and 96 ps
-  (B), to +271 and +202 ps. Routing the two `hclk` leaves again moved `hclk`'s skew by 0.7 ps (A)
-  and 2.0 ps (B).
-- A COMMIT write whose data phase falls in the cycle in which a transfer ends sets CFG_DONE while
-  COMMIT then reads 1 for the next transfer (interface document). The bench's `cfg_done` test runs
-  only at the function-mode clock ratio, and a commit taken exactly as a transfer ends looks the
-  same at the ports as one a cycle earlier. One fault (CFG_DONE without its reset) is caught only
-  by the four-state simulator, not by a two-state one.
-- The own equivalence check finds the used spare flops' partners only when they carry their
-  registers' names in its copy; with spare names it ended inconclusive after 12 minutes.
-- The scan checks require the used flops on a chain, not on chain 16 by number, and print chain
-  16's length and polarity without comparing them with release 1.2's. A used gate whose output
-  drives nothing is not flagged by the spare check (the equivalence would not pass with one).
-- The DRC deck ran on sign-off's sample of windows, ASAP7 has no LVS deck, and sign-off judges no
-  antenna rules on this kit, so the rerouted nets were not checked for antennas.
-- The clock tree's insertion delay at SS is 366 to 368 ps against an aim of about 360 ps, inside
-  the limit. Revision B's setup margin is +3.9 ps, on a path from `u_res_out.last_taken` to
-  `u_stream.ready`, and its hold +5.2 ps, which a flat top may read 4 to 6 ps worse (no flat top
-  has been timed).
-- Two of the 30 mutants survive, as in release 1.0; neither changes anything that the ports can
-  show (run record [Bench, coverage and mutants](runs/003_bench_and_mutants.rst)). Sign-off's
-  mutants drew none in ECO 2's lines, which the 26 listed faults cover instead.
-- SRAM timing, power and IR drop rest on typical-only views, so those figures are estimates.
+- Releases 1.0 to 1.3 were rebuilt but not signed off again in release 2.0's run; `make
+  signoff-all` does that and has not been run since release 1.2 (1.3 last signed off at 7d22a08,
+  1.2 at d05d624, 1.0 and 1.1 at 3a603a1).
+- The moves that the plan named for the input ports were not needed and not tried: hold delay
+  still sits on the port buffer's trunk (an LVT HB2xp67 after `frame_sync`'s SLVT port buffer),
+  and the windows read +12.7 / +21.3 ps (`frame_sync`), +16.5 / +19.9 ps (`res_ready`) and
+  +30.7 / +25.8 ps (`pix_valid`) at SS / FF in the flow. Nor were repeaters or useful skew given to
+  the path from `u_res_out.last_taken` to `u_stream.ready`, which has 116.8 ps to spare. The second
+  and third attempts (port registers and floorplan, a register slice) were not made.
+- Setup has +10.2 ps and hold +7.3 ps at sign-off, and sign-off's port register skew in function
+  mode is 18.4 ps of the 30.3 ps allowed. A flat top may read hold 4 to 6 ps worse than the block
+  does alone (no flat top has been timed).
+- The share of SLVT by unit in the picture and the comparison is estimated: synthesis names most
+  cells by number, so each is counted in the unit of the registers its nets reach.
+- The bench runs at 0.9 leave out `slow_commit` (its own `+slow_core` comes first) and
+  `interrupts` (its `cfg_done` part refuses any `+slow_core`), so CFG_DONE's trials and ECO 1's
+  error interrupt were not run at the clock ratio of 2.78. At 0.9 the bench allows a commit 14
+  `hclk` cycles, not 12; the most seen was 12. Sign-off's gatesim and power runs use Verilator
+  with its own build.
+- The readback's period check reads the stand-alone SDC and the SDC that the models were written
+  from, and only checks that each Liberty model's minimum period fits, since a model holds no
+  period. The shift-mode SDC's period is not checked. The hand-off copies the integration notes and
+  the pin table as the signed-off commit has them, and that commit's integration notes have no
+  release 2.0 section yet (it was added after, with the run's figures).
+- No revision B of the grade was built; the grade exists in revision A's outline only.
+- The DRC deck ran as sign-off runs it, ASAP7 has no LVS deck, and sign-off judges no antenna rules
+  on this kit. Two of the 30 mutants survive, as in release 1.0 (run record
+  [Bench, coverage and mutants](runs/003_bench_and_mutants.rst)). SRAM timing, power and IR drop
+  rest on typical-only views, so those figures are estimates.
+- Release 1.3's open items stand as its run record lists them (spare-pair hold repair untried,
+  29.27 um to a whole group in revision A, the own equivalence of release 1.3 relying on renamed
+  spare flops, revision B's +3.9 ps setup).
 
 ## RTL freeze
 
@@ -185,7 +222,8 @@ whose load enable missed the port budget in signoff-4. The outline was resized a
 of the scan netlist. Revision B reuses revision A's scan netlist unchanged but for sizing and
 buffering. Release 1.1 leaves `rtl/` and `tb/` as released and carries its change in
 `eco/eco1.patch`; release 1.2 changes no RTL, and release 1.3 carries its change in
-`eco/eco2.patch`, applied after ECO 1's.
+`eco/eco2.patch`, applied after ECO 1's. Release 2.0 synthesizes release 1.3's sources, both
+patches applied, with no change.
 
 ## Building and testing
 
@@ -199,12 +237,13 @@ is read from `$FLOW_HOME/platforms/asap7` (`FLOW_HOME` defaults to `/opt/orfs/fl
 | `make` | synthesis, floorplan, placement, clock tree, routing, the ECO stage and the final DEF, GDS, netlist and picture of revision A in `build/` |
 | `make revb-final` | revision B from revision A's scan netlist, in `build/revb/` |
 | `make eco1` | release 1.1: ECO 1 on both revisions' routed databases, in `build/eco1/a` and `b` (`make eco1-bench` runs the patched bench) |
-| `make ci` | the test command: model tests, sign-off's function checks, both flows to the GDS, the early sign-off on each placed DEF, the patched bench and its faults, both ECO 1 stages, both spare stages, the ECO 2 bench, faults and stages, and every own check (`scripts/ci.sh`) |
+| `make ci` | the test command: model tests, sign-off's function checks, release 1.0 of both revisions to the GDS with the early sign-off on each placed DEF, their own checks and DEF sums, and release 2.0 whole, from the SDC check and the bench at its clock ratio through the early sign-off to the final layout and every own check of it (`scripts/ci.sh`); releases 1.1 to 1.3 are left to `make signoff` |
 | `make spares` | release 1.2: spare groups on both revisions' release 1.1 databases, in `build/spares/a` and `b` (`make spares-readme-images` draws them) |
 | `make eco2` | release 1.3: ECO 2 on both revisions' spare cells, in `build/eco2/a` and `b` (`make eco2-bench` runs the patched bench, `make eco2-readme-images` draws the change, `make eco2-assignment` writes the spare assignment again) |
-| `make signoff` | rebuilds releases 1.0 to 1.2 of both revisions and checks their DEFs against the recorded sums, runs ECO 2 and every own check, signs off both release 1.3 configurations with `--record`, compares them with release 1.2's figures (`make eco2-compare`), and signs them off again with `--release` |
-| `make signoff-all` | the same, and the whole sign-off of releases 1.0 to 1.2 with their comparisons and release bars |
-| `make handoff-all` | the hand-off views of both revisions of the four releases in `build/handoff/a`, `b`, `1.1/a` and so on to `1.3/b`; `make handoff-check-all` reads them back |
+| `make signoff` | rebuilds releases 1.0 to 1.3 of both revisions with their own checks and checks all eight DEFs against the recorded sums, builds release 2.0 with every own check and its hand-off, signs it off with `--record`, compares it with release 1.3's revision A (`make fast-compare`), and signs it off again with `--release` |
+| `make signoff-all` | the same, and the whole sign-off of releases 1.0 to 1.3 with their comparisons and release bars |
+| `make fast-release` | release 2.0: synthesis to the final layout and its spare groups, in `build/fast/` (`make fast-<stage>` for one stage, `make fast-path-classes PATH_CLASS_STAGE=route` for slack by path class, `make fast-bench` for the bench at the grade's clock ratio, `make fast-readme-image` for the picture) |
+| `make handoff-all` | the hand-off views of both revisions of releases 1.0 to 1.3 in `build/handoff/a`, `b`, `1.1/a` and so on to `1.3/b`; `make handoff-check-all` reads them back; `make handoff HANDOFF_RELEASE=2.0` and `handoff-check` do release 2.0's in `build/handoff/2.0/a` |
 | `make bench-verilator` | the testbench's runs on the RTL |
 | `make slack-gap SLACK_DB=... SIGNOFF_OUT=...` | the flow's timing of a routed database (revision A's release 1.0 by default) against a sign-off run of the same layout, near the worst endpoints |
 

@@ -4,6 +4,31 @@ The README gives the latest release. This document keeps what each earlier relea
 targets table as that release was signed off, newest first. The run records in
 [runs/](../runs/README.rst) hold every figure's run.
 
+## What release 1.3 added
+
+IRQ_STATUS bit 1, CFG_DONE, is set when a committed configuration has reached the core and no
+further transfer is outstanding (when CTRL.COMMIT falls to 0), and CTRL bit 4, CFG_IRQ_EN, lets it
+raise `irq`; with the enable at 0, `irq` is as in release 1.1 ([doc/interface.rst](interface.rst)).
+The change is a patch, [eco/eco2.patch](../eco/eco2.patch), applied after ECO 1's to a copy of the
+released RTL, bench and design description. In the layout it is made in metal alone: 22 spare
+gates and two spare flops of release 1.2 take the patch, mapped by hand onto the spare types
+([eco/eco2_cells.txt](../eco/eco2_cells.txt)). Every signal that the patch reads comes from a net of
+release 1.2 that a truth table proves equal to it on each revision, and one assignment by
+instance name serves both revisions ([eco/eco2_assignment.csv](../eco/eco2_assignment.csv)). A
+script rewires the spares on each revision's routed release 1.2 database, clocks both flops from
+the nearest ungated `hclk` leaf, stitches them into scan chain 16 after `u_regs.err_irq_enable`,
+and routes only the 48 nets whose connections changed, with every other net held
+([flow/eco2.mk](../flow/eco2.mk); specification, "ECO 2 (release 1.3)"). No cell, fill included, is
+added, removed, moved or resized.
+
+![ECO 2 in revision A](images/eco2_a.png)
+
+ECO 2 in revision A, drawn by `make eco2-readme-images` on build e4, whose release 1.3 DEFs equal
+those of the `make signoff` run at 7d22a08 (SHA-256 81771667... for A, 9ae54953... for B): only the
+24 used spare cells and the wires of the 48 nets routed again are drawn, beside the AHB-Lite
+registers under the north pins; the olive bars are M9 supply straps. Revision B's picture is
+[doc/images/eco2_b.png](images/eco2_b.png).
+
 ## What release 1.2 added
 
 Spare cells, so that a later fix can be made in the metal layers alone. Each group holds a
