@@ -27,9 +27,9 @@ memories. Revision B is the same scan netlist in a die 352.6 um wide.
 | 1.1 | 7b8ec04 (tag `v1.1`) | flow of e956ac1; signoff-eco1-1 (A) and signoff-revb-eco1-1 (B), [ECO 1 on both revisions: release 1.1](runs/012_eco1.rst) | ECO 1 on each revision's routed release 1.0 database |
 | 1.2 | b937e17 (tag `v1.2`) | flow of d05d624; signoff-spares-1 (A) and signoff-revb-spares-1 (B), [Spare cells: release 1.2](runs/014_spares.rst) | spare cell groups on each revision's routed release 1.1 database |
 | 1.3 | c017ee4 (tag `v1.3`) | flow of 7d22a08; signoff-eco2-1 (A) and signoff-revb-eco2-1 (B), [ECO 2 on spare cells: release 1.3](runs/015_eco2.rst) | ECO 2 in metal alone on the spare cells of each revision's routed release 1.2 database |
-| 2.0 | tag `v2.0` | flow of b0bf521; signoff-fast-1, [The 1.65 GHz grade: release 2.0](runs/016_fast_grade.rst) | release 1.3's function at 1.65 GHz with SLVT cells, laid out anew in revision A's outline and pins |
+| 2.0 | 9a7dcb4 (tag `v2.0`) | flow of b0bf521; signoff-fast-1, [The 1.65 GHz grade: release 2.0](runs/016_fast_grade.rst) | release 1.3's function at 1.65 GHz with SLVT cells, laid out anew in revision A's outline and pins |
 
-Release 2.0 is the commit tagged `v2.0`, with the flow of b0bf521; the commits between them change only
+Release 2.0 is 9a7dcb4 (tag `v2.0`), with the flow of b0bf521; the commits between them change only
 documents and run records. A tag (`v1.0` to `v2.0`) does not travel with every copy of the
 repository, so releases are named by their commits. Releases 1.0 to 1.3 still build from the
 sources as they are: `make`, `make revb-final`, `make eco1`, `make spares` and `make eco2` rebuild
