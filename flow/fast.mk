@@ -24,6 +24,16 @@ check-fast-sdc:
 	$(call fast_sdc_text,$(FAST_BUILD)/checks/func_fast.sdc)
 	cmp $(FAST_SDC) $(FAST_BUILD)/checks/func_fast.sdc
 
+# Bad input: the grade's SDC with release 1.3's core period
+.PHONY: fast-sdc-case
+fast-sdc-case:
+	@mkdir -p $(FAST_BUILD)/checks/cases
+	sed 's/^set core_period $(FAST_CORE_PERIOD)$$/set core_period 673.4/' $(FAST_SDC) > $(FAST_BUILD)/checks/cases/func_slow.sdc
+	@if $(MAKE) --no-print-directory check-fast-sdc FAST_SDC=$(FAST_BUILD)/checks/cases/func_slow.sdc \
+	  > $(FAST_BUILD)/checks/cases/fast-sdc.log 2>&1; then echo "check-fast-sdc passed an SDC at 673.4 ps"; exit 1; fi
+	@grep -q 'func_slow.sdc .* differ' $(FAST_BUILD)/checks/cases/fast-sdc.log
+	@echo "check-fast-sdc failed on an SDC at 673.4 ps, as it should"
+
 # Stages, each from the patched sources of release 1.3. The release stage adds the spare groups to
 # the final layout as release 1.2 does (flow/spares.mk), in $(FAST_BUILD)/release.
 FAST_STAGES = synth floorplan place cts route eco final image release

@@ -200,6 +200,7 @@ fi
 # (flow/fast.mk), whose make reads the settings layer flow/fast_settings.mk
 fast=(-D build="$build")
 step "release 2.0: function-mode SDC as generated from release 1.3's" make --no-print-directory check-fast-sdc
+step "release 2.0: the SDC check on a bad input" make --no-print-directory fast-sdc-case
 step "release 2.0: bench runs at the grade's clock ratio" make --no-print-directory fast-bench
 step "release 2.0: workload run at the grade's clock ratio in Verilator" make --no-print-directory fast-bench-verilator
 step "release 2.0: the bench check on bad inputs" make --no-print-directory fast-bench-cases
