@@ -30,7 +30,8 @@ memories. Revision B is the same scan netlist in a die 352.6 um wide.
 | 2.0 | 9a7dcb4 (tag `v2.0`) | flow of b0bf521; signoff-fast-1, [The 1.65 GHz grade: release 2.0](runs/016_fast_grade.rst) | release 1.3's function at 1.65 GHz with SLVT cells, laid out anew in revision A's outline and pins |
 
 Release 2.0 is 9a7dcb4 (tag `v2.0`), with the flow of b0bf521; the commits between them change only
-documents and run records. A tag (`v1.0` to `v2.0`) does not travel with every copy of the
+documents and run records, and a later commit adds a bad input of the generated SDC's check
+(`make fast-sdc-case`), which changes no stage. A tag (`v1.0` to `v2.0`) does not travel with every copy of the
 repository, so releases are named by their commits. Releases 1.0 to 1.3 still build from the
 sources as they are: `make`, `make revb-final`, `make eco1`, `make spares` and `make eco2` rebuild
 their eight final DEFs byte for byte, and `make check-release-defs` compares them with the sums in
