@@ -561,6 +561,17 @@ views are estimates. Commits name the RTL and flow that the run used.
      -
      -
      - `release 2.0 <016_fast_grade.rst>`_ (45 passed in 1,455 s, beside signoff-b0bf521)
+   * - ci-84eeb91
+     - 84eeb91
+     - ``.ci/run`` on a fresh clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release 2.0 <016_fast_grade.rst>`_ (46 passed in 1,202 s, with make fast-sdc-case)
    * - signoff-b0bf521
      - b0bf521, make signoff
      - releases 1.0 to 1.3 rebuilt and checked against their eight sums, release 2.0 with own checks and hand-off, sign-off of stereo_occ_fast with ``--record`` and ``--release``

@@ -174,7 +174,8 @@ Closed:
   FF, stand-alone SDCs of both modes, spare list) from its own SDC and libraries, read back with
   each view's `core_clk` period checked against 0.6061 ns; the check fails on release 1.3's views.
 - CI (`.ci/run` on a fresh clone with an empty HOME) passed at b0bf521 (45 steps) in 24.3 minutes,
-  beside the `make signoff` run on the same machine.
+  beside the `make signoff` run on the same machine, and at 84eeb91 (46 steps, the SDC case
+  added) in 20.0 minutes.
 - Release 1.3 of both revisions, signed off from its own `make signoff` at 7d22a08 (table above,
   run record [ECO 2 on spare cells: release 1.3](runs/015_eco2.rst)), and releases 1.0 to 1.2
   before it (release history in [doc/releases.md](doc/releases.md)). signoff/pending is empty.
