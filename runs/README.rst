@@ -590,5 +590,7 @@ signoff-eco2-1 and signoff-revb-eco2-1 (names ``stereo_occ-eco2`` and ``stereo_o
 (``stereo_occ-spares`` and ``stereo_occ-revb-spares``) and of signoff-eco1-1 and
 signoff-revb-eco1-1 (``stereo_occ-eco1`` and ``stereo_occ-revb-eco1``) beside those of release 1.0.
 ``runs/release_defs.sha256`` holds the SHA-256 of the final DEFs of releases 1.0 to 1.3 of both
-revisions, as ``sha256sum`` wrote them inside the build folder; ``make check-release-defs`` compares
+revisions and of release 2.0 (its spare-group layout, ``fast/release/final``, recorded from build e4,
+whose DEF equals that of the release 2.0 make signoff run), as ``sha256sum`` wrote them inside the
+build folder; ``make check-release-defs`` compares
 a rebuild with it, and each ECO 2 stage compares its release 1.2 DEF before it reads the database.

@@ -193,7 +193,9 @@ if [ "$run" = ci ]; then
   step "release 1.0: final DEFs against their recorded sums" \
     make --no-print-directory check-release-defs RELEASE_SUMS="$(realpath "$build/release_1.0_defs.sha256")"
 else
-  step "releases 1.0 to 1.3: final DEFs against their recorded sums" make --no-print-directory check-release-defs
+  grep -v '  fast/' runs/release_defs.sha256 > "$build/release_1.3_defs.sha256"
+  step "releases 1.0 to 1.3: final DEFs against their recorded sums" \
+    make --no-print-directory check-release-defs RELEASE_SUMS="$(realpath "$build/release_1.3_defs.sha256")"
 fi
 
 # Release 2.0: the 1.65 GHz grade, release 1.3's function built anew in revision A's outline
@@ -230,6 +232,13 @@ if [ -f "$build/fast/release/final/stereo_occ.def" ]; then
   step "release 2.0: equivalence with release 1.3's RTL" make --no-print-directory fast-equivalence
   step "release 2.0: pins equal to revision A's release 1.0 pins" make --no-print-directory fast-pins
   step "release 2.0: own checks on bad inputs" make --no-print-directory fast-check-cases
+  if [ "$run" = ci ]; then
+    grep -E '  ((revb/)?final|fast/release/final)/' runs/release_defs.sha256 > "$build/release_2.0_defs.sha256"
+    step "releases 1.0 and 2.0: final DEFs against their recorded sums" \
+      make --no-print-directory check-release-defs RELEASE_SUMS="$(realpath "$build/release_2.0_defs.sha256")"
+  else
+    step "releases 1.0 to 2.0: all nine final DEFs against their recorded sums" make --no-print-directory check-release-defs
+  fi
 else
   step "release 2.0 final stage (missing, so its checks did not run)" false
 fi
