@@ -16,6 +16,8 @@ include tools/tools.mk
 -include tools/spares_checks.mk
 -include tools/eco2_checks.mk
 -include tools/fast_checks.mk
+-include tools/grade_irq.mk
+-include tools/fast_revb_checks.mk
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 DISP_RANGES ?= 64 80 96 112 128 144
@@ -193,6 +195,7 @@ include flow/eco1.mk
 include flow/spares.mk
 include flow/eco2.mk
 include flow/fast.mk
+include flow/fast_revb.mk
 
 # Pictures, drawn by OpenROAD from a stage's DEF (make image draws the routed layout)
 image: $(FINAL_DIR)/$(DESIGN_TOP).png

@@ -350,6 +350,49 @@ if {[info exists ::env(CLOCK_MEMORY_EARLY)]} {
   }
   puts "cts: $delayed memory clocks delayed"
 }
+
+# Late leaves
+# Where a leaf's registers stay this late (ps, estimated) past the mean, the leaf buffer takes
+# the tree buffer size that brings its latest register nearest the mean. In revision B's outline
+# a few small leaf buffers with long wires in the west came 35 ps late, and the skew was 61 ps.
+if {[info exists ::env(CLOCK_LEAF_LATE)]} {
+  estimate_parasitics -placement
+  set leaf_pins [dict create]
+  foreach pin $registers {
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $::env(CLOCK_TREE_BUFFERS)} {
+        dict lappend leaf_pins [$iterm getInst] $pin
+      }
+    }
+  }
+  set latest_of {apply {{pins corner} {
+    tcl::mathfunc::max {*}[lmap pin $pins {lindex [clock_arrival $pin core_clk $corner] 1}]
+  }}}
+  set resized 0
+  dict for {leaf pins} $leaf_pins {
+    set latest [{*}$latest_of $pins $first_corner]
+    if {$latest - $mean <= $::env(CLOCK_LEAF_LATE)} {
+      continue
+    }
+    set before [[$leaf getMaster] getName]
+    set best [list $before $latest]
+    foreach size $::env(CLOCK_TREE_BUFFERS) {
+      $leaf swapMaster [[ord::get_db] findMaster $size]
+      set late [{*}$latest_of $pins $first_corner]
+      if {abs($late - $mean) < abs([lindex $best 1] - $mean)} {
+        set best [list $size $late]
+      }
+    }
+    $leaf swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    if {[lindex $best 0] eq $before} {
+      continue
+    }
+    puts [format "cts: leaf %s (%d registers) %.1f ps past the mean, %s to %s, now %.1f ps" [$leaf getName] \
+      [llength $pins] [expr {$latest - $mean}] $before [lindex $best 0] [expr {[lindex $best 1] - $mean}]]
+    incr resized
+  }
+  puts "cts: $resized late leaves resized"
+}
 global_connect
 source flow/port_clock.tcl
 
@@ -364,6 +407,18 @@ clock_report $::env(STAGE_DIR)/clock_tree.rpt
 
 # Timing repair at both corners
 source flow/port_buffers.tcl
+
+# Input trunks without hold delay
+# A hold cell on the net from a port's buffer delays every load of the port, and so eats its setup
+# window. With that net held, hold repair puts its delay on the short branches at the D pins.
+if {[info exists ::env(PORT_HOLD_BRANCHES)]} {
+  foreach port $::env(PORT_HOLD_BRANCHES) {
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]]
+    set trunk [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    set_dont_touch $trunk
+    puts "cts: trunk [get_full_name $trunk] of $port held, [llength [get_pins -of_objects $trunk -filter {direction == input}]] loads"
+  }
+}
 set start [clock seconds]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

@@ -91,6 +91,10 @@ endif
 
 ifeq ($(GRADE),fast)
 CTS_SETTINGS += CLOCK_MEMORY_EARLY
+ifeq ($(REVISION),B)
+PLACE_SETTINGS += LVT_PORTS
+CTS_SETTINGS += CLOCK_LEAF_LATE PORT_HOLD_BRANCHES
+endif
 endif
 
 # Path classes of a final database, whose stage writes one SPEF for both corners, into CLASS_DIR

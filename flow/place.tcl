@@ -31,6 +31,19 @@ if {$::env(SCAN_INSERTED)} {
   puts "place: [llength $port_buffers] port buffers held at their pins"
 }
 
+# Port buffers kept LVT
+# The scan netlist may bring SLVT port buffers. A hold-bound port such as the reset keeps its
+# buffer's size in LVT, so that SLVT does not eat its hold window.
+if {[info exists ::env(LVT_PORTS)]} {
+  set block [ord::get_db_block]
+  foreach port $::env(LVT_PORTS) {
+    set inst [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    set master [regsub {_SL$} [[$inst getMaster] getName] {_L}]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    puts "place: buffer [$inst getName] of $port is $master"
+  }
+}
+
 # First placement
 set start [clock seconds]
 global_placement -density $::env(PLACE_DENSITY)

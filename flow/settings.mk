@@ -182,4 +182,7 @@ export ECO2_REGISTERS = cfg_done:u_regs.cfg_done cfg_irq_enable:u_regs.cfg_irq_e
 # releases 1.0 to 1.3 read them.
 ifeq ($(GRADE),fast)
 include flow/fast_settings.mk
+ifeq ($(REVISION),B)
+include flow/fast_revb_settings.mk
+endif
 endif
