@@ -64,11 +64,11 @@ grade-check-cases: $(SCAN_MODELS)
 	@mkdir -p $(CASES_DIR)/scan
 	awk '!done && $$1 == "-" && $$3 == "$(SCAN_FLOP)" { sub(/ $(SCAN_FLOP) /, " $(CASE_FLOP) "); done = 1 } { print }' \
 	  $(CHECK_DEF) > $(CASES_DIR)/slvt_flop.def
-	$(call expect_failure,fast-floorplan-slvt-flop,$(PYTHON) scripts/check_floorplan.py $(CASES_DIR)/slvt_flop.def,sequential cells: [^ ]+ \($(CASE_FLOP)\) is on no chain)
+	$(call expect_failure,fast-floorplan-slvt-flop,$(PYTHON) scripts/check_floorplan.py $(CASES_DIR)/slvt_flop.def --revision $(CHECK_REVISION),sequential cells: [^ ]+ \($(CASE_FLOP)\) is on no chain)
 	@grep -q 'scan: chain [0-9]* broken after' $(CASES_DIR)/fast-floorplan-slvt-flop.log
 	awk '!done && $$1 == "-" && $$3 == "$(CASE_GATE)" { sub(/ $(CASE_GATE) /, " $(CASE_GATE:_L=_SL) "); done = 1 } { print }' \
 	  $(CHECK_DEF) > $(CASES_DIR)/slvt_gate.def
-	$(call expect_failure,fast-floorplan-slvt-gate,$(PYTHON) scripts/check_floorplan.py $(CASES_DIR)/slvt_gate.def,clock gates: [^ ]+ is an SLVT clock gate \($(CASE_GATE:_L=_SL)\))
+	$(call expect_failure,fast-floorplan-slvt-gate,$(PYTHON) scripts/check_floorplan.py $(CASES_DIR)/slvt_gate.def --revision $(CHECK_REVISION),clock gates: [^ ]+ is an SLVT clock gate \($(CASE_GATE:_L=_SL)\))
 	@test $$(awk '/LVT allowed only$$/ { faults = 1; next } /^FLOORPLAN/ { faults = 0 } faults' \
 	  $(CASES_DIR)/fast-floorplan-slvt-gate.log | wc -l) -eq 1 || { echo "case fast-floorplan-slvt-gate: more than the clock gate failed"; exit 1; }
 	INPUT_DB=$(SCAN_DB) NETLIST_FILE=$(CASES_DIR)/scan/placed.v $(LAYOUT_TOOL) -exit scripts/write_netlist.tcl \
@@ -84,7 +84,7 @@ grade-check-cases: $(SCAN_MODELS)
 	  $(PINS_REFERENCE) > $(CASES_DIR)/pin_moved.def
 	$(call expect_failure,fast-pins-moved,$(PYTHON) scripts/check_pins.py $(PINS_REFERENCE) $(CASES_DIR)/pin_moved.def,pin $(CASE_PIN) moved from FIXED \([0-9]+. [0-9]+\) N in release 1.0 to FIXED)
 	@test $$(grep -c '^pin ' $(CASES_DIR)/fast-pins-moved.log) -eq 1 || { echo "case fast-pins-moved: more than one pin differs"; exit 1; }
-	@echo "every check of release 2.0 failed on its bad input"
+	@echo "every check of the grade failed on its bad input"
 
 grade-scan-case:
 	$(call scan_run,$(CASES_DIR)/scan/slvt_flop.v,$(CASES_DIR)/scan)
