@@ -1,18 +1,21 @@
 # Hand-off views of revision A (from $(BUILD)) or B (from $(BUILD)/revb), of release 1.0, 1.1, 1.2
-# or 1.3, or of release 2.0 (revision A's outline at the 1.65 GHz grade, from $(BUILD)/fast), and
-# their readback
+# or 1.3, or of release 2.0 or 2.1 (revision A's or B's outline at the 1.65 GHz grade, from
+# $(BUILD)/fast or $(BUILD)/fast/revb), and their readback
 
-HANDOFF_REVISION ?= $(if $(filter b B,$(REVISION)),b,a)
-HANDOFF_BUILD ?= $(if $(filter b,$(HANDOFF_REVISION)),$(BUILD)/revb,$(BUILD))
+# Release 2.1 has revision B only, so it needs no HANDOFF_REVISION
+HANDOFF_REVISION ?= $(if $(filter b B,$(REVISION))$(filter 2.1,$(HANDOFF_RELEASE)),b,a)
+# In the make of the grade, $(BUILD) is already the revision's folder
+HANDOFF_BUILD ?= $(if $(filter b,$(HANDOFF_REVISION)),$(if $(filter fast,$(GRADE)),$(BUILD),$(BUILD)/revb),$(BUILD))
 HANDOFF_ROOT ?= $(BUILD)/handoff
 # Release 1.0 (the routed layout of the flow), 1.1 (ECO 1 on it, flow/eco1.mk), 1.2 (spare
-# cells on release 1.1, flow/spares.mk), 1.3 (ECO 2 on release 1.2's spares, flow/eco2.mk) or 2.0
-# (the 1.65 GHz grade, flow/fast.mk)
+# cells on release 1.1, flow/spares.mk), 1.3 (ECO 2 on release 1.2's spares, flow/eco2.mk), 2.0
+# (the 1.65 GHz grade, flow/fast.mk) or 2.1 (the grade in revision B's outline, flow/fast_revb.mk)
 HANDOFF_RELEASE ?= 1.0
-HANDOFF_FAST_GRADE = $(filter 2.0,$(HANDOFF_RELEASE))
-HANDOFF_LATER = $(filter 1.1 1.2 1.3 2.0,$(HANDOFF_RELEASE))
-# Release 2.0's layout is the spare stage's on its final stage (release), or the final stage's
-# without spare groups (final), which serves trials until the spare stage has run.
+HANDOFF_FAST_GRADE = $(filter 2.0 2.1,$(HANDOFF_RELEASE))
+HANDOFF_FAST_REVISION = $(if $(filter 2.1,$(HANDOFF_RELEASE)),b,a)
+HANDOFF_LATER = $(filter 1.1 1.2 1.3 2.0 2.1,$(HANDOFF_RELEASE))
+# The layout of release 2.0 or 2.1 is the spare stage's on its final stage (release), or the final
+# stage's without spare groups (final), which serves trials until the spare stage has run.
 HANDOFF_FAST_LAYOUT ?= release
 HANDOFF_FAST_SPARES = $(if $(filter release,$(HANDOFF_FAST_LAYOUT)),$(HANDOFF_FAST_GRADE))
 HANDOFF_SPARES = $(filter 1.2 1.3,$(HANDOFF_RELEASE))$(HANDOFF_FAST_SPARES)
@@ -21,9 +24,9 @@ HANDOFF_DIR = $(HANDOFF_ROOT)/$(HANDOFF_TAG)
 HANDOFF_LOGS = $(HANDOFF_ROOT)/logs/$(HANDOFF_TAG)
 # Folders of the layout's database, SPEF and DEF, and of its GDS, netlist and DEF: release 1.0
 # takes the ECO stage's database and the final stage's files, releases 1.1 to 1.3 the final stage
-# of ECO 1, of the spare stage and of ECO 2. Release 2.0 is read in the make of its grade, where
-# $(BUILD) is the grade's folder: its spare stage's final folder, or else its ECO and final stages
-# as for release 1.0.
+# of ECO 1, of the spare stage and of ECO 2. Releases 2.0 and 2.1 are read in the make of their
+# grade and revision, where $(BUILD) is that revision's folder of the grade: its spare stage's
+# final folder, or else its ECO and final stages as for release 1.0.
 HANDOFF_LATER_DIR = $(if $(filter 1.3,$(HANDOFF_RELEASE)),$(ECO2_DIR),$(if $(filter 1.2,$(HANDOFF_RELEASE)),$(SPARES_DIR),$(ECO1_DIR)))/$(HANDOFF_REVISION)/final
 HANDOFF_OWN_LAYOUT = $(if $(HANDOFF_FAST_GRADE),$(HANDOFF_FAST_SPARES),$(HANDOFF_LATER))
 HANDOFF_LAYOUT_DIR = $(if $(HANDOFF_FAST_GRADE),$(BUILD)/release/final,$(HANDOFF_LATER_DIR))
@@ -32,10 +35,10 @@ HANDOFF_FINAL_DIR = $(if $(HANDOFF_OWN_LAYOUT),$(HANDOFF_LAYOUT_DIR),$(HANDOFF_B
 HANDOFF_THREADS ?= 4
 HANDOFF_MODE_THREADS ?= 2
 HANDOFF_MODES = func shift
-# Committed constraints of each mode. Release 2.0's function mode has its grade's period.
+# Committed constraints of each mode. The grade's function mode has its own period.
 HANDOFF_MODE_SDC = $(if $(HANDOFF_FAST_GRADE),$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)),constraints/$$mode.sdc)
-# Later releases keep the pins of their revision's release 1.0. Release 2.0's make is given
-# revision A's, since its own $(BUILD) is the grade's folder.
+# Later releases keep the pins of their revision's release 1.0. The grade's make is given them,
+# since its own $(BUILD) is the grade's folder.
 HANDOFF_PIN_DEF ?= $(HANDOFF_BUILD)/final/$(DESIGN_TOP).def
 
 # Inputs from the finished layout
@@ -55,9 +58,10 @@ HANDOFF_VIEWS = $(DESIGN_TOP).gds $(DESIGN_TOP).v $(DESIGN_TOP).lef integration.
   $(foreach corner,$(TIMING_CORNERS),$(DESIGN_TOP)_$(corner).spef $(DESIGN_TOP)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(DESIGN_TOP)_$(mode).sdc) $(if $(HANDOFF_SPARES),spares.csv)
 
-# core_clk period of releases 1.0 to 1.3, and of release 2.0 (FAST_CORE_PERIOD), in ps
+# core_clk period of releases 1.0 to 1.3, and of releases 2.0 and 2.1 (FAST_CORE_PERIOD), in ps
 RELEASE1_CORE_PERIOD = 673.4
-HANDOFF_CORE_PERIOD = $(if $(HANDOFF_FAST_GRADE),$(FAST_CORE_PERIOD),$(RELEASE1_CORE_PERIOD))
+handoff_release_period = $(if $(filter 2.0 2.1,$(1)),$(FAST_CORE_PERIOD),$(RELEASE1_CORE_PERIOD))
+HANDOFF_CORE_PERIOD = $(call handoff_release_period,$(HANDOFF_RELEASE))
 
 # Core period of the views in folder $(1), with logs in $(2), against $(3) ps. The timing models
 # hold no period, only the shortest one that the block's own paths allow, so the check reads the
@@ -78,18 +82,26 @@ define handoff_modes
 	if [ $$status -ne 0 ]; then tail -n 5 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LOGS)/$(3)$(mode).log); exit 1; fi
 endef
 
-.PHONY: handoff handoff-all handoff-check handoff-check-all handoff-fast handoff-check-fast handoff-period-case
+.PHONY: handoff handoff-all handoff-check handoff-check-all handoff-fast handoff-check-fast handoff-period-case \
+  handoff-period-case-2.1
 
-# Release 2.0 takes its cells, libraries and function SDC from its grade's settings, so its views
-# are written and read back in the make of flow/fast.mk. Its views and logs stay beside the
-# others in $(HANDOFF_ROOT).
+# Releases 2.0 and 2.1 take their cells, libraries and function SDC from the grade's settings, so
+# their views are written and read back in the grade's make, of flow/fast.mk for release 2.0 and
+# of flow/fast_revb.mk for release 2.1. Their views and logs stay beside the others in
+# $(HANDOFF_ROOT).
 ifneq ($(filter handoff handoff-check,$(MAKECMDGOALS)),)
 ifeq ($(GRADE)$(HANDOFF_FAST_GRADE),fast)
-$(error handoff: release $(HANDOFF_RELEASE) is not of the fast grade (make handoff HANDOFF_RELEASE=2.0, without GRADE))
+$(error handoff: release $(HANDOFF_RELEASE) is not of the fast grade (make handoff HANDOFF_RELEASE=2.0 or 2.1, without GRADE))
 endif
 ifneq ($(HANDOFF_FAST_GRADE),)
-ifneq ($(HANDOFF_REVISION),a)
-$(error handoff: release 2.0 has revision A only)
+ifneq ($(HANDOFF_REVISION),$(HANDOFF_FAST_REVISION))
+$(error handoff: release $(HANDOFF_RELEASE) has revision $(if $(filter b,$(HANDOFF_FAST_REVISION)),B,A) only)
+endif
+# The grade's make of the other revision would read the other release's layout.
+ifeq ($(GRADE),fast)
+ifneq ($(if $(filter B,$(REVISION)),b,a),$(HANDOFF_FAST_REVISION))
+$(error handoff: release $(HANDOFF_RELEASE) is read in the grade's make of revision $(if $(filter b,$(HANDOFF_FAST_REVISION)),B,A), not $(REVISION))
+endif
 endif
 ifeq ($(filter release final,$(HANDOFF_FAST_LAYOUT)),)
 $(error handoff: HANDOFF_FAST_LAYOUT is $(HANDOFF_FAST_LAYOUT), not release or final)
@@ -97,9 +109,13 @@ endif
 endif
 endif
 
-ifeq ($(HANDOFF_FAST_GRADE)$(GRADE),2.0)
+# Releases 2.0 and 2.1 called from the project's own make, which hands them on
+HANDOFF_GRADE_CALL = $(filter 2.0 2.1,$(HANDOFF_FAST_GRADE)$(GRADE))
+HANDOFF_GRADE_MAKE = $(if $(filter 2.1,$(HANDOFF_RELEASE)),$(FASTB_MAKE),$(FAST_MAKE))
+
+ifneq ($(HANDOFF_GRADE_CALL),)
 handoff handoff-check:
-	+$(FAST_MAKE) $@ HANDOFF_ROOT=$(HANDOFF_ROOT) HANDOFF_PIN_DEF=$(HANDOFF_PIN_DEF)
+	+$(HANDOFF_GRADE_MAKE) $@ HANDOFF_ROOT=$(HANDOFF_ROOT) HANDOFF_PIN_DEF=$(HANDOFF_PIN_DEF)
 endif
 
 handoff-fast:
@@ -108,7 +124,7 @@ handoff-fast:
 handoff-check-fast:
 	+$(MAKE) --no-print-directory handoff-check HANDOFF_RELEASE=2.0
 
-ifneq ($(HANDOFF_FAST_GRADE)$(GRADE),2.0)
+ifeq ($(HANDOFF_GRADE_CALL),)
 # The views are taken from a finished layout and never start a stage, so that one target
 # serves either revision and a build that is only read.
 handoff:
@@ -148,7 +164,7 @@ handoff-all:
 # Readback: the core period of the views, the abstract's pins against the routed DEF, the delivered
 # SDC against the committed one in a plain session, and the block from its abstract and models
 # against its flat timing
-ifneq ($(HANDOFF_FAST_GRADE)$(GRADE),2.0)
+ifeq ($(HANDOFF_GRADE_CALL),)
 handoff-check:
 	@for view in $(HANDOFF_VIEWS); do test -s $(HANDOFF_DIR)/$$view || { echo "READBACK FAIL: missing view $(HANDOFF_DIR)/$$view"; exit 1; }; done
 	@for file in $(HANDOFF_DEF) $(HANDOFF_ECO_DEF); do test -f $$file || { echo "READBACK FAIL: missing $$file"; exit 1; }; done
@@ -156,7 +172,7 @@ handoff-check:
 	@mkdir -p $(HANDOFF_LOGS)
 	$(call handoff_period,$(HANDOFF_DIR),$(HANDOFF_LOGS),$(HANDOFF_CORE_PERIOD))
 	$(PYTHON) scripts/check_abstract.py $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DEF)
-	$(if $(HANDOFF_LATER),@echo "release $(HANDOFF_RELEASE)'s abstract against release 1.0's routed DEF"; \
+	$(if $(HANDOFF_LATER),@echo "release $(HANDOFF_RELEASE)'s abstract against release 1.0's routed DEF ($(HANDOFF_PIN_DEF))"; \
 	  $(PYTHON) scripts/check_abstract.py $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_PIN_DEF))
 	$(call handoff_modes,SDC_FILE=$(HANDOFF_DIR)/$(DESIGN_TOP)_$$mode.sdc SLACK_FILE=$(HANDOFF_LOGS)/delivered_$$mode.slack \
 	  LATENCY_FILE=$(HANDOFF_LOGS)/latency_$$mode.txt,scripts/handoff_sdc_check.tcl,check_)
@@ -203,23 +219,36 @@ define handoff_swapped_case
 	@echo "case: failed as it should, on $$(grep -c '^FAULT' $(HANDOFF_LOGS)/case_swapped.log) faults at $(HANDOFF_FAST)"
 endef
 
-# Bad input for the period check: release 1.3's views, at 1.485 GHz, read as release 2.0's. Every
-# other readback compares views with each other and passes them. The check must fail on the
-# function SDC and on the SDC that the models were written from, naming the period.
-HANDOFF_PERIOD_CASE_DIR = $(HANDOFF_ROOT)/1.3/a
-HANDOFF_PERIOD_CASE_LOGS = $(HANDOFF_ROOT)/logs/1.3/a
-HANDOFF_PERIOD_CASE_LOG = $(HANDOFF_ROOT)/logs/cases/period.log
-handoff-period-case:
-	@mkdir -p $(dir $(HANDOFF_PERIOD_CASE_LOG))
-	@echo "case: release 1.3's views read as release 2.0's"
-	@$(call handoff_period,$(HANDOFF_PERIOD_CASE_DIR),$(HANDOFF_PERIOD_CASE_LOGS),$(FAST_CORE_PERIOD)) \
-	  > $(HANDOFF_PERIOD_CASE_LOG) 2>&1; status=$$?; grep '^FAULT' $(HANDOFF_PERIOD_CASE_LOG) | sed 's/^/  /'; \
-	  if [ $$status -eq 0 ]; then echo "READBACK FAIL: the period check passed release 1.3's views as release 2.0's"; exit 1; fi; \
+# Bad inputs for the period check: release 1.3's views, at 1.485 GHz, read as those of the grade,
+# revision A's as release 2.0's and revision B's as release 2.1's. Every other readback compares
+# views with each other and passes them. The check must fail on the function SDC and on the SDC
+# that the models were written from, naming the period that the release's readback expects.
+HANDOFF_PERIOD_CASE_REVISION_2.0 = a
+HANDOFF_PERIOD_CASE_REVISION_2.1 = b
+HANDOFF_PERIOD_CASE_VIEWS_2.0 = release 1.3's views
+HANDOFF_PERIOD_CASE_VIEWS_2.1 = release 1.3's views of revision B
+HANDOFF_PERIOD_CASE_LOG_2.0 = $(HANDOFF_ROOT)/logs/cases/period.log
+HANDOFF_PERIOD_CASE_LOG_2.1 = $(HANDOFF_ROOT)/logs/cases/period_2.1.log
+
+define handoff_period_case
+	@mkdir -p $(dir $(HANDOFF_PERIOD_CASE_LOG_$(1)))
+	@echo "case: $(HANDOFF_PERIOD_CASE_VIEWS_$(1)) read as release $(1)'s"
+	@$(call handoff_period,$(HANDOFF_ROOT)/1.3/$(HANDOFF_PERIOD_CASE_REVISION_$(1)),$(HANDOFF_ROOT)/logs/1.3/$(HANDOFF_PERIOD_CASE_REVISION_$(1)),$(call handoff_release_period,$(1))) \
+	  > $(HANDOFF_PERIOD_CASE_LOG_$(1)) 2>&1; status=$$?; grep '^FAULT' $(HANDOFF_PERIOD_CASE_LOG_$(1)) | sed 's/^/  /'; \
+	  if [ $$status -eq 0 ]; then echo "READBACK FAIL: the period check passed $(HANDOFF_PERIOD_CASE_VIEWS_$(1)) as release $(1)'s"; exit 1; fi; \
 	  for sdc in $(DESIGN_TOP)_func.sdc views.sdc; do \
-	    grep -q "^FAULT: $$sdc: core_clk has a period of $(RELEASE1_CORE_PERIOD) ps, not $(FAST_CORE_PERIOD) ps" $(HANDOFF_PERIOD_CASE_LOG) || \
-	      { echo "READBACK FAIL: the period check failed without naming the period of $$sdc"; tail -n 3 $(HANDOFF_PERIOD_CASE_LOG); exit 1; }; \
+	    grep -q "^FAULT: $$sdc: core_clk has a period of $(RELEASE1_CORE_PERIOD) ps, not $(call handoff_release_period,$(1)) ps" $(HANDOFF_PERIOD_CASE_LOG_$(1)) || \
+	      { echo "READBACK FAIL: the period check failed without naming the period of $$sdc"; tail -n 3 $(HANDOFF_PERIOD_CASE_LOG_$(1)); exit 1; }; \
 	  done
-	@echo "case: failed as it should, on $$(grep -c '^FAULT' $(HANDOFF_PERIOD_CASE_LOG)) faults"
+	@echo "case: failed as it should, on $$(grep -c '^FAULT' $(HANDOFF_PERIOD_CASE_LOG_$(1))) faults"
+endef
+
+handoff-period-case:
+	$(call handoff_period_case,2.0)
+
+# Release 1.3's revision B views are written by make handoff HANDOFF_RELEASE=1.3 HANDOFF_REVISION=b
+handoff-period-case-2.1:
+	$(call handoff_period_case,2.1)
 
 handoff-check-all:
 	$(MAKE) --no-print-directory handoff-check HANDOFF_REVISION=a
