@@ -622,8 +622,8 @@ map, closed with ``core_clk`` at 1.65 GHz (606.1 ps) in revision A's
 outline. Its pins equal revision A's release 1.0 pins by name, layer and
 place (``make fast-pins``), and its abstract's pins equal release 1.0's
 routed pins (``make handoff-check HANDOFF_RELEASE=2.0``), so it drops into
-revision A's place in the chip. There is no revision B of the grade. For
-an integrator, what changes is:
+revision A's place in the chip. Release 2.1 (below) is revision B of the
+grade. For an integrator, what changes is:
 
 * The function-mode SDC sets ``core_clk`` at 606.1 ps. ``hclk`` stays at
   1683.5 ps, and shift mode stays at 200 MHz on both clocks. The port
@@ -690,6 +690,70 @@ Where a cell gives two figures, the first is at SS and the second at FF.
    * - SLVT share
      - 9.5% (9,093 cells)
      - 0%
+
+Release 2.1 (1.65 GHz grade, revision B)
+----------------------------------------
+
+Release 2.1 is revision B of the grade: release 2.0's scan netlist laid out
+in revision B's outline (352.566 x 195.48 um), with only sizing (threshold
+voltage included), buffering and chain order free, so its function, register
+map, scan chains and flops are release 2.0's. Its 172 pins equal revision B's
+release 1.0 pins by name, layer and place (``make fastb-pins``), every pin but
+the 24 result pins equals release 2.0's, and every SRAM sits where revision A
+has it (``make fastb-kept-pins``). The abstract's pins equal revision B's
+release 1.0 routed pins (``make handoff-check HANDOFF_RELEASE=2.1``). What
+release 2.0 says of the SDC, ``core_rst_n``, the SLVT cells and the views
+holds here too. What differs from release 2.0 is:
+
+* The outline, the result pins on the east edge and the utilization, 57%
+  with the spare cells apart.
+* The block carries 110 whole spare groups, as release 1.2 places them in
+  revision B, and the farthest site lies 19.6 um from a whole group.
+* The port buffer of ``core_rst_n`` is LVT, and no hold cell sits on
+  ``frame_sync``'s buffer output: its hold delay is on the branches.
+
+The figures below are from the sign-off run fastb-dev-1 on the flow of
+commit 6091002 and from the flow's and own checks' reports of the same
+layout (run record "The grade in revision B's outline: release 2.1"). Where
+a cell gives two figures, the first is at SS and the second at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 2.0
+   * - ``core_clk`` insertion delay, mean and most (registers and SRAMs)
+     - 323.2 and 352.8 ps, 197.7 and 220.1 ps
+     - 310.2 and 337.2 ps, 191.5 and 210.2 ps
+   * - ``core_clk`` skew
+     - 45.4 ps, 40.4 ps
+     - 43.6 ps, 32.7 ps
+   * - ``hclk`` insertion delay, mean
+     - 180.0 ps, 115.6 ps
+     - 180.2 ps, 116.8 ps
+   * - sign-off's mean clock arrival that the budgets count from,
+       ``core_clk`` and ``hclk``
+     - 309.2 and 174.5 ps, 198.6 and 113.5 ps
+     - 298.6 and 166.8 ps, 194.3 and 108.9 ps
+   * - sign-off's port register skew in function mode, ``core_clk``
+     - 15.6 ps, 11.8 ps (at most 30.3 ps)
+     - 18.4 ps, 16.3 ps (at most 30.3 ps)
+   * - worst setup and hold over every mode and corner (sign-off)
+     - +10.3 ps, +11.1 ps
+     - +10.2 ps, +7.3 ps
+   * - power at the workload and leakage
+     - 249.2 mW, 2.80 mW
+     - 250.4 mW, 2.80 mW
+   * - static IR drop, VDD and VSS
+     - 1.70%, 1.64%
+     - 1.70%, 1.66%
+   * - standard cells (final) and their area
+     - 96,213 cells, 15,570 um2
+     - 96,036 cells, 15,564 um2
+   * - SLVT share
+     - 9.0% (8,652 cells)
+     - 9.5% (9,093 cells)
 
 Figures of the latest runs
 --------------------------

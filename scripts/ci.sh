@@ -243,25 +243,86 @@ else
   step "release 2.0 final stage (missing, so its checks did not run)" false
 fi
 
-# Whole sign-off of release 2.0 with --record, then with the release bars, which compare its
-# figures with the record just written (a run can't do both). Its hand-off is built first, and
-# release 1.3's revision A gives its sign-off figures for the comparison. make signoff-all also
-# signs off releases 1.3 to 1.0 again and compares them, as their own release runs did.
+# Release 2.1: the grade in revision B's outline, from release 2.0's scan netlist (flow/fast_revb.mk)
+fastb=(-D build="$build")
+step "release 2.1: flow to the placement" make --no-print-directory fastb-place THREADS="$jobs"
+if [ -f "$build/fast/revb/place/stereo_occ.def" ]; then
+  step "release 2.1: path classes at placement" make --no-print-directory fastb-path-classes PATH_CLASS_STAGE=place
+  step "release 2.1: sign-off early, on the placed DEF" \
+    signoff run signoff/stereo_occ_fast_revb.toml "${fastb[@]}" --early "$build/fast/revb/place/stereo_occ.def" -j "$jobs" \
+    --out "$build/signoff/ci-fastb-early"
+  step "release 2.1: floorplan, utilization and scan targets, release 2.0's memories and pins" \
+    make --no-print-directory fastb-check-floorplan
+  step "release 2.1: scan shift through every chain" make --no-print-directory fastb-scan-shift
+fi
+step "release 2.1: flow to the GDS, spare groups included" make --no-print-directory fastb-release THREADS="$jobs"
+if [ -f "$build/fast/revb/release/final/stereo_occ.def" ]; then
+  for stage in cts route; do
+    step "release 2.1: path classes after the $stage stage" \
+      make --no-print-directory fastb-path-classes PATH_CLASS_STAGE=$stage
+    step "release 2.1: clock insertion delay and skew of both clocks after the $stage stage" \
+      make --no-print-directory fastb-check-clock CLOCK_STAGE=$stage
+  done
+  step "release 2.1: SLVT share after each stage" make --no-print-directory fastb-check-vt
+  step "release 2.1: flow results against signoff/pending" make --no-print-directory fastb-check-flow
+  step "release 2.1: floorplan and chains of the final layout, spare flops apart" \
+    make --no-print-directory fastb-release-floorplan
+  step "release 2.1: spare groups and their distance from every site" make --no-print-directory fastb-release-spares
+  step "release 2.1: scan shift through every chain of the final layout" make --no-print-directory fastb-release-scan-shift
+  step "release 2.1: chains against release 2.0's" make --no-print-directory fastb-chains
+  step "release 2.1: equivalence with release 1.3's RTL" make --no-print-directory fastb-equivalence
+  step "release 2.1: pins equal to revision B's release 1.0 pins" make --no-print-directory fastb-pins
+  step "release 2.1: pins and memories kept from release 2.0" make --no-print-directory fastb-kept-pins
+  step "release 2.1: own checks on bad inputs" make --no-print-directory fastb-check-cases
+else
+  step "release 2.1 final stage (missing, so its checks did not run)" false
+fi
+
+# CFG_DONE and the frame-error interrupt at the grade's clocks, which the locked bench's tests
+# refuse: on release 1.3's RTL, on the final netlists of both outlines, and on bad inputs
+step "grade: CFG_DONE and frame-error interrupt on the RTL" make --no-print-directory fast-irq-sim
+step "grade: CFG_DONE and frame-error interrupt on release 2.0's netlist" make --no-print-directory fast-irq-sim-netlist
+step "grade: CFG_DONE and frame-error interrupt on release 2.1's netlist" \
+  make --no-print-directory fast-irq-sim-netlist IRQ_NETLIST="$build/fast/revb/release/final/stereo_occ.v" \
+  IRQ_NETLIST_RUN="$build/fast/sim/irq/netlist-revb"
+step "grade: the interrupt run on bad inputs" make --no-print-directory fast-irq-sim-case
+
+# Hand-off of both outlines of the grade, side by side, and their readback; then sign-off of
+# release 2.0 with the release bars against its record, and of release 2.1 with --record, then
+# with the release bars (a run can't do both). Release 1.3's revision B gives its sign-off figures
+# for the comparison of the grade's revision B. make signoff-all also signs off releases 1.3 to 1.0
+# again and compares them, as their own release runs did.
 figure_checks=slack,placement,power,ir,frozen
+handoffs() {
+  local half=$((jobs > 1 ? jobs / 2 : 1))
+  make --no-print-directory handoff HANDOFF_RELEASE="$1" THREADS="$half" > "$build/handoff_$1.log" 2>&1 &
+  local first=$!
+  make --no-print-directory handoff HANDOFF_RELEASE="$2" HANDOFF_REVISION="$3" THREADS="$half" > "$build/handoff_$2$3.log" 2>&1 &
+  local second=$!
+  local status=0
+  wait $first || status=1
+  wait $second || status=1
+  tail -5 "$build/handoff_$1.log" "$build/handoff_$2$3.log"
+  return $status
+}
 if [ "$run" = signoff ] || [ "$run" = signoff-all ]; then
   step "release 2.0: spare list" make --no-print-directory fast-release-list
-  step "release 2.0: hand-off views" make --no-print-directory handoff HANDOFF_RELEASE=2.0 THREADS="$jobs"
+  step "release 2.1: spare list" make --no-print-directory fastb-release-list
+  step "hand-off views of releases 2.0 and 1.3 A (the period case's input)" handoffs 2.0 1.3 a
+  step "hand-off views of releases 2.1 and 1.3 B (the period case's input)" handoffs 2.1 1.3 b
   step "release 2.0: hand-off views read back" make --no-print-directory handoff-check HANDOFF_RELEASE=2.0
-  step "release 1.3: hand-off views of revision A, for the readback's bad input" \
-    make --no-print-directory handoff HANDOFF_RELEASE=1.3 HANDOFF_REVISION=a THREADS="$jobs"
+  step "release 2.1: hand-off views read back" make --no-print-directory handoff-check HANDOFF_RELEASE=2.1
   step "release 2.0: the readback's period check on a release 1.3 view" make --no-print-directory handoff-period-case
-  step "sign-off of release 2.0" signoff run signoff/stereo_occ_fast.toml "${fast[@]}" --record -j "$jobs"
-  step "release 1.3's sign-off figures, revision A" \
-    signoff run signoff/stereo_occ_eco2.toml --only "$figure_checks,clocks,routing" -j "$jobs" --out "$build/signoff/eco2-figures"
-  step "release 1.3 against release 2.0, revision A" \
-    make --no-print-directory fast-compare FAST_BASE_SIGNOFF="$build/signoff/eco2-figures"
-  step "release 1.3 against release 2.0: the comparison on bad inputs" \
-    make --no-print-directory fast-compare-case FAST_BASE_SIGNOFF="$build/signoff/eco2-figures"
+  step "release 2.1: the readback's period check on a release 1.3 B view" \
+    make --no-print-directory handoff-period-case-2.1
+  step "release bars of release 2.0" \
+    signoff run signoff/stereo_occ_fast.toml "${fast[@]}" --release -j "$jobs" --out "$build/signoff/release-fast"
+  step "sign-off of release 2.1" signoff run signoff/stereo_occ_fast_revb.toml "${fastb[@]}" --record -j "$jobs"
+  step "release bars of release 2.1" \
+    signoff run signoff/stereo_occ_fast_revb.toml "${fastb[@]}" --release -j "$jobs" --out "$build/signoff/release-fastb"
+  step "release 1.3's sign-off figures, revision B" \
+    signoff run signoff/stereo_occ_revb_eco2.toml "${revb[@]}" --only "$figure_checks,clocks,routing" -j "$jobs" \
+    --out "$build/signoff/revb-eco2-figures"
 fi
 if [ "$run" = signoff-all ]; then
   step "sign-off of release 1.3, revision A" signoff run signoff/stereo_occ_eco2.toml --record -j "$jobs"
@@ -284,10 +345,6 @@ if [ "$run" = signoff-all ]; then
     step "release bars of $config, revision B" \
       signoff run signoff/stereo_occ_revb_$config.toml "${revb[@]}" --release -j "$jobs" --out "$build/signoff/release-revb-$config"
   done
-fi
-if [ "$run" = signoff ] || [ "$run" = signoff-all ]; then
-  step "release bars of release 2.0" \
-    signoff run signoff/stereo_occ_fast.toml "${fast[@]}" --release -j "$jobs" --out "$build/signoff/release-fast"
 fi
 
 for name in "${failures[@]}"; do
