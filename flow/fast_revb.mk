@@ -37,3 +37,8 @@ FASTB_CHECKS = check-clock check-flow check-vt scan-shift slack-gap
 .PHONY: $(addprefix fastb-,$(FASTB_CHECKS))
 $(addprefix fastb-,$(FASTB_CHECKS)): fastb-%:
 	+$(FASTB_MAKE) $*
+
+# README picture of release 2.1 with its SLVT cells, drawn as release 2.0's
+.PHONY: fastb-readme-image
+fastb-readme-image:
+	+$(FASTB_MAKE) slvt-readme-image FAST_README_IMAGE=$(dir $(README_IMAGE))$(DESIGN_TOP)_fast_revb.png
