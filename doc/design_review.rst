@@ -527,3 +527,47 @@ grade. The fixes went into the plan and the specification's section "The
        whose clock stays early at its best level gets a second buffer.
      - ``make fast-check-clock`` after the tree and after routing, its case
        on missing ``hclk`` reports, and sign-off's clocks check
+
+Review of the grade in revision B's outline (release 2.1)
+---------------------------------------------------------
+
+The plan of release 2.1 was read against the requirements, the plan's
+earlier sections, the locked limits and the released project (revision B's
+and the grade's sign-off configurations and run records, the floorplan,
+kept-pin and spare checks), by reading and arithmetic only, before the
+first run. The runs named below are in the run record "The grade in
+revision B's outline: release 2.1".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 35
+     - Sign-off's frozen check would fail on the spare groups. The final
+       layout carries 110 spare groups, each with a tied flop, and the
+       frozen table starts from release 2.0's placed scan DEF, which has
+       none; its logic item allows sizing and buffering only and keeps
+       register names, so about 110 new registers fail it.
+     - serious
+     - The frozen table of ``stereo_occ_fast-revb`` excepts the spare cells
+       beside the result pins, with a reason that names both.
+     - ``signoff run --only frozen`` on route-2's layout with spares
+       (fastb-frozen-1: 110 logic and 24 pin exceptions used, nothing else
+       changed), and the whole sign-off runs
+   * - 36
+     - The second attempt moved memories. Revision B keeps every memory at
+       revision A's coordinates, the floorplan and kept-pin checks compare
+       all 20, and the spare grid follows the memories, so moving the east
+       memory group is no legal attempt.
+     - moderate
+     - The second attempt keeps every memory in place and works with
+       placement guides and the placement density. The first attempt
+       closed, so the second was not made.
+     - ``make fastb-check-floorplan`` (memories kept from release 2.0) and
+       ``make fastb-kept-pins`` on every placed and final DEF of the
+       release; their case moves one memory by a site

@@ -1022,3 +1022,45 @@ fast-bench``), so that the crossings see the clock ratio of 2.78.
 ``slow_commit`` sets its own value, which comes first, and ``interrupts``
 ends with the test ``cfg_done``, which takes no ``+slow_core``, so these
 two runs are left out.
+The bench's two refused runs leave CFG_DONE and the frame-error interrupt
+unrun at the grade's ratio, so an own short bench (``make fast-irq-sim``)
+drives the block at 606.1 ps and 1683.5 ps and checks both against the
+register and interrupt tables of this document, on release 1.3's RTL and
+on the final netlists of both outlines of the grade.
+
+Revision B of the grade (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade goes into the same chip as the 1.485 GHz block, whose renderer
+may still grow to the east, so it is delivered in both outlines. Release
+2.1 is revision B of the grade. As revision B is defined above, it has the
+same RTL and the same scan-inserted netlist as revision A of its release:
+release 2.0's scan netlist, as release 2.0's placement writes it after the
+scan swap and stitching and before any repair. Only sizing (a change of
+threshold voltage counts as sizing, since it keeps function and
+footprint), buffering and chain order change, with logic rebuilding off.
+
+The die is revision B's, 352.566 x 195.48 um, every memory at revision A's
+coordinates, and all 172 pins equal release 1.0 revision B's by name,
+layer and place, so every pin but the results equals release 2.0's. The
+utilization, counted as for revision B with the spare cells apart, rounds
+to 57%: release 2.0's 14,316 um2 of placed cells give 57.37%, and 57.5% is
+reached at about 14,402 um2, so revision B may grow by only about 86 um2
+at placement. Every other target is release 2.0's, and the spare groups
+are placed as release 1.2 places them in revision B (110 whole groups,
+every site within 20 um).
+
+Three settings of its own (``flow/fast_revb_settings.mk``, read only when
+the grade's make runs revision B) are needed, since the scan netlist
+carries release 2.0's port buffers as synthesis left them, all SLVT:
+``core_rst_n``'s buffer is swapped to LVT of the same size before
+placement, so that the hold-bound reset carries no SLVT; the net from
+``frame_sync``'s buffer is held through the tree stage's repairs, so that
+its hold delay sits on the short branches at the D pins and not ahead of
+every load; and a leaf buffer whose registers stay more than 20 ps past
+the mean after the tree is resized.
+
+Sign-off's frozen check (``stereo_occ_fast-revb``) starts from release
+2.0's placed scan DEF and keeps ports, logic, pins and pin order, with the
+result pins (moved with the east edge) and the spare cells (added after
+routing) excepted.
