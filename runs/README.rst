@@ -583,6 +583,39 @@ views are estimates. Commits name the RTL and flow that the run used.
      - 107,570
      - 15,564.4
      - `release 2.0 <016_fast_grade.rst>`_ (109 steps in 6,492 s; signoff-fast-1 SIGNOFF PASS with --record, and with the release bars, record 19 of 19)
+   * - fastb-place-1
+     - 28b0767 with ``flow/fast_revb.mk``
+     - release 2.1 trial: release 2.0's scan netlist placed in revision B's outline, ideal clocks
+     - +12.7
+     - 0
+     -
+     - none
+     -
+     - 83,377 placed
+     - 14,304.0 placed
+     - `release 2.1 <017_fast_grade_revb.rst>`_ (every class met; crossing path -66.8 ps before repair, +38.2 ps after; 57.35%)
+   * - fastb-route-1 .. 2
+     - 28b0767 with ``flow/fast_revb.mk`` (1), 6091002 (2)
+     - release 2.1 routed, ECO stage, final views and spare groups
+     - -3.9 (1), +9.5 (2, flow)
+     - 0
+     - +11.2 (1), +12.1 (2, flow, FF)
+     - none
+     - 0
+     - 107,033 (route-2, final)
+     - 15,570 (route-2, final)
+     - `release 2.1 <017_fast_grade_revb.rst>`_ (route-1 missed on frame_sync with skew 63.1 ps; route-2 closed, skew 45.4 ps; a control run without the leaf step 45.5 ps)
+   * - fastb-frozen-1, fastb-dev-1
+     - 50c17e0
+     - release 2.1 sign-off on build e4: ``--only frozen``, then every check, each with its own ``--out``
+     - +10.3
+     -
+     - +11.1
+     -
+     - 0
+     - 107,033
+     - 15,570.1
+     - `release 2.1 <017_fast_grade_revb.rst>`_ (frozen passed with 110 logic and 24 pin exceptions; then 29 passed and only record failed, with no row yet)
 
 ``runs/signoff.csv`` is written by ``signoff run ... --record`` for each revision
 (``make signoff``); it holds the figures of signoff-fast-1 (name ``stereo_occ_fast``), of
