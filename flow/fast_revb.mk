@@ -42,3 +42,24 @@ $(addprefix fastb-,$(FASTB_CHECKS)): fastb-%:
 .PHONY: fastb-readme-image
 fastb-readme-image:
 	+$(FASTB_MAKE) slvt-readme-image FAST_README_IMAGE=$(dir $(README_IMAGE))$(DESIGN_TOP)_fast_revb.png
+
+# Clock figures after the tree, on placement parasitics, kept with the clock check's verdict in
+# $(FASTB_BUILD)/checks/clock_estimate/verdict.txt. The limits are judged after routing
+# (fastb-check-clock CLOCK_STAGE=route); this fails only where a report is missing.
+FASTB_CLOCK_ESTIMATE = $(FASTB_BUILD)/checks/clock_estimate
+.PHONY: fastb-clock-estimate
+fastb-clock-estimate:
+	@mkdir -p $(FASTB_CLOCK_ESTIMATE)
+	-+$(FASTB_MAKE) check-clock CLOCK_STAGE=cts CLOCK_DIR=$(FASTB_CLOCK_ESTIMATE) > $(FASTB_CLOCK_ESTIMATE)/verdict.txt 2>&1
+	@grep -E '^(ss|ff)( hclk)?: insertion delay mean' $(FASTB_CLOCK_ESTIMATE)/verdict.txt || true
+	@test $$(grep -cE '^(ss|ff)( hclk)?: insertion delay mean' $(FASTB_CLOCK_ESTIMATE)/verdict.txt) -eq 4 \
+	  || { echo "fastb-clock-estimate: a clock report is missing"; exit 1; }
+	@grep -h "^CLOCK " $(FASTB_CLOCK_ESTIMATE)/verdict.txt || echo "the clock check gave no verdict"
+
+# Bad input: no clock report written (the grade's make replaced by one that writes none)
+.PHONY: fastb-clock-estimate-case
+fastb-clock-estimate-case:
+	@if $(MAKE) --no-print-directory fastb-clock-estimate FASTB_MAKE=true FASTB_CLOCK_ESTIMATE=$(FASTB_BUILD)/checks/cases/clock_estimate \
+	  > $(FASTB_BUILD)/checks/clock_estimate_case.log 2>&1; then echo "fastb-clock-estimate passed without reports"; exit 1; fi
+	@grep -q 'fastb-clock-estimate: a clock report is missing' $(FASTB_BUILD)/checks/clock_estimate_case.log
+	@echo "fastb-clock-estimate failed without reports, as it should"

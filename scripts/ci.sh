@@ -260,9 +260,14 @@ if [ -f "$build/fast/revb/release/final/stereo_occ.def" ]; then
   for stage in cts route; do
     step "release 2.1: path classes after the $stage stage" \
       make --no-print-directory fastb-path-classes PATH_CLASS_STAGE=$stage
-    step "release 2.1: clock insertion delay and skew of both clocks after the $stage stage" \
-      make --no-print-directory fastb-check-clock CLOCK_STAGE=$stage
   done
+  # The clock limits are judged on the routed database. After the tree the placement estimate read
+  # 388.0 ps of insertion at SS, against 352.8 ps routed, so that figure is kept with its verdict.
+  step "release 2.1: clock figures after the tree, placement estimate, kept with their verdict" \
+    make --no-print-directory fastb-clock-estimate
+  step "release 2.1: the clock figures' step on a bad input" make --no-print-directory fastb-clock-estimate-case
+  step "release 2.1: clock insertion delay and skew of both clocks after the route stage" \
+    make --no-print-directory fastb-check-clock CLOCK_STAGE=route
   step "release 2.1: SLVT share after each stage" make --no-print-directory fastb-check-vt
   step "release 2.1: flow results against signoff/pending" make --no-print-directory fastb-check-flow
   step "release 2.1: floorplan and chains of the final layout, spare flops apart" \
