@@ -110,61 +110,110 @@ final-path-classes:
 	  flow/path_classes.tcl > $(CLASS_DIR)/path_classes.log 2>&1 || { tail -20 $(CLASS_DIR)/path_classes.log; exit 1; }
 	@grep "^classes:" $(CLASS_DIR)/path_classes.log
 
-# Release 1.3's revision A against release 2.0, one set of tables in $(FAST_COMPARE_DIR)/compare.rst.
+# Release 1.3's revision A against release 2.0, one set of tables in $(FAST_COMPARE_DIR)/compare.rst,
+# and release 1.3's revision B against releases 2.0 and 2.1 in $(FASTB_COMPARE_DIR)/compare.rst.
 # Each release is measured afresh on its final layout with the spare groups, the one that its
 # sign-off reads, by the same reports and checks under its own settings: release 1.3 with the
-# flow's, release 2.0 with the grade's. The sign-off folders default to whole runs of both.
+# flow's, releases 2.0 and 2.1 with the grade's. The sign-off folders of the first table default to
+# whole runs of both releases, those of the second to the runs that make signoff leaves.
 ifneq ($(GRADE),fast)
 FAST_COMPARE_DIR ?= $(FAST_BUILD)/compare
 FAST_BASE_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN_TOP)-eco2
 FAST_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN_TOP)_fast
 FAST_COMPARE_RELEASES = 1.3a 2.0
+FASTB_COMPARE_DIR ?= $(FASTB_BUILD)/compare
+FASTB_BASE_SIGNOFF ?= $(BUILD)/signoff/revb-eco2-figures
+FASTB_SIGNOFF ?= $(BUILD)/signoff/release-fastb
+FASTB_COMPARE_RELEASES = 1.3b 2.0 2.1
+
+# Release 2.0 comes with its release bars in the second table. A FAST_SIGNOFF on the command line
+# still takes precedence.
+fastb-compare: FAST_SIGNOFF = $(BUILD)/signoff/release-fast
+
 FAST_COMPARE_NAME_1.3a = '1.3 A'
+FAST_COMPARE_NAME_1.3b = '1.3 B'
 FAST_COMPARE_NAME_2.0 = 2.0
+FAST_COMPARE_NAME_2.1 = 2.1
 FAST_COMPARE_LAYOUT_1.3a = $(ECO2_DIR)/a/final
+FAST_COMPARE_LAYOUT_1.3b = $(ECO2_DIR)/b/final
 FAST_COMPARE_LAYOUT_2.0 = $(FAST_BUILD)/release/final
+FAST_COMPARE_LAYOUT_2.1 = $(FASTB_BUILD)/release/final
 FAST_COMPARE_PLACED_1.3a = $(PLACE_DIR)/$(DESIGN_TOP).def
+FAST_COMPARE_PLACED_1.3b = $(REVB_BUILD)/place/$(DESIGN_TOP).def
 FAST_COMPARE_PLACED_2.0 = $(FAST_BUILD)/place/$(DESIGN_TOP).def
+FAST_COMPARE_PLACED_2.1 = $(FASTB_BUILD)/place/$(DESIGN_TOP).def
 # Each release's make, and the settings that its Python checks read
 FAST_COMPARE_MAKE_1.3a = $(MAKE) --no-print-directory
+FAST_COMPARE_MAKE_1.3b = $(REVB_MAKE)
 FAST_COMPARE_MAKE_2.0 = $(FAST_MAKE)
+FAST_COMPARE_MAKE_2.1 = $(FASTB_MAKE)
 FAST_COMPARE_GRADE_2.0 = GRADE=fast FAST_SOURCES=$(ECO2_SRC)
-# Release 1.3's two used spare flops are chain flops
+FAST_COMPARE_GRADE_2.1 = GRADE=fast FAST_SOURCES=$(ECO2_SRC) REVISION=B
+# Outline and spare groups for the floorplan check. A placed DEF of revision B must also keep the
+# pins and memories of revision A's, as the release's own check of it asks.
+FAST_COMPARE_REVISION_1.3a = a
+FAST_COMPARE_REVISION_1.3b = b
+FAST_COMPARE_REVISION_2.0 = a
+FAST_COMPARE_REVISION_2.1 = b
+FAST_COMPARE_SPARES_1.3a = $(SPARE_GROUPS_A)
+FAST_COMPARE_SPARES_1.3b = $(SPARE_GROUPS_B)
+FAST_COMPARE_SPARES_2.0 = $(SPARE_GROUPS_A)
+FAST_COMPARE_SPARES_2.1 = $(SPARE_GROUPS_B)
+FAST_COMPARE_KEPT_1.3b = --kept-from $(PLACE_DIR)/$(DESIGN_TOP).def
+FAST_COMPARE_KEPT_2.1 = --kept-from $(FAST_BUILD)/place/$(DESIGN_TOP).def
+# Release 1.3's two used spare flops are chain flops, in both revisions
 FAST_COMPARE_USED_1.3a = --used $(ECO2_ASSIGNMENT)
+FAST_COMPARE_USED_1.3b = --used $(ECO2_ASSIGNMENT)
 
+# Steps, named <table>-<step>-<release>, each measuring into its table's folder
 FAST_COMPARE_STEPS = classes clock checks
-.PHONY: fast-compare fast-compare-case $(foreach step,$(FAST_COMPARE_STEPS),$(addprefix fast-compare-$(step)-,$(FAST_COMPARE_RELEASES)))
+compare_steps = $(foreach step,$(FAST_COMPARE_STEPS),$(addprefix $(1)-$(step)-,$(2)))
+compare_step = $(addprefix fast-compare-$(1)-,$(FAST_COMPARE_RELEASES)) \
+  $(addprefix fastb-compare-$(1)-,$(FASTB_COMPARE_RELEASES))
+FAST_COMPARE_TARGETS = $(call compare_steps,fast-compare,$(FAST_COMPARE_RELEASES))
+FASTB_COMPARE_TARGETS = $(call compare_steps,fastb-compare,$(FASTB_COMPARE_RELEASES))
+fast-compare fast-compare-case $(FAST_COMPARE_TARGETS): COMPARE_DIR = $(FAST_COMPARE_DIR)
+fastb-compare fastb-compare-case $(FASTB_COMPARE_TARGETS): COMPARE_DIR = $(FASTB_COMPARE_DIR)
+COMPARE_RELEASE = $(lastword $(subst -, ,$@))
+compare_entry = $(FAST_COMPARE_$(1)_$(COMPARE_RELEASE))
+COMPARE_LAYOUT = $(call compare_entry,LAYOUT)
+COMPARE_OUT = $(COMPARE_DIR)/$(COMPARE_RELEASE)
+.PHONY: fast-compare fast-compare-case fastb-compare fastb-compare-case $(FAST_COMPARE_TARGETS) \
+  $(FASTB_COMPARE_TARGETS)
 
-$(addprefix fast-compare-classes-,$(FAST_COMPARE_RELEASES)): fast-compare-classes-%:
-	+$(FAST_COMPARE_MAKE_$*) final-path-classes CLASS_DB=$(FAST_COMPARE_LAYOUT_$*)/$(DESIGN_TOP).odb \
-	  CLASS_DIR=$(FAST_COMPARE_DIR)/$*/classes
+$(call compare_step,classes):
+	+$(call compare_entry,MAKE) final-path-classes CLASS_DB=$(COMPARE_LAYOUT)/$(DESIGN_TOP).odb \
+	  CLASS_DIR=$(COMPARE_OUT)/classes
 
 # The clock check's verdict is kept with its reports, so that a release beyond the clock limits is
-# still compared.
-$(addprefix fast-compare-clock-,$(FAST_COMPARE_RELEASES)): fast-compare-clock-%:
-	@test -f $(FAST_COMPARE_LAYOUT_$*)/$(DESIGN_TOP).odb -a -f $(FAST_COMPARE_LAYOUT_$*)/$(DESIGN_TOP).spef \
-	  || { echo "missing $(FAST_COMPARE_LAYOUT_$*)/$(DESIGN_TOP).odb or .spef"; exit 1; }
-	@mkdir -p $(FAST_COMPARE_DIR)/$*/clock
-	-+$(FAST_COMPARE_MAKE_$*) check-clock CLOCK_DB=$(FAST_COMPARE_LAYOUT_$*)/$(DESIGN_TOP).odb \
-	  CLOCK_SPEF=$(FAST_COMPARE_LAYOUT_$*)/$(DESIGN_TOP).spef CLOCK_DIR=$(FAST_COMPARE_DIR)/$*/clock \
-	  > $(FAST_COMPARE_DIR)/$*/clock/verdict.txt 2>&1
-	@tail -1 $(FAST_COMPARE_DIR)/$*/clock/verdict.txt
+# still compared. Make runs the recursive line even under -n, so that line writes verdict.new, and
+# the next one, which -n skips, moves it over verdict.txt.
+$(call compare_step,clock):
+	@test -f $(COMPARE_LAYOUT)/$(DESIGN_TOP).odb -a -f $(COMPARE_LAYOUT)/$(DESIGN_TOP).spef \
+	  || { echo "missing $(COMPARE_LAYOUT)/$(DESIGN_TOP).odb or .spef"; exit 1; }
+	@mkdir -p $(COMPARE_OUT)/clock
+	-+$(call compare_entry,MAKE) check-clock CLOCK_DB=$(COMPARE_LAYOUT)/$(DESIGN_TOP).odb \
+	  CLOCK_SPEF=$(COMPARE_LAYOUT)/$(DESIGN_TOP).spef CLOCK_DIR=$(COMPARE_OUT)/clock \
+	  > $(COMPARE_OUT)/clock/verdict.new 2>&1
+	@mv $(COMPARE_OUT)/clock/verdict.new $(COMPARE_OUT)/clock/verdict.txt
+	@tail -1 $(COMPARE_OUT)/clock/verdict.txt
 
 # The floorplan check on the placed and the final DEF and the VT check on the final DEF, kept with
 # their verdicts in the same way
-$(addprefix fast-compare-checks-,$(FAST_COMPARE_RELEASES)): fast-compare-checks-%:
-	@mkdir -p $(FAST_COMPARE_DIR)/$*
-	-$(FAST_COMPARE_GRADE_$*) $(PYTHON) scripts/check_floorplan.py $(FAST_COMPARE_PLACED_$*) \
-	  > $(FAST_COMPARE_DIR)/$*/floorplan_placed.txt 2>&1
-	-$(FAST_COMPARE_GRADE_$*) $(PYTHON) scripts/check_floorplan.py $(FAST_COMPARE_LAYOUT_$*)/$(DESIGN_TOP).def --routed \
-	  --spare-groups $(SPARE_GROUPS_A) $(FAST_COMPARE_USED_$*) > $(FAST_COMPARE_DIR)/$*/floorplan_final.txt 2>&1
-	-$(FAST_COMPARE_GRADE_$*) $(PYTHON) scripts/check_vt.py $(FAST_COMPARE_LAYOUT_$*)/$(DESIGN_TOP).def \
-	  > $(FAST_COMPARE_DIR)/$*/vt.txt 2>&1
-	@tail -qn1 $(addprefix $(FAST_COMPARE_DIR)/$*/,floorplan_placed.txt floorplan_final.txt vt.txt)
+$(call compare_step,checks):
+	@mkdir -p $(COMPARE_OUT)
+	-$(call compare_entry,GRADE) $(PYTHON) scripts/check_floorplan.py $(call compare_entry,PLACED) \
+	  --revision $(call compare_entry,REVISION) $(call compare_entry,KEPT) > $(COMPARE_OUT)/floorplan_placed.txt 2>&1
+	-$(call compare_entry,GRADE) $(PYTHON) scripts/check_floorplan.py $(COMPARE_LAYOUT)/$(DESIGN_TOP).def --routed \
+	  --revision $(call compare_entry,REVISION) --spare-groups $(call compare_entry,SPARES) $(call compare_entry,USED) \
+	  > $(COMPARE_OUT)/floorplan_final.txt 2>&1
+	-$(call compare_entry,GRADE) $(PYTHON) scripts/check_vt.py $(COMPARE_LAYOUT)/$(DESIGN_TOP).def \
+	  > $(COMPARE_OUT)/vt.txt 2>&1
+	@tail -qn1 $(addprefix $(COMPARE_OUT)/,floorplan_placed.txt floorplan_final.txt vt.txt)
 
-# Arguments of the table for the two releases in $(1). The grade's settings give the SLVT cells
-# their LEF sizes.
-fast_compare_measures = $(foreach release,$(1),$(FAST_COMPARE_DIR)/$(release)/$(2))
+# Arguments of the table for the releases in $(1). The grade's settings give the SLVT cells their
+# LEF sizes.
+fast_compare_measures = $(foreach release,$(1),$(COMPARE_DIR)/$(release)/$(2))
 fast_compare_reports = $(foreach release,$(1),$(FAST_COMPARE_LAYOUT_$(release))/$(2))
 fast_compare_table = GRADE=fast FAST_SOURCES=$(ECO2_SRC) $(PYTHON) scripts/grade_compare.py \
   --releases $(foreach release,$(1),$(FAST_COMPARE_NAME_$(release))) --clock $(call fast_compare_measures,$(1),clock) \
@@ -174,15 +223,23 @@ fast_compare_table = GRADE=fast FAST_SOURCES=$(ECO2_SRC) $(PYTHON) scripts/grade
   --flow-clock $(call fast_compare_reports,$(1),clock_tree.rpt) --ports $(call fast_compare_reports,$(1),port_classes.rpt) \
   --summary $(call fast_compare_reports,$(1),summary.rpt) --layout $(call fast_compare_reports,$(1),$(DESIGN_TOP).def)
 
-# A table with a missing figure is printed but kept apart as compare.incomplete.rst.
-fast-compare: $(foreach step,$(FAST_COMPARE_STEPS),$(addprefix fast-compare-$(step)-,$(FAST_COMPARE_RELEASES)))
-	@rm -f $(FAST_COMPARE_DIR)/compare.rst $(FAST_COMPARE_DIR)/compare.incomplete.rst
-	$(call fast_compare_table,$(FAST_COMPARE_RELEASES)) --signoff $(FAST_BASE_SIGNOFF)/report.json \
-	  $(FAST_SIGNOFF)/report.json > $(FAST_COMPARE_DIR)/compare.rst.new 2> $(FAST_COMPARE_DIR)/compare.errors; \
-	  status=$$?; cat $(FAST_COMPARE_DIR)/compare.rst.new $(FAST_COMPARE_DIR)/compare.errors; \
-	  if [ $$status -ne 0 ]; then mv $(FAST_COMPARE_DIR)/compare.rst.new $(FAST_COMPARE_DIR)/compare.incomplete.rst; \
-	  echo "fast-compare: FAIL, see the errors above; compare.rst is not written"; exit 1; fi
-	@mv $(FAST_COMPARE_DIR)/compare.rst.new $(FAST_COMPARE_DIR)/compare.rst
+# The table of the releases in $(1) with the sign-off reports $(2). A table with a missing figure is
+# printed but kept apart as compare.incomplete.rst.
+define fast_compare_write
+	@rm -f $(COMPARE_DIR)/compare.rst $(COMPARE_DIR)/compare.incomplete.rst
+	$(call fast_compare_table,$(1)) --signoff $(2) > $(COMPARE_DIR)/compare.rst.new 2> $(COMPARE_DIR)/compare.errors; \
+	  status=$$?; cat $(COMPARE_DIR)/compare.rst.new $(COMPARE_DIR)/compare.errors; \
+	  if [ $$status -ne 0 ]; then mv $(COMPARE_DIR)/compare.rst.new $(COMPARE_DIR)/compare.incomplete.rst; \
+	  echo "$@: FAIL, see the errors above; compare.rst is not written"; exit 1; fi
+	@mv $(COMPARE_DIR)/compare.rst.new $(COMPARE_DIR)/compare.rst
+endef
+
+fast-compare: $(FAST_COMPARE_TARGETS)
+	$(call fast_compare_write,$(FAST_COMPARE_RELEASES),$(FAST_BASE_SIGNOFF)/report.json $(FAST_SIGNOFF)/report.json)
+
+FASTB_COMPARE_SIGNOFFS = $(FASTB_BASE_SIGNOFF)/report.json $(FAST_SIGNOFF)/report.json $(FASTB_SIGNOFF)/report.json
+fastb-compare: $(FASTB_COMPARE_TARGETS)
+	$(call fast_compare_write,$(FASTB_COMPARE_RELEASES),$(FASTB_COMPARE_SIGNOFFS))
 
 # Bad inputs: release 1.3 on both sides, but for a path class report without the warp class, and
 # for a sign-off report without its leakage figure
@@ -204,6 +261,26 @@ fast-compare-case: $(foreach step,$(FAST_COMPARE_STEPS),fast-compare-$(step)-1.3
 	@test $$(grep -c '^error:' $(CASES_DIR)/fast-compare-figure-missing.log) -eq 1 \
 	  || { echo "case fast-compare-figure-missing: more than the leakage figure failed"; exit 1; }
 	@echo "the comparison of release 1.3 with release 2.0 failed on its bad inputs"
+
+# Bad inputs of the three-release table: release 2.1 in all three columns, but for a list of sign-off
+# reports one short, and for a third sign-off report without its wire length. The second case needs
+# the one column missing and its difference n/a, while the other difference is still worked out.
+fastb-compare-case: CASES_DIR = $(FASTB_COMPARE_DIR)/cases
+fastb-compare-case: $(foreach step,$(FAST_COMPARE_STEPS),fastb-compare-$(step)-2.1)
+	@mkdir -p $(CASES_DIR)
+	$(call expect_failure,fastb-compare-list-short,$(call fast_compare_table,2.1 2.1 2.1) \
+	  --signoff $(FASTB_SIGNOFF)/report.json $(FASTB_SIGNOFF)/report.json,error: --signoff gives 2 paths for 3 releases$$)
+	@! grep -q '^Release ' $(CASES_DIR)/fastb-compare-list-short.log \
+	  || { echo "case fastb-compare-list-short: a table was written all the same"; exit 1; }
+	sed '/^    "wire_length_um": {/,/^    },/d; /^  "wire_length_um": /d' $(FASTB_SIGNOFF)/report.json \
+	  > $(CASES_DIR)/no_wire_length.json
+	$(call expect_failure,fastb-compare-figure-missing,$(call fast_compare_table,2.1 2.1 2.1) \
+	  --signoff $(FASTB_SIGNOFF)/report.json $(FASTB_SIGNOFF)/report.json $(CASES_DIR)/no_wire_length.json,missing figure: wire length \(um\). release 2.1: .*no_wire_length.json: the routing check has no figure wire_length_um)
+	@grep -q '^wire length (um) \[[0-9]*\]_ *[0-9]* *[0-9]* *missing *+0 *n/a$$' \
+	  $(CASES_DIR)/fastb-compare-figure-missing.log || { echo "case fastb-compare-figure-missing: the table does not mark the third column missing"; exit 1; }
+	@test $$(grep -c '^error:' $(CASES_DIR)/fastb-compare-figure-missing.log) -eq 1 \
+	  || { echo "case fastb-compare-figure-missing: more than the wire length failed"; exit 1; }
+	@echo "the comparison of release 1.3 B with releases 2.0 and 2.1 failed on its bad inputs"
 endif
 
 # README picture of the grade's final layout with its SLVT cells, drawn from the release DEF with

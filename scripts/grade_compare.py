@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Release 1.3 revision A against release 2.0 as RST tables of clock, timing, port, cell and power figures."""
+"""Releases of the 1.65 GHz grade and release 1.3 side by side as RST tables of clock, timing, port, cell and power
+figures."""
 
 import argparse
 import json
@@ -54,6 +55,7 @@ HOLD_REPAIR_NAME = re.compile(r"hold\d+")
 BUFFER_MASTER = re.compile(r"(BUF|INV|HB|CKINV)")
 SEVERAL = "several units"
 OUTPUTS = "output ports"
+NUMBER_WORDS = {2: "two", 3: "three"}
 
 
 class Missing(Exception):
@@ -367,9 +369,18 @@ def cell(side, read, digits):
     return str(value), value
 
 
+def listing(texts):
+    """Texts joined as a sentence lists them, with "and" before the last."""
+    texts = list(texts)
+    return texts[0] if len(texts) == 1 else ", ".join(texts[:-1]) + " and " + texts[-1]
+
+
 class Document:
     def __init__(self, releases):
         self.releases = releases
+        # Each later release is set against the first, and two releases keep the one column "Difference"
+        self.differences = (["Difference"] if len(releases) == 2
+                            else [f"{release} against {releases[0]}" for release in releases[1:]])
         self.sections = []
         self.notes = []
         self.missing = []
@@ -384,7 +395,8 @@ class Document:
         return self.notes.index(text) + 1
 
     def row(self, label, note, sides, read, digits=1, difference=None):
-        """One figure, read from each release's side. The difference subtracts unless a function gives it."""
+        """One figure, read from each release's side. Each difference with the first release subtracts unless a
+        function gives it."""
         texts, values = [], []
         for release, side in zip(self.releases, sides):
             text, value = cell(side, read, digits)
@@ -393,19 +405,21 @@ class Document:
                 text, value = "missing", None
             texts.append(text)
             values.append(value)
-        if None in values:
-            change = "n/a"
-        elif difference:
-            change = difference(*values)
-        else:
-            change = f"{round(values[1] - values[0], digits) + 0.0:+.{digits}f}"
-        self.sections[-1][1].append((f"{label} [{note}]_", *texts, change))
+        changes = []
+        for value in values[1:]:
+            if values[0] is None or value is None:
+                changes.append("n/a")
+            elif difference:
+                changes.append(difference(values[0], value))
+            else:
+                changes.append(f"{round(value - values[0], digits) + 0.0:+.{digits}f}")
+        self.sections[-1][1].append((f"{label} [{note}]_", *texts, *changes))
 
     def render(self, title):
-        header = ("Figure", *(f"Release {release}" for release in self.releases), "Difference")
+        header = ("Figure", *(f"Release {release}" for release in self.releases), *self.differences)
         output = [title, "=" * len(title), ""]
         for heading, rows in self.sections:
-            widths = [max(len(row[column]) for row in [header, *rows]) for column in range(4)]
+            widths = [max(len(row[column]) for row in [header, *rows]) for column in range(len(header))]
             rule = "  ".join("=" * width for width in widths)
             line = lambda row: "  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip()
             output += [heading, "-" * len(heading), "", rule, line(header), rule, *map(line, rows), rule, ""]
@@ -414,7 +428,9 @@ class Document:
         output.append("")
         if self.missing:
             count = "1 figure is" if len(self.missing) == 1 else f"{len(self.missing)} figures are"
-            output += [f"Incomplete: {count} missing, so these tables are no comparison of the two releases yet.", ""]
+            releases = NUMBER_WORDS.get(len(self.releases), str(len(self.releases)))
+            output += [f"Incomplete: {count} missing, so these tables are no comparison of the {releases} releases "
+                       "yet.", ""]
         # Paths name the build folder as build/, not the folder that it links to
         build = str((ROOT / "build").resolve()) + "/"
         return "\n".join(output).replace(build, "build/") + "\n"
@@ -434,12 +450,12 @@ def spread_change(old, new):
 
 
 def fill(document, args, read):
-    releases = lambda name: " and ".join(f"release {release} from {path}"
-                                         for release, path in zip(args.releases, getattr(args, name)))
+    releases = lambda name: listing(f"release {release} from {path}"
+                                    for release, path in zip(args.releases, getattr(args, name)))
     signoffs = read["signoff"]
-    runs = " and ".join(f"release {release} from {path} (run {signoff.name}, verdict {signoff.verdict}"
-                        + (f", {len(signoff.not_run)} checks not run)" if signoff.not_run else ")")
-                        for release, path, signoff in zip(args.releases, args.signoff, signoffs))
+    runs = listing(f"release {release} from {path} (run {signoff.name}, verdict {signoff.verdict}"
+                   + (f", {len(signoff.not_run)} checks not run)" if signoff.not_run else ")")
+                   for release, path, signoff in zip(args.releases, args.signoff, signoffs))
 
     # Clocks
     document.section("Clocks")
@@ -486,8 +502,8 @@ def fill(document, args, read):
                     raise InputError(f"{path}: no {name} line")
             document.row(f"{kind} func {corner.upper()}, flow (ps)", note, read["summary"],
                          lambda figures, name=name: figures[name])
-    stages = " and ".join(f"release {release} from {path} (stage {classes['stage']})"
-                          for release, path, classes in zip(args.releases, args.classes, read["classes"]))
+    stages = listing(f"release {release} from {path} (stage {classes['stage']})"
+                     for release, path, classes in zip(args.releases, args.classes, read["classes"]))
     note = document.note("Flow report: the path class report (flow/path_classes.tcl, function mode, propagated "
                          f"clocks, on the final database with its extracted SPEF at both corners), {stages}.")
     for name in PATH_CLASSES:
@@ -506,9 +522,10 @@ def fill(document, args, read):
                          float(signoff.item("clocks", name, PORT_SKEW_TEXT).group(1)) * 1000.0)
     document.row("port skew, all modes (ps)", note, signoffs,
                  lambda signoff: signoff.figure("clocks", "port_skew_ns") * 1000.0)
-    old, new = read["ports"]
-    if list(old) != list(new):
-        raise InputError(f"port classes differ: {' '.join(old)} in {args.ports[0]}, {' '.join(new)} in {args.ports[1]}")
+    old = read["ports"][0]
+    for new, path in zip(read["ports"][1:], args.ports[1:]):
+        if list(old) != list(new):
+            raise InputError(f"port classes differ: {' '.join(old)} in {args.ports[0]}, {' '.join(new)} in {path}")
     note = document.note("Flow report: arrival at the port registers' clock pins less the mean of the clock's registers, "
                          f"min..max, from the port class report of the final stage, {releases('ports')}.")
     for name in old:
@@ -597,8 +614,9 @@ def fill(document, args, read):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--releases", nargs=2, default=["1.3 A", "2.0"], metavar=("OLD", "NEW"))
-    pair = {"nargs": 2, "required": True, "metavar": ("OLD", "NEW")}
+    parser.add_argument("--releases", nargs="+", default=["1.3 A", "2.0"], metavar="RELEASE",
+                        help="names of the releases, the first one the base of the differences")
+    pair = {"nargs": "+", "required": True, "metavar": "PATH"}
     parser.add_argument("--clock", **pair, help="folders of the clock check (ss.rpt, ff.rpt, ss_hclk.rpt, ff_hclk.rpt, "
                                                 "verdict.txt)")
     parser.add_argument("--classes", **pair, help="path_classes.rpt of flow/path_classes.tcl")
@@ -611,6 +629,11 @@ def main():
     parser.add_argument("--layout", **pair, help="the final DEF")
     parser.add_argument("--signoff", **pair, help="report.json of each sign-off run")
     args = parser.parse_args()
+    if len(args.releases) < 2:
+        parser.error(f"--releases names {len(args.releases)} release, at least two are compared")
+    for name, paths in vars(args).items():
+        if name != "releases" and len(paths) != len(args.releases):
+            parser.error(f"--{name.replace('_', '-')} gives {len(paths)} paths for {len(args.releases)} releases")
 
     readers = {"clock": clock_check, "classes": path_classes, "flow_clock": flow_clock_figures, "ports": port_spreads,
                "summary": summary_figures, "floorplan_placed": floorplan_check, "floorplan_final": floorplan_check,
@@ -643,8 +666,10 @@ def main():
         except InputError as error:
             errors.append(str(error))
     if not errors:
-        old, new = args.releases
-        sys.stdout.write(document.render(f"Release {old} against release {new}"))
+        first, *others = args.releases
+        others = listing(others)
+        title = f"Release {first} against release{'s' if len(args.releases) > 2 else ''} {others}"
+        sys.stdout.write(document.render(title))
     errors += document.errors + [f"missing figure: {text}" for text in document.missing]
     for error in errors:
         print(f"error: {error}", file=sys.stderr)
