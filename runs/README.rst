@@ -616,9 +616,31 @@ views are estimates. Commits name the RTL and flow that the run used.
      - 107,033
      - 15,570.1
      - `release 2.1 <017_fast_grade_revb.rst>`_ (frozen passed with 110 logic and 24 pin exceptions; then 29 passed and only record failed, with no row yet)
+   * - ci-8c46adb, ci-8e7b1d8, ci-d74ffa3
+     - 8c46adb, 8e7b1d8, d74ffa3
+     - ``.ci/run`` on a fresh clone with an empty HOME, beside signoff-8c46adb
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release 2.1 <017_fast_grade_revb.rst>`_ (70 passed and 1 failed, the tree-stage clock estimate, in 1,792 s; then 72 passed in 1,852 s and 72 in 1,879 s)
+   * - signoff-8c46adb
+     - 8c46adb, make signoff
+     - releases 1.0 to 2.0 rebuilt and checked against their nine sums, release 2.1 with own checks, both grades' hand-offs, release bars of stereo_occ_fast, sign-off of stereo_occ_fast-revb with ``--record`` and ``--release``, release 1.3 B's figures
+     - +10.3
+     -
+     - +11.1
+     -
+     - 0
+     - 107,033
+     - 15,570.1
+     - `release 2.1 <017_fast_grade_revb.rst>`_ (136 of 137 steps in 8,601 s, the tree-stage clock estimate failed; signoff-fastb-1 SIGNOFF PASS with --record, and with the release bars, record 19 of 19; stereo_occ_fast SIGNOFF PASS with the release bars)
 
 ``runs/signoff.csv`` is written by ``signoff run ... --record`` for each revision
-(``make signoff``); it holds the figures of signoff-fast-1 (name ``stereo_occ_fast``), of
+(``make signoff``); it holds the figures of signoff-fastb-1 (name ``stereo_occ_fast-revb``), of signoff-fast-1 (name ``stereo_occ_fast``), of
 signoff-eco2-1 and signoff-revb-eco2-1 (names ``stereo_occ-eco2`` and ``stereo_occ-revb-eco2``), of signoff-spares-1 and signoff-revb-spares-1
 (``stereo_occ-spares`` and ``stereo_occ-revb-spares``) and of signoff-eco1-1 and
 signoff-revb-eco1-1 (``stereo_occ-eco1`` and ``stereo_occ-revb-eco1``) beside those of release 1.0.

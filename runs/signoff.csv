@@ -152,3 +152,20 @@ stereo_occ_fast,setup_slack_ns,0.010202
 stereo_occ_fast,synth_cells,80473
 stereo_occ_fast,timed_endpoints,98544
 stereo_occ_fast,wire_length_um,481105
+stereo_occ_fast-revb,bench_cycles,54234
+stereo_occ_fast-revb,bench_pairs_per_cycle,1
+stereo_occ_fast-revb,bench_workload_end_ns,36487.7
+stereo_occ_fast-revb,bench_workload_start_ns,53.96
+stereo_occ_fast-revb,cell_area_um2,15570.1
+stereo_occ_fast-revb,core_area_um2,66570.7
+stereo_occ_fast-revb,die_area_um2,68919.6
+stereo_occ_fast-revb,excepted_endpoints,606
+stereo_occ_fast-revb,exceptions,30
+stereo_occ_fast-revb,hold_slack_ns,0.011088
+stereo_occ_fast-revb,max_delays_ns,5.90915
+stereo_occ_fast-revb,period_ns,0.6061
+stereo_occ_fast-revb,power_mw,249.238
+stereo_occ_fast-revb,setup_slack_ns,0.010264
+stereo_occ_fast-revb,synth_cells,80473
+stereo_occ_fast-revb,timed_endpoints,98534
+stereo_occ_fast-revb,wire_length_um,468688

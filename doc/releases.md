@@ -4,6 +4,111 @@ The README gives the latest release. This document keeps what each earlier relea
 targets table as that release was signed off, newest first. The run records in
 [runs/](../runs/README.rst) hold every figure's run.
 
+## What release 2.0 added
+
+Release 2.0 runs `core_clk` at 1.65 GHz (606.1 ps), for 4K at 144 Hz with reduced blanking, a
+pixel clock of 1.306 GHz that keeps the block 79% busy. Its function is release 1.3's, the
+released RTL with both ECO patches, and it is synthesized and laid out anew in revision A's
+outline, with revision A's pins and utilization and the spare groups placed as in release 1.2.
+Every other target is the specification's, as before. A settings layer read by this release
+alone ([flow/fast_settings.mk](../flow/fast_settings.mk)) adds the SLVT views to every stage, check
+and view, keeps every flop and clock gate LVT, and takes the function-mode SDC generated at
+606.1 ps ([constraints/func_fast.sdc](../constraints/func_fast.sdc)); `make fast-release` builds it
+in `build/fast` ([flow/fast.mk](../flow/fast.mk); specification, "The 1.65 GHz grade (release
+2.0)"). The first of the three planned attempts closed every path class: SLVT cells from
+synthesis and placement repair, the port registers beside their pins as in release 1.0, and
+the clock tree of run 007 with one change, a second buffer for a memory whose clock stays early.
+
+![Release 2.0 with its SLVT cells](images/stereo_occ_fast.png)
+
+Release 2.0's final layout, drawn by `make fast-readme-image` from the final DEF of build e4,
+which equals the `make signoff` run's (SHA-256 f1a83019...): 9,093 of its 96,036 standard cells
+are SLVT (9.5%), drawn in red, with the SLVT clock buffers in blue. Most sit in the two match
+arrays, about 3,300 each; 1,212 are clock tree buffers, about 220 are in `u_stream` and every
+other unit holds under 100. Synthesis names most cells by number, so the picture's script counts
+each in the unit of its nearest named flops and memories along the nets.
+
+## Targets and results of release 2.0
+
+One `make signoff` (signoff-b0bf521, all 109 steps in 6,492 s), run as one command on a fresh
+clone of commit b0bf521 with an empty `build/` and an empty HOME, rebuilt releases 1.0 to 1.3 of both revisions with their eight recorded DEF
+sums, built release 2.0 and its hand-off, passed every own check of it, and gave SIGNOFF PASS for
+stereo_occ_fast, then again with the release bars (run record
+[The 1.65 GHz grade: release 2.0](../runs/016_fast_grade.rst)). Every figure below comes from that
+run: sign-off's from signoff-fast-1, the flow's and the own checks' from the same build, and
+release 1.3's from the same run's checks of release 1.3's revision A (slack, placement, power,
+ir, frozen, clocks, routing) and `make fast-compare`. SRAM timing, power and IR drop rest on
+typical-only views and fixed powers, so figures through the memories are estimates.
+
+| target | limit | release 2.0 | release 1.3, revision A | from |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 28 checks with `--record`, 29 with `--release` (record 19 of 19) | PASS, 29 checks | signoff-fast-1, signoff-eco2-1 |
+| core clock period | 606.1 ps (1.65 GHz) | 606.1 ps | 673.4 ps | sign-off slack and sdc |
+| setup, every mode and corner | not negative | +10.2 ps | +27.4 ps | sign-off slack |
+| hold, every mode and corner | not negative | +7.3 ps | +6.9 ps | sign-off slack |
+| worst class at SS (setup) and FF (hold) | not negative | inputs +12.7 ps, memory +8.5 ps | match +28.1 ps, memory +11.8 ps | `make fast-compare` (path classes on the final layout, flow) |
+| throughput | 1.0 pair per cycle | 1.000 | 1.000 | sign-off bench, run `workload` |
+| bench at the clock ratio of 2.78 | every run that takes `+slow_core` passes | 10 of 10 (slow_commit, interrupts refuse) | | `make fast-bench` |
+| cells | about 80,000 | 80,473 synthesized, 107,570 routed | 80,876 synthesized, 109,630 routed | sign-off size, final summary |
+| die area | at most 75,800 um2 | 75,464 um2 | 75,464 um2 | sign-off goals |
+| utilization, placed, spare cells apart | rounds to 52% | 52.34% (14,316 um2 of cells) | 52.20% (release 1.0's placement, 14,217 um2) | `make fast-check-floorplan` |
+| standard cell area, final | (1.3: 15,605 um2) | 15,564 um2 | 15,605 um2 | sign-off placement |
+| hold delay cells (HB) | | 8,026, 539 um2 | 9,399, 641 um2 | `make fast-compare` |
+| SLVT share | at most 32%, aim 20% | 9.47% (9,093 cells) | 0% | `make fast-check-vt` |
+| flops and clock gates | LVT scan flop, LVT gate | 23,530 SDFHx1_L (124 spare), 125 ICGx1_L | the same types | `make fast-release-floorplan` |
+| pins | revision A's release 1.0 pins | 172 of 172 equal | equal | `make fast-pins`, hand-off readback |
+| core insertion delay, SS | at most 380 ps | 337.2 ps | 365.9 ps | `make fast-check-clock` |
+| core clock skew, SS and FF | at most 60 ps | 43.6 ps, 32.7 ps | 45.6 ps, 37.8 ps | `make fast-check-clock` |
+| `hclk` insertion delay and skew, SS | | 181.6 ps, 2.3 ps | 181.2 ps, 5.9 ps | `make fast-check-clock` |
+| port register skew, function mode, SS | at most 5% of the period | 18.4 ps (of 30.3) | 16.6 ps (of 33.7) | sign-off clocks |
+| spare groups | whole, every site within 20 um | 124 whole, 19.26 um | 124, 5 of them used, 29.27 um | `make fast-release-spares` |
+| scan shift, 17 chains | every chain flushes | pass, core chains 1,449 and 1,450 flops, chain 16 220 | pass | `make fast-release-scan-shift` |
+| equivalence with release 1.3's RTL | proved | proved | proved | `make fast-equivalence`; sign-off rtl and equiv |
+| static IR drop | at most 3% per rail | VDD 1.70%, VSS 1.66% | VDD 1.56%, VSS 1.43% | sign-off ir |
+| power at the workload (each at its own clock), leakage | (estimate) | 250.4 mW, 2.80 mW | 225.6 mW, 2.69 mW | sign-off power |
+| wire length, router DRC | none | 481,105 um, 0 markers | 479,246 um, 0 markers | sign-off routing |
+| hand-off views | read back, `core_clk` at 0.6061 ns | pass | (at 0.6734 ns) | `make handoff-check HANDOFF_RELEASE=2.0` |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 in control | 100% lines (743), 99.3% branches; 28 of 30, 20 of 20 | the same | sign-off coverage and mutants |
+
+## Targets and results of release 1.3
+
+Release 1.3's own `make signoff`, run as one command on a fresh clone of commit 7d22a08 with an empty `build/`
+and an empty HOME, rebuilt releases 1.0 to 1.2 of both revisions with their six recorded DEF sums,
+ran ECO 2 on both, passed every own check of release 1.3, and gave SIGNOFF PASS for both release
+1.3 configurations, then again with the release bars (run record
+[ECO 2 on spare cells: release 1.3](../runs/015_eco2.rst)). Every figure below comes from that run:
+sign-off's from signoff-eco2-1 (A) and signoff-revb-eco2-1 (B), the flow's and the own checks'
+from the same build. Release 1.2's figure in brackets is from the same run's checks of release 1.2
+(slack, placement, power, ir, frozen). SRAM timing, power and IR drop rest on typical-only views
+and fixed powers, so figures through the memories are estimates.
+
+| target | limit | revision A, release 1.3 | revision B, release 1.3 | from |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | signoff-eco2-1, signoff-revb-eco2-1 |
+| setup, every mode and corner | not negative | +27.4 ps (1.2: +27.4) | +3.9 ps (1.2: +3.9) | sign-off slack |
+| hold, every mode and corner | not negative | +6.9 ps (1.2: +7.9) | +5.2 ps (1.2: +5.2) | sign-off slack |
+| throughput | 1.0 pair per cycle | 1.000 | same netlist | sign-off bench, run `workload` |
+| cells | about 80,000 | 80,876 synthesized, 109,630 routed | 106,689 routed | sign-off size, ECO 2's final summary |
+| die area | at most 75,800 um2 A, 68,920 um2 B | 75,464 um2 | 68,920 um2 | sign-off goals |
+| cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off frozen and goals |
+| nets routed again | at most 48 | 48 | 48 | sign-off goals |
+| kept: ports, pins, pin order, outline, placement, base layers, clock tree | unchanged from 1.2 | 0 changes (the two used flops excepted) | 0 changes (the same) | sign-off frozen |
+| spare cells used, left | | 24 (2 flops), 1,464 | 24 (2 flops), 1,296 | `make eco2-check-spares-a`, `-b` |
+| farthest site from a whole group | at most 30 um (1.2: 20 um) | 29.27 um (1.2: 19.37) | 20.31 um (1.2: 19.71) | `make eco2-check-spares-a`, `-b` |
+| scan shift, 17 chains | every chain flushes | pass, chain 16 220 flops, non-inverting | pass, the same | `make eco2-scan-shift-a`, `-b` |
+| new flops' hold at FF, both modes | at least the ECO margin, 7 ps | +15.6 ps | +18.8 ps | ECO 2's timing report (flow) |
+| core insertion delay, SS | at most 380 ps | 365.9 ps | 367.5 ps | `make eco2-check-clock-a`, `-b` |
+| core clock skew, SS | at most 60 ps | 45.6 ps | 51.6 ps | `make eco2-check-clock-a`, `-b` |
+| `hclk` skew, SS | (1.2: 5.2 ps A, 3.1 ps B) | 5.9 ps | 5.1 ps | flow clock report, `make eco2-compare` |
+| SLVT share | at most 32% | 0% | 0% | `make eco2-check-vt-a`, `-b` |
+| static IR drop | at most 3% per rail | VDD 1.56%, VSS 1.43% | VDD 1.56%, VSS 1.42% | sign-off ir |
+| power at the workload, leakage | (estimate) | 225.6 mW, 2.694 mW | 225.0 mW, 2.692 mW | sign-off power |
+| router DRC | none | 0 markers | 0 markers | ECO 2 route stage, sign-off routing |
+| equivalence with the patched RTL | proved | proved | proved | `make eco2-equivalence-a`, `-b`; sign-off rtl and equiv |
+| chains and kept pins of B | equal to A's | | equal | `make eco2-chains`, `make eco2-kept-pins` |
+| faults in ECO 2's logic | every one caught | 26 of 26 | same RTL | `make eco2-faults` |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 in control | 100% lines (743), 99.3% branches (289 of 291); 28 of 30, 20 of 20 | same RTL | sign-off coverage and mutants |
+
 ## What release 1.3 added
 
 IRQ_STATUS bit 1, CFG_DONE, is set when a committed configuration has reached the core and no
