@@ -30,9 +30,9 @@ revision A (386.0 um wide) adds the strip east of the memories. Earlier pictures
 | 1.2 | b937e17 (tag `v1.2`) | flow of d05d624; signoff-spares-1 (A) and signoff-revb-spares-1 (B), [Spare cells: release 1.2](runs/014_spares.rst) | spare cell groups on each revision's routed release 1.1 database |
 | 1.3 | c017ee4 (tag `v1.3`) | flow of 7d22a08; signoff-eco2-1 (A) and signoff-revb-eco2-1 (B), [ECO 2 on spare cells: release 1.3](runs/015_eco2.rst) | ECO 2 in metal alone on the spare cells of each revision's routed release 1.2 database |
 | 2.0 | 9a7dcb4 (tag `v2.0`) | flow of b0bf521; signoff-fast-1, [The 1.65 GHz grade: release 2.0](runs/016_fast_grade.rst) | release 1.3's function at 1.65 GHz with SLVT cells, laid out anew in revision A's outline and pins |
-| 2.1 | this commit (tag `v2.1`) | flow of 8c46adb; signoff-fastb-1, [The grade in revision B's outline: release 2.1](runs/017_fast_grade_revb.rst) | release 2.0's scan netlist in revision B's outline and pins, at 1.65 GHz |
+| 2.1 | d3bea28 (tag `v2.1`) | flow of 8c46adb; signoff-fastb-1, [The grade in revision B's outline: release 2.1](runs/017_fast_grade_revb.rst) | release 2.0's scan netlist in revision B's outline and pins, at 1.65 GHz |
 
-Release 2.1 is this commit (tag `v2.1`), with the flow of 8c46adb. The commits between them change no stage: the
+Release 2.1 is d3bea28 (tag `v2.1`), with the flow of 8c46adb. The commits between them change no stage: the
 picture's make target, documents and run records, the comparison table of three releases (`make
 fastb-compare`), and 8e7b1d8, which judges release 2.1's clocks after routing alone in CI and
 `make signoff` (see below). A tag (`v1.0` to `v2.1`) does not travel
