@@ -281,11 +281,13 @@ Resets
 
 Both resets are active low, and both domains use synchronous resets inside,
 so each clock must run while its reset is asserted. At power-up both resets
-must be asserted together for at least four ``hclk`` cycles, because the
-synchronizers of each crossing are cleared by the reset of the side that they
-sample into. ``core_rst_n`` should be held for at least eight ``core_clk``
-cycles. After that either reset may be used alone, so the two may be
-released in either order.
+must be asserted together with both clocks running. ``hresetn`` must stay low
+until at least three ``hclk`` cycles after ``core_rst_n`` has been low for five
+``core_clk`` cycles, and ``core_rst_n`` must stay low for at least eight
+``core_clk`` cycles. Then either may be released first. The synchronizers of
+the crossings have no reset, so the fabric must not leave reset before the
+core's reset has cleared its side of the counts handshake. After power-up
+either reset may be used alone, for the lengths in the table.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +301,8 @@ released in either order.
        the internal reset starts and ends on the third ``core_clk`` edge after
        the pin falls or rises (the fourth if the first stage goes
        metastable), and ``pix_ready`` and ``res_valid`` follow within five
-       edges.
+       edges. ``core_rst_n`` must be held low for at least eight
+       ``core_clk`` cycles each time it is asserted.
      - stops the stream at once, loses the frame in progress with its counts
        and may lose an outstanding counts transfer. It clears the applied and
        pending configuration (ENABLE = 0) and leaves the fabric registers as
@@ -311,8 +314,10 @@ released in either order.
        frame.
    * - ``hresetn``
      - synchronous to ``hclk`` and used as it is, with the AHB-Lite input
-       budget
-     - returns every register to its reset value, clears a remembered commit
+       budget. ``hresetn`` must be held low for at least four ``hclk`` cycles
+       each time it is asserted.
+     - returns every register but STATUS.CORE_CFG, which always shows the
+       core's level, to its reset value, clears a remembered commit
        and holds ``irq`` at 0. The stream runs on with the configuration that
        the core has applied and any that is pending. An outstanding
        configuration transfer completes or is abandoned, never mixed, and an

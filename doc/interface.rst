@@ -185,10 +185,13 @@ The stream side is always in one of these states.
 
 A ``frame_sync`` sets a pending start. The start is taken in a later cycle
 once no earlier frame is taking or flushing, so it is taken at once from
-discard or idle, and from waiting when the flush ends. Taking the start
-applies the pending configuration, if a new one has arrived since the
-last start, and clears the position counters. If the applied ENABLE is 1
-the block moves to taking, otherwise to discard.
+discard or idle, and from waiting when the flush ends. From discard or
+idle the new frame's first pair can be taken on the second edge after the
+one that samples ``frame_sync``, and from waiting on the fourth edge after
+the one that takes the previous frame's last result. Taking the start
+applies the pending configuration, if a new one has arrived since the last
+start, and clears the position counters. If the applied ENABLE is 1 the
+block moves to taking, otherwise to discard.
 
 In taking, ``pix_ready`` is 1 except when the output buffer has no room
 (``res_ready`` held low), so with ``pix_valid`` and ``res_ready`` held at
@@ -223,8 +226,8 @@ Special cases of the stream:
 Latency is fixed in positions, counting both taken pairs and padding. The
 result of a pair leaves before the stream has advanced
 3 x ``ROW_LEN`` + 2 x D + 40 positions past it, D being the search range
-(``DISP_RANGE``, 128). The exact figure is given in the specification,
-section "Latency". During a frame no padding is inserted, so a testbench
+(``DISP_RANGE``, 96 in the delivered design). The exact figure is given
+in the specification, section "Latency". During a frame no padding is inserted, so a testbench
 may count taken pairs.
 
 Register map
@@ -294,7 +297,7 @@ bits not listed read 0 and ignore writes.
      - STATUS
      - [0] CORE_CFG
      - r
-     - 0
+     - 0 after a core reset
      - the core holds a configuration received since its last reset
    * -
      -
@@ -464,9 +467,25 @@ four count registers change together in one ``hclk`` cycle, IRQ_STATUS.FRAME
 is set, STATUS.ERROR is set if the frame ended early, and STATUS.OVERRUN
 is set if the overrun flag is 1.
 
-The core keeps one transfer outstanding at most. A frame that ends while
-a transfer is still outstanding has its counts dropped, and the next
-transfer carries the overrun flag. Discarded frames are not counted and
+The core keeps one transfer outstanding at most. It raises a transfer's
+request on the third ``core_clk`` edge after the edge that takes the
+frame's last result, and the counts reach the registers on the third
+``hclk`` edge after that ``core_clk`` edge, more than two and at most three
+``hclk`` cycles after it. From the same edge the transfer stays outstanding
+for more than four ``hclk`` cycles plus three ``core_clk`` cycles and at
+most six ``hclk`` cycles plus five ``core_clk`` cycles (more than 8.75 ns
+and at most 13.47 ns at the function-mode rates). A frame whose request
+would come while a transfer is outstanding, or on the edge at which it
+ends, has its counts dropped, and the next transfer carries the overrun
+flag. Counted from the last result of the frame that sent to the last
+result of the next frame, the next frame's counts are therefore dropped
+within four ``hclk`` cycles plus three ``core_clk`` cycles and sent after
+more than six ``hclk`` cycles plus five ``core_clk`` cycles; in between,
+the phase of the two clocks decides. A synchronizer whose first stage goes
+metastable adds one cycle of its clock, so the counts can reach the
+registers on the fourth ``hclk`` edge, and a transfer can stay outstanding
+for up to eight ``hclk`` cycles plus seven ``core_clk`` cycles. These times
+hold while neither reset is asserted. Discarded frames are not counted and
 send nothing.
 
 * A read of a count register in the cycle in which the counts change
@@ -513,13 +532,20 @@ Resets
 and a register stage for fan-out, so the internal reset starts and ends
 on the third rising edge of ``core_clk`` after ``core_rst_n`` falls or
 rises (the fourth if the synchronizer's first stage goes metastable).
-``pix_ready`` and ``res_valid`` follow within five edges. A testbench
-should hold ``core_rst_n`` low for at least eight cycles. ``hresetn`` is synchronous to ``hclk`` and is used as it is.
+``pix_ready`` and ``res_valid`` follow within five edges. ``core_rst_n``
+must be held low for at least eight ``core_clk`` cycles each time it is
+asserted. ``hresetn`` is synchronous to ``hclk`` and is used as it is.
+``hresetn`` must be held low for at least four ``hclk`` cycles each time
+it is asserted.
 
-At power-up both resets must be asserted together for at least four
-``hclk`` cycles, because the synchronizers of each crossing are cleared by
-the reset of the side they sample into. After that either reset may be
-used alone.
+At power-up both resets must be asserted together with both clocks
+running. ``hresetn`` must stay low until at least three ``hclk`` cycles
+after ``core_rst_n`` has been low for five ``core_clk`` cycles, and
+``core_rst_n`` must stay low for at least eight ``core_clk`` cycles. Then
+either may be released first. The synchronizers of the crossings have no
+reset, so the fabric must not leave reset before the core's reset has
+cleared its side of the counts handshake. After power-up either reset may
+be used alone.
 
 No port takes a transfer while the logic behind it is in reset. While the
 core reset is asserted ``pix_ready`` and ``res_valid`` are 0, and after it
@@ -543,8 +569,9 @@ A core reset alone:
   reset ends, and its configuration becomes the pending one. If the reset
   cleared what the core had already taken, the fabric sees that at the
   end of the transfer and sends the hold register again, with COMMIT
-  reading 1 and CFG_DONE at 0 until it arrives. A reset that starts in the
-  last few ``hclk`` cycles of a transfer, after the core has acknowledged,
+  reading 1 and CFG_DONE at 0 until it arrives. A reset that starts less
+  than two ``hclk`` cycles plus one ``core_clk`` cycle before COMMIT falls,
+  after the core has acknowledged,
   can still clear the configuration without a resend; STATUS.CORE_CFG then
   reads 0 although CFG_DONE is set;
 * may lose a counts transfer that was outstanding, and clears a pending
@@ -556,8 +583,9 @@ next frame starts cleanly at its first pair.
 
 A fabric reset alone:
 
-* returns every register to its reset value (ERR_IRQ_EN, CFG_IRQ_EN and
-  CFG_DONE to 0), clears a remembered commit, and holds ``irq`` at 0;
+* returns every register but STATUS.CORE_CFG, which always shows the
+  core's level, to its reset value (ERR_IRQ_EN, CFG_IRQ_EN and CFG_DONE
+  to 0), clears a remembered commit, and holds ``irq`` at 0;
 * leaves the stream running with the configuration that the core has
   applied and any that is pending;
 * either completes or abandons a configuration transfer that was

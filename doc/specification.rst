@@ -117,10 +117,11 @@ columns 491 to 790. The background at left-view columns 495 to 500 would
 match right-view columns 491 to 496, which the plane hides. The right
 view's background pixels land on left columns 494 and below, and its
 plane pixels on 501 and above, so left columns 495 to 500 are holes in
-WL and come out disoccluded (class 2), whatever their own d_L. Elsewhere
-d_L and WL agree within the threshold and the pixels are visible. Class 1
-appears mostly where the match itself fails: in untextured areas, noise
-and next to edges.
+WL, give or take a column at the plane's edge, where the 5x5 census and
+the five-position sum blur the match, and come out disoccluded (class
+2), whatever their own d_L. Elsewhere d_L and WL agree within the
+threshold and the pixels are visible. Class 1 appears mostly where the
+match itself fails: in untextured areas, noise and next to edges.
 
 Stream and pipeline
 -------------------
@@ -170,12 +171,14 @@ A pixel's result enters the output buffer when the stream has advanced
 * W + 7 for the median, whose centre is one row and one column behind its
   input, and its pipeline.
 
-So K = D/16 + 42, which is 48 at D = 96 and 46 at D = 64. The
-requirement of 3W + 2D + 40 needs K within D + 40, which is 104 at the
-smallest accepted D of 64, so the margin is at least 58 positions. RL's
-D - 1 lookahead lies inside the warp term: d_R(x) is ready D + 1 positions
-after d_L(x), and the left view's warped value of x is final at about the
-same time.
+So K = D/16 + 42, which is 48 at D = 96 and 46 at D = 64. With
+``pix_valid`` and ``res_ready`` held at 1, the result of a pair is taken
+on the (3W + D + K + 3)th edge after the edge that takes the pair,
+11,667 at W = 3840 and D = 96. The requirement of 3W + 2D + 40 needs K
+within D + 40, which is 104 at the smallest accepted D of 64, so the
+margin is at least 58 positions. RL's D - 1 lookahead lies inside the
+warp term: d_R(x) is ready D + 1 positions after d_L(x), and the left
+view's warped value of x is final at about the same time.
 
 Units
 -----
