@@ -128,6 +128,12 @@ Closed:
   rebuilt with all nine DEF sums (release 2.0's recorded first, at 28b0767).
 - Release 2.0 (signoff-b0bf521), release 1.3 (at 7d22a08) and the releases before, as the release
   history lists them. signoff/pending is empty.
+- The documents state the reset limits that the crossings need at any clock ratio: at power-up
+  `hresetn` stays low until three `hclk` cycles after `core_rst_n` has been low for five `core_clk`
+  cycles, and `hresetn` is held low for at least four `hclk` cycles each time (interface document,
+  "Resets"; integration notes, "Resets"). The same change gives when a pending start is taken, the
+  counts transfer's timing, the latency at the result port, and STATUS.CORE_CFG after a fabric
+  reset. No RTL, constraint or layout changed, and no release was rebuilt.
 - CI (`.ci/run` on a fresh clone with an empty HOME) passed at 8e7b1d8 (72 steps in 1,852 s) and
   at d74ffa3 (72 steps in 1,879 s), each beside the `make signoff` run; at 8c46adb it had failed on
   the same tree-stage estimate (70 passed, 1 failed).
@@ -159,6 +165,11 @@ Open, and what the checks left out:
 - The DRC deck ran as sign-off runs it, ASAP7 has no LVS deck, and sign-off judges no antenna rules
   on this kit. Two of the 30 mutants survive ([Bench, coverage and mutants](runs/003_bench_and_mutants.rst)).
   SRAM timing, power and IR drop rest on typical-only views.
+- The documents' reset limits and timings were checked by reading the RTL; the counts transfer's
+  bounds were also exercised in a simulation of `stats_sync` alone, which is not kept in the
+  repository and has no metastability. No bench run checks a reset at those limits or times the
+  counts transfer. The result port's latency (3W + D + K + 3 edges) and the example's hole columns
+  were not simulated again.
 - Release 1.3's open items stand as its run record lists them.
 
 ## RTL freeze
