@@ -307,7 +307,9 @@ either reset may be used alone, for the lengths in the table.
        and may lose an outstanding counts transfer. It clears the applied and
        pending configuration (ENABLE = 0) and leaves the fabric registers as
        they were. An outstanding configuration transfer finishes after the
-       reset, and is sent again if the reset cleared what the core had taken.
+       reset, and is sent again if the reset cleared what the core had taken,
+       unless the reset started in the late window that the interface
+       document gives under "Resets".
      - ``pix_ready`` is 1 in the first cycle after the internal reset ends,
        and pairs are discarded until software commits a configuration again
        (STATUS.CORE_CFG reads 0 until then) and a ``frame_sync`` starts a

@@ -184,11 +184,12 @@ The stream side is always in one of these states.
      - the last result has left and no start is pending
 
 A ``frame_sync`` sets a pending start. The start is taken in a later cycle
-once no earlier frame is taking or flushing, so it is taken at once from
-discard or idle, and from waiting when the flush ends. From discard or
-idle the new frame's first pair can be taken on the second edge after the
-one that samples ``frame_sync``, and from waiting on the fourth edge after
-the one that takes the previous frame's last result. Taking the start
+once no earlier frame is taking or flushing, so from discard or idle it
+waits for no flush, and from waiting it is taken after the flush ends. The
+new frame's first pair can be taken on the second edge after the one that
+samples ``frame_sync``, but not before the fourth edge after the one that
+takes the previous frame's last result, and after a frame with no rows on
+the third edge after the ``frame_sync`` that ends it. Taking the start
 applies the pending configuration, if a new one has arrived since the last
 start, and clears the position counters. If the applied ENABLE is 1 the
 block moves to taking, otherwise to discard.
@@ -218,7 +219,8 @@ Special cases of the stream:
   after the sync belongs to the new frame.
 * A ``frame_sync`` in taking before the frame's first pair ends the frame
   with no rows. Nothing is output, its counts (all zero) carry the error
-  flag, and the new start is taken at once.
+  flag, and the sync's own start is taken without a flush, at the time
+  given above.
 * A ``frame_sync`` while a start is already pending changes nothing.
 * A ``frame_sync`` in the cycle of the frame's last pair does not end the
   frame early; it is the next frame's pending start.
@@ -447,13 +449,14 @@ Special cases of CFG_DONE:
   clear CFG_DONE on the interrupt and wait for another if COMMIT still
   reads 1.
 * A write of 1 to CFG_DONE in the cycle in which it is set leaves it set.
-* A core reset during a transfer that clears what the core has taken
-  makes the fabric send the hold register again (see "Resets"), and
-  CFG_DONE is set only once the core holds the resent configuration.
+* When a core reset during a transfer makes the fabric send the hold
+  register again (see "Resets"), CFG_DONE is set only once the core holds
+  the resent configuration.
 * A core reset after the core has acknowledged the transfer can leave
   CFG_DONE set while STATUS.CORE_CFG reads 0, because the core lost the
-  configuration after the transfer finished. A driver that sees a core
-  reset, or CORE_CFG at 0, commits again whatever CFG_DONE says.
+  configuration too late for a resend or after the transfer finished
+  (see "Resets"). A driver that sees a core reset, or CORE_CFG at 0,
+  commits again whatever CFG_DONE says.
 
 Counts and interrupt
 --------------------
@@ -461,7 +464,8 @@ Counts and interrupt
 Each frame that is processed (applied ENABLE = 1) is counted on the
 results that leave the block: the number with class 1 (occluded) and the
 number with class 2 (disoccluded), for each view. When the frame's last
-result has been taken, its counts, its error flag and an overrun flag are
+result has been taken, or a frame with no rows has ended, its counts, its
+error flag and an overrun flag are
 sent to the fabric domain in one transfer. When the transfer arrives, the
 four count registers change together in one ``hclk`` cycle, IRQ_STATUS.FRAME
 is set, STATUS.ERROR is set if the frame ended early, and STATUS.OVERRUN
@@ -469,16 +473,18 @@ is set if the overrun flag is 1.
 
 The core keeps one transfer outstanding at most. It raises a transfer's
 request on the third ``core_clk`` edge after the edge that takes the
-frame's last result, and the counts reach the registers on the third
-``hclk`` edge after that ``core_clk`` edge, more than two and at most three
-``hclk`` cycles after it. From the same edge the transfer stays outstanding
+frame's last result, or, for a frame with no rows, on the second
+``core_clk`` edge after the edge that samples the ``frame_sync`` that ends
+it. The counts reach the registers on the third ``hclk`` edge after the
+request edge, more than two and at most three ``hclk`` cycles after it.
+From the request edge the transfer stays outstanding
 for more than four ``hclk`` cycles plus three ``core_clk`` cycles and at
 most six ``hclk`` cycles plus five ``core_clk`` cycles (more than 8.75 ns
 and at most 13.47 ns at the function-mode rates). A frame whose request
 would come while a transfer is outstanding, or on the edge at which it
 ends, has its counts dropped, and the next transfer carries the overrun
-flag. Counted from the last result of the frame that sent to the last
-result of the next frame, the next frame's counts are therefore dropped
+flag. Counted from the request edge of the frame that sent to that of
+the next frame, the next frame's counts are therefore dropped
 within four ``hclk`` cycles plus three ``core_clk`` cycles and sent after
 more than six ``hclk`` cycles plus five ``core_clk`` cycles; in between,
 the phase of the two clocks decides. A synchronizer whose first stage goes

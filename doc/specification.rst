@@ -406,8 +406,9 @@ register is never loaded while a transfer is outstanding, and a commit
 made then is remembered and sent afterwards. At the end of each transfer
 the fabric side looks at the synchronized "configuration held" level of
 the core. If a core reset has cleared what the core took, it sends the
-same hold register again, so a core reset during a transfer does not
-lose the commit.
+same hold register again, so a core reset during a transfer loses the
+commit only if it starts in the window that the interface document gives
+under "Resets".
 
 Counts cross the other way at each frame end, through a core-side hold
 register that is never overwritten while its transfer is outstanding. A
