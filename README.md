@@ -133,7 +133,11 @@ Closed:
   cycles, and `hresetn` is held low for at least four `hclk` cycles each time (interface document,
   "Resets"; integration notes, "Resets"). The same change gives when a pending start is taken, the
   counts transfer's timing, the latency at the result port, and STATUS.CORE_CFG after a fabric
-  reset. No RTL, constraint or layout changed, and no release was rebuilt.
+  reset. They also give when a new frame's first pair can be taken after a last result and after a
+  frame with no rows, when such a frame's counts are sent, with the drop rule counted between
+  request edges, and that a core reset late in a configuration transfer can lose the commit
+  (interface document, "Frames and the pixel stream", "Counts and interrupt" and "Resets";
+  specification, "Crossings"). No RTL, constraint or layout changed, and no release was rebuilt.
 - CI (`.ci/run` on a fresh clone with an empty HOME) passed at 8e7b1d8 (72 steps in 1,852 s) and
   at d74ffa3 (72 steps in 1,879 s), each beside the `make signoff` run, and at 1954fbe, after the
   documents' change, on a new machine with nothing beside it (72 steps in 2,053 s); at 8c46adb it
@@ -166,7 +170,8 @@ Open, and what the checks left out:
 - The DRC deck ran as sign-off runs it, ASAP7 has no LVS deck, and sign-off judges no antenna rules
   on this kit. Two of the 30 mutants survive ([Bench, coverage and mutants](runs/003_bench_and_mutants.rst)).
   SRAM timing, power and IR drop rest on typical-only views.
-- The documents' reset limits and timings were checked by reading the RTL; the counts transfer's
+- The documents' reset limits and timings, the start timing, the counts timing of a frame with no
+  rows and the late core reset's window were checked by reading the RTL; the counts transfer's
   bounds were also exercised in a simulation of `stats_sync` alone, which is not kept in the
   repository and has no metastability. No bench run checks a reset at those limits or times the
   counts transfer. The result port's latency (3W + D + K + 3 edges) and the example's hole columns
