@@ -140,7 +140,8 @@ Closed:
   specification, "Crossings"). No RTL, constraint or layout changed, and no release was rebuilt.
 - CI (`.ci/run` on a fresh clone with an empty HOME) passed at 8e7b1d8 (72 steps in 1,852 s) and
   at d74ffa3 (72 steps in 1,879 s), each beside the `make signoff` run, and at 1954fbe, after the
-  documents' change, on a new machine with nothing beside it (72 steps in 2,053 s); at 8c46adb it
+  documents' change, on a new machine with nothing beside it (72 steps in 2,053 s), and at ee9473c,
+  after the second documents' change (72 steps in 2,136 s); at 8c46adb it
   had failed on the same tree-stage estimate (70 passed, 1 failed).
 
 Open, and what the checks left out:
